@@ -1,0 +1,146 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+worked from the requirements and the plan alone. Each finding below is a case
+that fails on the plan as first written. A second round, on the plan and the
+requirements, added the cases C1 to C4. The table keeps the failing case, the
+severity, the fix and the test or run that covers it. Bench runs are named by
+their plusargs (``test=...``), flow runs by their record under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A query is retired at the first edge of a core reset while the skid
+       buffer behind it is reset at the same edge, so the query is lost with no
+       result. ``report_ready`` loses a word the same way.
+     - serious
+     - Resets are synchronized on both edges. The synchronized reset clears the
+       port handshake registers one cycle before the logic behind them, and both
+       leave reset together.
+     - ``test=core_reset``, ``test=hclk_reset``, ``test=both_resets``: resets in
+       each phase of a transfer on every port, accepted transfers counted against
+       results
+   * - R2
+     - A report is written in place over about 28 cycles, so a query on the user
+       mixes new beam indices with old phases. A truncated report, or one
+       resumed after a core reset, leaves the mix in place, and a synthesizer
+       rebuild straddles the next report.
+     - serious
+     - Per-user ``valid`` and ``updating`` flags. A query naming an updating or
+       invalid user is answered stale. The synthesizer starts only settled users
+       and restarts one that is updated mid-rebuild.
+     - ``test=updates`` (a query and a rebuild in every cycle of an update),
+       ``test=errors`` (truncated and malformed reports), ``test=core_reset``
+       (reset mid-report)
+   * - R3
+     - A register access raises its request just after a core reset starts. The
+       core never acknowledges, ``hreadyout`` stays low and the bus hangs. A
+       reset just after the acknowledge returns cleared data with OKAY.
+     - serious
+     - A core-in-reset flag on hclk from a reset synchronizer. A waiting access
+       ends with the two-cycle ERROR, only request and acknowledge are reset, and
+       the core acts only on a request edge after its own reset ends.
+     - ``test=ahb_core_reset``: an access started in each hclk cycle around
+       reset assertion and release, and the first access after each reset
+   * - R4
+     - With single feed points at 40 um the static drop is about 4.5% on each
+       rail at the estimated power density, over the 3% limit.
+     - serious
+     - Feed points model the bumps at 40 um per rail, spread over their pad
+       footprints on the M9 straps, and the mesh is sized from the first power
+       figure.
+     - IR check on the first routed database (not run yet)
+   * - R5
+     - With entries 0 and 1 queued, reading entry 0 and writing entry 2 both need
+       result macro 0. A result that bypasses the buffer can overtake the last
+       queued word on its way to the pins.
+     - moderate
+     - The write wins and the read waits a cycle. The occupancy counts words in
+       flight. A 4-entry skid buffer sits ahead of the result register.
+     - ``test=backpressure``: ``result_ready`` toggled at random and held low
+       long enough to fill the buffer, order and count checked
+   * - R6
+     - Control and counters on hclk diverge from the core after a reset of one
+       domain, and an hclk counter sees at most one core event per handshake.
+     - moderate
+     - Control, status and counters live on core_clk and are reached through the
+       handshake. hclk keeps only the capability register.
+     - ``test=registers``: contents after each reset alone, counters against the
+       bench's counts at full rate
+   * - R7
+     - The north band above the array must carry about 79% density while the
+       east column is nearly empty.
+     - moderate
+     - The band spans the full width, the synthesizer, result buffer and AHB
+       slave go to the east column, and the floorplan script holds the band near
+       58%.
+     - first placement's density and congestion maps in ``runs/``
+   * - R8
+     - The early SRAM clock lead built at SS shrinks to about 23 ps at FF, and
+       the macros' 50 ps input hold fails on about 270 pins.
+     - moderate
+     - The lead is sized at FF (at least 40 ps there), or a delay cell is put on
+       each SRAM input.
+     - hold at FF on every SRAM input pin after the clock tree (not run yet)
+   * - R9
+     - The cell ceiling lets synthesis reach 150,000 cells, and choosing LANES by
+       count could add a lane for size alone.
+     - moderate
+     - LANES is 3 or 4, chosen among values that meet timing and the latency
+       bound. The count is reported against the 50,000 estimate.
+     - first synthesis with LANES = 3 and 4, recorded in ``runs/``
+   * - R10
+     - The latency table missed the SRAM access cycle.
+     - minor
+     - Table corrected: 27 cycles with three lanes, 24 with four.
+     - ``test=latency`` prints the measured ``query_latency_cycles``
+   * - R11
+     - The narrowed revision gives about 54% utilization, not the 56% of the
+       requirements.
+     - minor
+     - The narrowed utilization is derived from the netlist and the floorplan
+       check holds it. The README reports it beside the requirement.
+     - floorplan script on both outlines, recorded in ``runs/``
+   * - C1
+     - An unpacker write and a query read meet on one single-port macro of the
+       report store or the beam-index table, and no rule decides, so either the
+       write is lost or the query reads the wrong word without being stale.
+     - serious
+     - Query reads have priority in both tables. A write waits until both copies
+       can take it and stalls the write pipeline and ``report_ready``. The
+       synthesizer comes last.
+     - ``test=updates`` (queries on users sharing the written bank in every
+       cycle of a report)
+   * - C2
+     - ``valid`` is set after ``report_last`` while the last words are still in
+       the write pipeline, so a query decoded in that window pairs new beam
+       indices with old coefficients and is not stale.
+     - serious
+     - ``valid`` is set only when the last write has been performed in both
+       copies of both tables, signalled from the end of the write pipeline.
+     - ``test=updates`` (a query in every cycle after ``report_last``)
+   * - C3
+     - The first AHB access after ``hresetn`` is taken while the slave is still
+       held by its synchronizer, and is completed with OKAY and lost.
+     - serious
+     - The address phase is captured by a register without reset that samples
+       the bus in every cycle. A transfer seen during the slave's reset is held
+       in wait states and served after it.
+     - ``test=hclk_reset`` (a write in the first hclk cycle after ``hresetn``,
+       read back)
+   * - C4
+     - After a core reset the unpacker discards words up to the first
+       ``report_last``, which drops a complete report sent right after the reset.
+     - serious
+     - A ``report_first`` input on the west port. After a reset, and between
+       reports, the unpacker discards only words without it.
+     - ``test=core_reset`` (a report sent in the first cycle after the reset)

@@ -1,0 +1,48 @@
+include = "signoff/csi_engine.limits.toml"
+name = "csi_engine-$variant"
+design = "design.json"
+patience = 4
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/orfs/results/asap7/csi_engine/$variant/1_2_yosys.v"
+odb = "build/orfs/results/asap7/csi_engine/$variant/6_final.odb"
+gds = "build/orfs/results/asap7/csi_engine/$variant/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/csi_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/csi_engine_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan and global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "hresetn"]
+modes = ["func"]
+reason = "asynchronous resets from outside, each taken through a two-flop synchronizer in every domain that uses it"
