@@ -212,7 +212,13 @@ offset   name              domain  access  fields (reset value)
 
 Counters are 32 bits wide and wrap. They count every event, one per cycle at
 full rate. A counter read returns its value at the core's request edge. A
-clear and an event in the same cycle leave the counter at zero.
+clear and an event in the same cycle leave the counter at zero. An ERROR flag
+raised in the cycle of the write that clears it stays set.
+
+Unsupported sizes and misaligned addresses get ERROR at every offset, the
+capability register included. Writes to the capability register are ignored
+with OKAY. Unmapped offsets from 0x040 go through the handshake and read zero,
+so they also get ERROR while the core is in reset.
 
 With ``query_enable`` clear, ``query_ready`` stays low. With ``ingest_enable``
 clear, ``report_ready`` stays low. A core reset returns every core register to
@@ -221,9 +227,17 @@ its reset value; an hclk reset changes none of them.
 Access timing
 -------------
 
-A core register access is held in wait states for about two hclk cycles and
-four core_clk cycles each way. The capability register answers with no wait
-state.
+A core register access is held for four to five hclk wait states. The
+capability register answers with no wait state. An access to a core register
+that finds the core-in-reset flag set gets one wait state and then the
+two-cycle ERROR. The flag clears up to three hclk cycles after ``core_rst_n``
+rises, so an access in that window also gets ERROR. If the acknowledge and the
+flag are seen in the same hclk cycle, the acknowledge wins and the access ends
+with OKAY.
+
+An hclk reset that arrives during a data phase drops that transfer. The core
+may still perform a write that it has already taken, so a dropped write can
+take effect.
 
 Where requests meet
 ===================
