@@ -87,7 +87,7 @@
   },
   "goal": {
     "figure": "bench_query_latency_cycles",
-    "claimed": 27
+    "claimed": 29
   },
   "lineage": {
     "kind": "own",

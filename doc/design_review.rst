@@ -101,7 +101,9 @@ their plusargs (``test=...``), flow runs by their record under ``runs/``.
    * - R10
      - The latency table missed the SRAM access cycle.
      - minor
-     - Table corrected: 27 cycles with three lanes, 24 with four.
+     - Table corrected. The lanes and the squarer later took one more stage
+       each to close the slow corner, so the table now gives 29 cycles with
+       three lanes and 26 with four, still within the bound of 30.
      - ``test=latency`` prints the measured ``query_latency_cycles``
    * - R11
      - The narrowed revision gives about 54% utilization, not the 56% of the

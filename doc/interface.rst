@@ -247,7 +247,8 @@ case                                                   outcome
 =====================================================  ========================================================
 query read and unpacker write on one report-store      the query reads; the write waits a cycle and stalls the
 bank or on the beam-index table                        write pipeline, and ``report_ready`` may fall
-synthesizer read and a query or a write on one macro   the synthesizer waits
+synthesizer read and a query in any cycle, or a write  the synthesizer waits; it shares the copy-1 read path
+on the same macro                                      with user B
 query on a user whose report is being written          result with status 1 (stale)
 report completes while a query on that user is in      a query decoded before the completion is stale; one
 flight                                                 decoded after it reads the new report

@@ -1,6 +1,6 @@
-===================================================
+====================================================
 csi_engine: Type II CSI reconstructor and correlator
-===================================================
+====================================================
 
 csi_engine stores up to 64 users' NR Type II CSI reports and answers pairing
 queries from the MU-MIMO scheduler. A query names two users, a layer of each and
@@ -87,14 +87,14 @@ b = coefficient 4p + bB of user B, its term is
 and the sum S of the 32 terms is held in 31-bit signed parts. Lane l takes the
 pairs j = LANES t + l for t = 0, 1, ... and keeps its own 31-bit running sum,
 which is loaded with its first term and added to in every later cycle; the lane
-combiner adds the lanes' sums. No part can overflow, because |T| is below
-2^24.
+combiner adds the lanes' sums. No part can overflow, because each part of T is below
+2^24 in magnitude.
 
 Result
 ------
 
 The power is M = S.re^2 + S.im^2, an unsigned integer. The datapath keeps
-|S| below 2^26, so M is below 2^53 and the exponent at most 38. It is sent
+the parts of S below 2^26 in magnitude, so M is below 2^53 and the exponent at most 38. It is sent
 as a 16-bit mantissa and a 6-bit exponent:
 
 * M < 2^16: exponent 0, mantissa M.
@@ -242,13 +242,17 @@ cycles      step
 2           bank select in the channel, bus north to the lanes, registered
 2           dequantize, index differences, per-dimension tables, overlaps
 N           beam pairs issued to the lanes
-3           conj(a) G, times b, running sum
-3           lane sum, magnitude squared in two stages
+4           a G products, conj(a) G sums, times b products, running sum
+4           lane sum, magnitude squared in three stages
 2           result format, result register at the north pins
 ==========  ===============================================================
 
-The total is L = 16 + N, which is 27 with three lanes and 24 with four, against
-the bound of 30. With two lanes it would be 32, so LANES is 3 or 4. The pair
+The total is L = 18 + N, which is 29 with three lanes and 26 with four, against
+the bound of 30. Each lane and squarer stage holds at most one multiply per
+output, because a stage that also sums two products was measured at about
+1040 ps (conj(a) G) and 1290 ps (times b) at the slow corner, against the
+888.9 ps cycle. The running sum still closes in one cycle with its first-term
+select. With two lanes the latency would be 34, so LANES is 3 or 4. The pair
 interval is N cycles, and N times LANES is 33 with three lanes and 32 with four,
 against the bound of 33.
 

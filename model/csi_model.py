@@ -192,8 +192,8 @@ def beam_pair_terms(codes_a, grid_a, codes_b, grid_b):
         polarization = pair >> 4
         beam_a = (pair >> 2) & 3
         beam_b = pair & 3
-        a = DEQUANTIZER_TABLE[codes_a[4 * polarization + beam_a]]
-        b = DEQUANTIZER_TABLE[codes_b[4 * polarization + beam_b]]
+        a = DEQUANTIZER_TABLE[codes_a[4 * polarization + beam_a] & 0x7F]
+        b = DEQUANTIZER_TABLE[codes_b[4 * polarization + beam_b] & 0x7F]
         difference1 = (grid_b[beam_b][0] - grid_a[beam_a][0]) % GRID
         difference2 = (grid_b[beam_b][1] - grid_a[beam_a][1]) % GRID
         overlap = OVERLAP_TABLE[difference1][difference2]
@@ -390,7 +390,7 @@ def port_weight(codes, grid, port):
     accumulator_re = 0
     accumulator_im = 0
     for beam in range(BEAMS):
-        coefficient = DEQUANTIZER_TABLE[codes[4 * polarization + beam]]
+        coefficient = DEQUANTIZER_TABLE[codes[4 * polarization + beam] & 0x7F]
         phase = PHASE_TABLE[(index1 * grid[beam][0] + index2 * grid[beam][1]) % GRID]
         accumulator_re += coefficient[0] * phase[0] - coefficient[1] * phase[1]
         accumulator_im += coefficient[0] * phase[1] + coefficient[1] * phase[0]
