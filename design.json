@@ -56,7 +56,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -66,7 +66,7 @@
       "+test=errors",
       "+test=core_reset",
       "+test=hclk_reset",
-      "+test=both_resets",
+      "+test=both_resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=registers",
       "+test=ahb_core_reset"
     ]

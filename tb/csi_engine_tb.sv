@@ -58,8 +58,6 @@ module csi_engine_tb;
   localparam int COUNTERS = 7;
 
   // REPORT KINDS AND OUTCOMES
-  localparam int KIND_RANK1 = 0;
-  localparam int KIND_RANK2 = 1;
   localparam int KIND_EARLY_LAST = 2;
   localparam int KIND_EARLY_FIRST = 3;
   localparam int KIND_MISSING_LAST = 7;
@@ -121,8 +119,10 @@ module csi_engine_tb;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
 
-  // Single slave on the bus, so the bus ready is the slave's own
-  assign hready = hreadyout;
+  // Interconnect: the slave's own ready during its data phase, else the default slave's
+  logic bus_data_phase;
+
+  assign hready = bus_data_phase ? hreadyout : 1'b1;
 
   csi_engine dut (
     .core_clk     (core_clk),
@@ -164,9 +164,9 @@ module csi_engine_tb;
   int hclk_cycle;
   string test_name;
   int seed;
-  int failures;
-  int checks;
-  bit finishing;
+  int failures = 0;
+  int checks = 0;
+  bit finishing = 0;
   real core_period_ns;
   real hclk_offset_ns;
   real core_edge_ns;
@@ -174,15 +174,16 @@ module csi_engine_tb;
 
   function automatic void fail(string message);
     failures = failures + 1;
-    if (failures <= FAILURE_LIMIT) begin
-      $display("BENCH FAIL %s (core cycle %0d, %0t)", message, core_cycle, $realtime);
-    end
-    if (failures >= FAILURE_LIMIT && !finishing) begin
-      finishing = 1;
-      $display("BENCH FAIL %0d failures, run stopped", failures);
-      $finish;
-    end
+    if (failures <= FAILURE_LIMIT) $display("BENCH FAIL %s (core cycle %0d, %0t)", message, core_cycle, $realtime);
   endfunction
+
+  initial begin
+    #1;
+    wait (failures >= FAILURE_LIMIT);
+    finishing = 1;
+    $display("BENCH FAIL %0d failures, run stopped", failures);
+    $finish;
+  end
 
   function automatic void check(bit condition, string message);
     checks = checks + 1;
@@ -233,6 +234,7 @@ module csi_engine_tb;
   int report_kind [MAX_REPORTS];
   bit report_rank2 [MAX_REPORTS];
   int by_user [USERS][$];
+  int user_count;                                 // loop bound kept in a variable so that the loops stay loops
   int by_bank [BANKS][$];
 
   task automatic load_vectors();
@@ -258,7 +260,7 @@ module csi_engine_tb;
     foreach (weight_table[i]) if (weight_table[i] != '1) weight_count = weight_count + 1;
     $display("vectors: %0d reports in %0d words, %0d queries, %0d weight words", report_count, word_count,
              query_count, weight_count);
-    check(report_count > GOOD_REPORTS && query_count >= 256 && weight_count == WEIGHT_WORDS,
+    check(report_count > GOOD_REPORTS && query_count >= 256 && weight_count == WEIGHT_WORDS && user_count == USERS,
           "vector files in tests/cases are missing or short");
 
     for (int id = 0; id < report_count; id++) begin
@@ -288,7 +290,9 @@ module csi_engine_tb;
       by_bank[word[5:3]].push_back(index);
       if (word[12:10] != word[5:3]) by_bank[word[12:10]].push_back(index);
     end
-    foreach (by_user[u]) check(by_user[u].size() > 0, $sformatf("no query names user %0d", u));
+    for (int user = 0; user < user_count; user++) begin
+      if (by_user[user].size() == 0) fail($sformatf("no query names user %0d", user));
+    end
   endtask
 
   // CLOCKS
@@ -489,7 +493,7 @@ module csi_engine_tb;
   function automatic void core_flush();
     queries_dropped = queries_dropped + scoreboard.size();
     scoreboard.delete();
-    for (int user = 0; user < USERS; user++) begin
+    for (int user = 0; user < user_count; user++) begin
       current_mask[user] = HAS_STALE;
       extra_mask[user] = 0;
       extra_until[user] = -1;
@@ -691,14 +695,16 @@ module csi_engine_tb;
     if (latency < latency_min) latency_min = latency;
     if (latency > latency_max) latency_max = latency;
     results_checked = results_checked + 1;
-    check(result[31:24] == entry.word[31:24],
-          $sformatf("result %08h carries tag %02h where query %08h (tag %02h) is next: lost, duplicated or reordered",
-                    result, result[31:24], entry.word, entry.word[31:24]));
-    if (result[31:24] == entry.word[31:24]) begin
+    checks = checks + 1;
+    if (result[31:24] != entry.word[31:24]) begin
+      fail($sformatf("result %08h carries tag %02h where query %08h (tag %02h) is next: lost, duplicated or reordered",
+                     result, result[31:24], entry.word, entry.word[31:24]));
+    end else begin
       matched = result_allowed(entry, result, allowed);
-      check(matched,
-            $sformatf("result %08h for query %08h (user %0d %s, user %0d %s), allowed:%s", result, entry.word,
-                      entry.word[5:0], mask_text(entry.mask_a), entry.word[12:7], mask_text(entry.mask_b), allowed));
+      if (!matched) begin
+        fail($sformatf("result %08h for query %08h (user %0d %s, user %0d %s), allowed:%s", result, entry.word,
+                       entry.word[5:0], mask_text(entry.mask_a), entry.word[12:7], mask_text(entry.mask_b), allowed));
+      end
     end
     status_seen[result[23:22]] = status_seen[result[23:22]] + 1;
     bench_count[COUNT_RESULTS] = bench_count[COUNT_RESULTS] + 1;
@@ -732,18 +738,20 @@ module csi_engine_tb;
       return;
     end
     if (index == 0) begin
-      if (stream_open) begin
-        check(stream_interrupted, $sformatf("rebuild of user %0d stopped after %0d words with no update of the user, next word %012h",
-                                            stream_user, stream_next, word));
+      if (stream_open && !stream_interrupted) begin
+        fail($sformatf("rebuild of user %0d stopped after %0d words with no update of the user, next word %012h",
+                       stream_user, stream_next, word));
       end
       // The first word may have waited on the port while an update of the user began
       stream_candidates = user_mask(user) & (HAS_V0 | HAS_V1);
       if (prior_until[user] + REBUILD_STOP_CYCLES >= port_word_since) stream_candidates = stream_candidates | prior_mask[user][1:0];
-      check(stream_candidates != 0, $sformatf("rebuild of user %0d, which holds no valid report", user));
-      check(!(update_active[user] && port_word_since > update_header_cycle[user] + REBUILD_STOP_CYCLES),
-            $sformatf("rebuild of user %0d started while its report is being written", user));
-      check(synth_disabled_since == NEVER || port_word_since <= synth_disabled_since + 40,
-            $sformatf("rebuild of user %0d started with synth_enable clear", user));
+      if (stream_candidates == 0) fail($sformatf("rebuild of user %0d, which holds no valid report", user));
+      if (update_active[user] && port_word_since > update_header_cycle[user] + REBUILD_STOP_CYCLES) begin
+        fail($sformatf("rebuild of user %0d started while its report is being written", user));
+      end
+      if (synth_disabled_since != NEVER && port_word_since > synth_disabled_since + 40) begin
+        fail($sformatf("rebuild of user %0d started with synth_enable clear", user));
+      end
       stream_open = 1;
       stream_user = user;
       stream_next = 0;
@@ -761,7 +769,7 @@ module csi_engine_tb;
     end
     if (stream_interrupted && core_cycle > stream_interrupt_cycle + REBUILD_STOP_CYCLES) begin
       stream_late_words = stream_late_words + 1;
-      check(stream_late_words <= 1, $sformatf("rebuild of user %0d goes on after an update of the user began", user));
+      if (stream_late_words > 1) fail($sformatf("rebuild of user %0d goes on after an update of the user began", user));
     end
     matched = 0;
     for (int version = 0; version < 2; version++) begin
@@ -819,8 +827,8 @@ module csi_engine_tb;
       if (sample_query_ready) query_ready_seen = 1;
       if (sample_report_ready) report_ready_seen = 1;
       if (core_cycle == ready_deadline) begin
-        check(query_ready_seen, "query_ready is not high in the second cycle after the core leaves reset");
-        check(report_ready_seen, "report_ready is not high in the second cycle after the core leaves reset");
+        check(query_ready_seen, "query_ready is not high in the first cycle after the core leaves reset");
+        check(report_ready_seen, "report_ready is not high in the first cycle after the core leaves reset");
       end
     end
     if (report_valid && !sample_report_ready) report_stall_cycles = report_stall_cycles + 1;
@@ -918,7 +926,6 @@ module csi_engine_tb;
   int report_gap_max;
   int report_gap_percent;
   int report_gap;
-  bit report_hold;
 
   function automatic bit report_busy();
     return report_job_active || report_jobs.size() > 0 || report_valid;
@@ -934,7 +941,7 @@ module csi_engine_tb;
         report_job_position = report_job_position + 1;
         if (report_job_position >= report_job_length) report_job_active = 0;
       end
-      if (!report_valid && !report_hold) begin
+      if (!report_valid) begin
         if (report_gap > 0) begin
           report_gap = report_gap - 1;
         end else begin
@@ -1022,9 +1029,17 @@ module csi_engine_tb;
   int ahb_core_waits_max;
 
   always @(negedge hclk) begin
-    bus_ready_sample = hreadyout;
+    bus_ready_sample = hready;
     bus_resp_sample = hresp;
     bus_rdata_sample = hrdata;
+  end
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      bus_data_phase <= 0;
+    end else if (bus_ready_sample) begin
+      bus_data_phase <= hsel && htrans[1];
+    end
   end
 
   task automatic hclk_step();
@@ -1050,9 +1065,9 @@ module csi_engine_tb;
   endfunction
 
   // One AHB-Lite transfer. Without immediate, the address phase is driven after the next hclk edge.
-  task automatic ahb_transfer(input logic [11:0] address, input bit write, input logic [31:0] wdata,
-                              input logic [2:0] size, input bit immediate,
-                              output logic [31:0] rdata, output int response);
+  task automatic ahb_perform(input logic [11:0] address, input bit write, input logic [31:0] wdata,
+                             input logic [2:0] size, input bit immediate,
+                             output logic [31:0] rdata, output int response);
     int guard;
     bit previous_error;
     rdata = 0;
@@ -1124,6 +1139,64 @@ module csi_engine_tb;
     if (address >= REG_CONTROL && address < 12'h040 && ahb_waits > ahb_core_waits_max) ahb_core_waits_max = ahb_waits;
   endtask
 
+  // A single master process performs every transfer, so its code exists once
+  int ahb_requests;
+  int ahb_served;
+  logic [11:0] ahb_request_address;
+  bit ahb_request_write;
+  logic [31:0] ahb_request_wdata;
+  logic [2:0] ahb_request_size;
+  bit ahb_request_immediate;
+  bit ahb_request_okay;                           // the transfer must end with OKAY
+  bit ahb_request_compare;                        // and read the expected value
+  logic [31:0] ahb_request_expected;
+  logic [31:0] ahb_request_mask;
+  logic [31:0] ahb_reply_data;
+  int ahb_reply_response;
+
+  task automatic ahb_master();
+    forever begin
+      wait (ahb_served != ahb_requests);
+      ahb_perform(ahb_request_address, ahb_request_write, ahb_request_wdata, ahb_request_size, ahb_request_immediate,
+                  ahb_reply_data, ahb_reply_response);
+      if (ahb_request_okay) begin
+        checks = checks + 1;
+        if (ahb_reply_response != AHB_OKAY) begin
+          fail($sformatf("%s of %03h ends with %s", ahb_request_write ? "write" : "read", ahb_request_address,
+                         response_text(ahb_reply_response)));
+        end else if (ahb_request_compare && (ahb_reply_data & ahb_request_mask) != (ahb_request_expected & ahb_request_mask)) begin
+          fail($sformatf("register %03h reads %08h, expected %08h (mask %08h)", ahb_request_address, ahb_reply_data,
+                         ahb_request_expected, ahb_request_mask));
+        end
+      end
+      ahb_served = ahb_requests;
+    end
+  endtask
+
+  task automatic ahb_call(input logic [11:0] address, input bit write, input logic [31:0] wdata, input logic [2:0] size,
+                          input bit immediate, input bit okay, input bit compare, input logic [31:0] expected,
+                          input logic [31:0] mask);
+    ahb_request_address = address;
+    ahb_request_write = write;
+    ahb_request_wdata = wdata;
+    ahb_request_size = size;
+    ahb_request_immediate = immediate;
+    ahb_request_okay = okay;
+    ahb_request_compare = compare;
+    ahb_request_expected = expected;
+    ahb_request_mask = mask;
+    ahb_requests = ahb_requests + 1;
+    wait (ahb_served == ahb_requests);
+  endtask
+
+  task automatic ahb_transfer(input logic [11:0] address, input bit write, input logic [31:0] wdata,
+                              input logic [2:0] size, input bit immediate,
+                              output logic [31:0] rdata, output int response);
+    ahb_call(address, write, wdata, size, immediate, 0, 0, 0, 0);
+    rdata = ahb_reply_data;
+    response = ahb_reply_response;
+  endtask
+
   // Address phase taken exactly at the given hclk edge
   task automatic ahb_at_edge(input int target_edge, input logic [11:0] address, input bit write, input logic [31:0] wdata,
                              output logic [31:0] rdata, output int response);
@@ -1134,23 +1207,16 @@ module csi_engine_tb;
   endtask
 
   task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
-    int response;
-    ahb_transfer(address, 0, 0, 3'b010, 0, data, response);
-    check(response == AHB_OKAY, $sformatf("read of %03h ends with %s", address, response_text(response)));
+    ahb_call(address, 0, 0, 3'b010, 0, 1, 0, 0, 0);
+    data = ahb_reply_data;
   endtask
 
   task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
-    int response;
-    logic [31:0] ignored;
-    ahb_transfer(address, 1, data, 3'b010, 0, ignored, response);
-    check(response == AHB_OKAY, $sformatf("write of %03h ends with %s", address, response_text(response)));
+    ahb_call(address, 1, data, 3'b010, 0, 1, 0, 0, 0);
   endtask
 
   task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
-    logic [31:0] data;
-    ahb_read(address, data);
-    check((data & mask) == (expected & mask),
-          $sformatf("register %03h reads %08h, expected %08h (mask %08h)", address, data, expected, mask));
+    ahb_call(address, 0, 0, 3'b010, 0, 1, 1, expected, mask);
   endtask
 
   // Write then read with the read's address phase in the write's data phase
@@ -1190,9 +1256,6 @@ module csi_engine_tb;
 
   // RESETS
   real minimum_reset_ns;
-  int core_reset_assert_cycle;
-  int core_reset_release_cycle;
-  int core_reset_assert_hclk;
   int core_reset_release_hclk;
   int hclk_reset_release_hclk;
   int core_resets;
@@ -1200,8 +1263,6 @@ module csi_engine_tb;
 
   function automatic void assert_core_reset();
     core_rst_n = 0;
-    core_reset_assert_cycle = core_cycle;
-    core_reset_assert_hclk = hclk_cycle;
     closed_from = core_cycle + 4;
     flush_cycle = core_cycle + 4;
     closed_until = NEVER;
@@ -1211,10 +1272,9 @@ module csi_engine_tb;
 
   function automatic void release_core_reset();
     core_rst_n = 1;
-    core_reset_release_cycle = core_cycle;
     core_reset_release_hclk = hclk_cycle;
     closed_until = core_cycle + 4;
-    ready_deadline = core_cycle + 6;
+    ready_deadline = core_cycle + 5;
     query_ready_seen = 0;
     report_ready_seen = 0;
   endfunction
@@ -1333,12 +1393,12 @@ module csi_engine_tb;
     waited = 0;
     forever begin
       pending = 0;
-      foreach (rebuild_due[user]) if (rebuild_due[user]) pending = pending + 1;
+      for (int user = 0; user < user_count; user++) if (rebuild_due[user]) pending = pending + 1;
       if (pending == 0) return;
       core_step();
       waited = waited + 1;
       if (waited > timeout) begin
-        foreach (rebuild_due[user]) begin
+        for (int user = 0; user < user_count; user++) begin
           if (rebuild_due[user]) fail($sformatf("user %0d (version %0d) not rebuilt after its report", user, due_version[user]));
         end
         return;
@@ -1388,7 +1448,7 @@ module csi_engine_tb;
 
   task automatic check_user_registers();
     logic [63:0] valid;
-    for (int user = 0; user < USERS; user++) valid[user] = current_mask[user] != HAS_STALE;
+    for (int user = 0; user < user_count; user++) valid[user] = current_mask[user] != HAS_STALE;
     expect_register(REG_VALID_LO, valid[31:0], '1);
     expect_register(REG_VALID_HI, valid[63:32], '1);
     expect_register(REG_UPDATING_LO, 0, '1);
@@ -1485,7 +1545,7 @@ module csi_engine_tb;
     query_pick = PICK_ALL;
     query_run = 1;
     busy_start_ns = $realtime;
-    for (user = 0; user < USERS; user++) begin
+    for (user = 0; user < user_count; user++) begin
       send_good(user, 0);
       version[user] = 0;
     end
@@ -1632,7 +1692,6 @@ module csi_engine_tb;
     int interrupted_before;
     int waited;
     int stop_after [4];
-    logic [31:0] data;
     for (int user = 8; user < 16; user++) begin
       bank_users.push_back(user);
       send_good(user, 0);
@@ -2024,7 +2083,6 @@ module csi_engine_tb;
   // TEST: REGISTERS
   task automatic test_registers();
     logic [31:0] data;
-    logic [31:0] control;
     int response;
     int users [$];
     int queries_before;
@@ -2237,6 +2295,54 @@ module csi_engine_tb;
     first_access_after_core_reset();
     check_reset_registers();
     check_counters(1);
+
+    // test_mode bypasses the reset synchronizers: reset acts at the next edge and ends at once
+    weight_ready_mode = READY_HIGH;
+    core_step();
+    #(DRIVE_DELAY_NS);
+    test_mode = 1;
+    send_good(5, 1);
+    wait_reports();
+    core_step();
+    #(safe_delay(0.3));
+    core_rst_n = 0;
+    core_resets = core_resets + 1;
+    closed_from = core_cycle + 2;
+    flush_cycle = core_cycle + 2;
+    closed_until = NEVER;
+    ready_deadline = NEVER;
+    wait_cycles(3);
+    #(safe_delay(0.3));
+    core_rst_n = 1;
+    core_reset_release_hclk = hclk_cycle;
+    closed_until = core_cycle + 1;
+    ready_deadline = core_cycle + 3;
+    query_ready_seen = 0;
+    report_ready_seen = 0;
+    wait_hclk(3);
+    check_reset_registers();
+    send_good(5, 0);
+    wait_reports();
+    query_pick = PICK_USER;
+    query_target = 5;
+    query_run = 1;
+    wait_cycles(20 * pair_interval);
+    quiesce(1);
+    hclk_step();
+    #(safe_delay(0.3));
+    assert_hclk_reset();
+    wait_hclk(2);
+    #(safe_delay(0.3));
+    release_hclk_reset();
+    ahb_transfer(REG_CONTROL, 1, 32'h3, 3'b010, 1, data, response);
+    check(response == AHB_OKAY, "first write after an hclk reset in test_mode fails");
+    expect_register(REG_CONTROL, 32'h3, '1);
+    ahb_write(REG_CONTROL, 32'h7);
+    check_counters(1);
+    check_user_registers();
+    core_step();
+    #(DRIVE_DELAY_NS);
+    test_mode = 0;
     check(bad_size_count >= 20 && results_checked >= 200, "register run checked too little");
   endtask
 
@@ -2418,7 +2524,6 @@ module csi_engine_tb;
     report_job_position = 0;
     report_job_length = 0;
     report_gap = 0;
-    report_hold = 0;
     result_ready_hold = 0;
     result_ready_percent = 50;
     result_ready_high_max = 1;
@@ -2434,9 +2539,12 @@ module csi_engine_tb;
     core_resets = 0;
     hclk_resets = 0;
     ahb_address_edge = 0;
+    ahb_requests = 0;
+    ahb_served = 0;
     ahb_waits = 0;
     ahb_core_waits_max = 0;
     bus_ready_sample = 0;
+    bus_data_phase = 0;
     bus_resp_sample = 0;
     bus_rdata_sample = 0;
     sample_query_ready = 0;
@@ -2447,7 +2555,8 @@ module csi_engine_tb;
     sample_weight_data = 0;
     foreach (scenario_hits[index]) scenario_hits[index] = 0;
     for (int counter = 0; counter < COUNTERS; counter++) bench_count[counter] = 0;
-    for (int user = 0; user < USERS; user++) begin
+    user_count = USERS;
+    for (int user = 0; user < user_count; user++) begin
       current_mask[user] = HAS_STALE;
       extra_mask[user] = 0;
       extra_until[user] = -1;
@@ -2499,6 +2608,7 @@ module csi_engine_tb;
       result_ready_driver();
       weight_ready_driver();
       background_reports();
+      ahb_master();
       watchdog();
     join_none
 
