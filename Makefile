@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/csi_engine.toml
 VARIANT ?= base
 
-.PHONY: all model sim ci early check signoff clean
+.PHONY: all model sim mutants coverage ci early signoff clean
 
 all: place
 
@@ -19,7 +19,31 @@ model:
 sim:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
+
 include flow/flow.mk
+
+# CONSTRAINTS AND TAPS ON THE PLACED DATABASE
+early: place
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early-$(VARIANT)
+
+# CONTINUOUS INTEGRATION
+# The vectors must be those that the model writes, and the bench, its
+# mutants and coverage pass before the flow runs through placement.
+ci:
+	$(MAKE) model
+	git diff --exit-code -- tests/cases
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) flow-ci
+	$(MAKE) early
+
+# WHOLE SIGN-OFF
+signoff: finish
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT)
 
 clean:
 	rm -rf build/orfs build/signoff

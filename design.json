@@ -17,6 +17,7 @@
     "rtl/correlator_lane.sv",
     "rtl/lane_combiner.sv",
     "rtl/eigen_synthesizer.sv",
+    "rtl/result_port.sv",
     "rtl/result_buffer.sv",
     "rtl/ahb_slave.sv",
     "rtl/core_regs.sv",

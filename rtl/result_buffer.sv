@@ -174,15 +174,17 @@ module result_buffer (
   end
 
   // SKID BUFFER
-  logic        skid_pop;
   logic        pop_when_ready;
   logic        pop_when_held;
   logic [31:0] skid_head;
+  logic [1:0]  read_index_when_ready;
+  logic [1:0]  read_index_when_held;
+  logic [2:0]  count_when_ready;
+  logic [2:0]  count_when_held;
 
   assign skid_head = skid_entry[skid_read_index];
   assign pop_when_ready = skid_nonempty;
   assign pop_when_held = skid_nonempty & !result_valid;
-  assign skid_pop = result_ready ? pop_when_ready : pop_when_held;
 
   always_ff @(posedge clk) begin
     if (skid_push) begin
@@ -193,18 +195,19 @@ module result_buffer (
   always_ff @(posedge clk) begin
     if (rst) begin
       skid_write_index <= 2'd0;
-      skid_read_index <= 2'd0;
-      skid_count <= 3'd0;
     end else begin
       skid_write_index <= skid_write_index + 2'(skid_push);
-      skid_read_index <= skid_read_index + 2'(skid_pop);
-      skid_count <= skid_count + 3'(skid_push) - 3'(skid_pop);
     end
   end
 
+  assign read_index_when_ready = rst ? 2'd0 : skid_read_index + 2'(pop_when_ready);
+  assign read_index_when_held = rst ? 2'd0 : skid_read_index + 2'(pop_when_held);
+  assign count_when_ready = rst ? 3'd0 : skid_count + 3'(skid_push) - 3'(pop_when_ready);
+  assign count_when_held = rst ? 3'd0 : skid_count + 3'(skid_push) - 3'(pop_when_held);
+
   // RESULT REGISTER
   // result_ready selects between two prepared next states, so it passes
-  // through one level of logic before these flops and the skid pop.
+  // through one level of logic before these flops and the skid read state.
   logic        candidate_valid;
   logic [31:0] candidate_data;
   logic        valid_when_ready;
@@ -217,10 +220,22 @@ module result_buffer (
   assign valid_when_held = (result_valid | candidate_valid) & !rst_port;
   assign data_when_held = result_valid ? result_data : candidate_data;
 
-  always_ff @(posedge clk) begin
-    result_valid <= result_ready ? valid_when_ready : valid_when_held;
-    result_data <= result_ready ? candidate_data : data_when_held;
-  end
+  result_port u_result_port (
+    .clk                   (clk),
+    .result_ready          (result_ready),
+    .valid_when_ready      (valid_when_ready),
+    .valid_when_held       (valid_when_held),
+    .data_when_ready       (candidate_data),
+    .data_when_held        (data_when_held),
+    .read_index_when_ready (read_index_when_ready),
+    .read_index_when_held  (read_index_when_held),
+    .count_when_ready      (count_when_ready),
+    .count_when_held       (count_when_held),
+    .result_valid          (result_valid),
+    .result_data           (result_data),
+    .skid_read_index       (skid_read_index),
+    .skid_count            (skid_count)
+  );
 
   // EVENTS
   // The transfer is counted one cycle late from a copy of result_ready, to
