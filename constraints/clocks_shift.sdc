@@ -1,0 +1,9 @@
+# CLOCKS
+set core_period 10000
+set hclk_period 10000
+create_clock -name core_clk -period $core_period [matching_ports core_clk]
+create_clock -name hclk -period $hclk_period [matching_ports hclk]
+
+# UNCERTAINTY
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]

@@ -1,0 +1,75 @@
+export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
+export FLOW_DIR := $(PROJECT_DIR)/flow
+
+export DESIGN_NAME = csi_engine
+export DESIGN_NICKNAME = csi_engine
+export PLATFORM = asap7
+
+# SOURCES
+# The macros' behavioural models stay out of synthesis, so the platform's
+# Liberty views make them black boxes.
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+
+# CONSTRAINTS
+# The flow's own SDC leaves scan_en free, so that shift paths get hold repair.
+export CSI_SDC = $(PROJECT_DIR)/constraints/csi_engine_flow.sdc
+export SDC_FILE = $(CSI_SDC)
+export ABC_CLOCK_PERIOD_IN_PS = 888.888
+
+# MACROS
+MACRO_NAMES = fakeram_256x64 fakeram7_128x64 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
+
+# CORNERS
+# The fakeram views are typical only, so the same file serves both corners
+# and the SDC derates them.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# LVT first gives the flops and clock buffers. The stock adder map and ABC's
+# area script left multipliers too slow for the core clock.
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# FLOORPLAN
+export OUTLINE ?= base
+export TARGET_UTILIZATION = 46
+export DIE_ASPECT_RATIO = 1.6
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/port_regions.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 0.54
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/check_floorplan_stage.tcl
+
+# PLACEMENT
+# The band above the report store carries most of the logic, so the global
+# density target is the band's own.
+export PLACE_DENSITY = 0.58
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place_stage.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 20
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

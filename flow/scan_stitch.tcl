@@ -1,0 +1,121 @@
+# SCAN STITCHING
+# Scan flops are chained by location after global placement: chains 0 to 6
+# on core_clk, chain 7 on hclk. Each core_clk chain takes one horizontal band
+# of flops, runs east along its lower half and back west along its upper
+# half, so that it starts and ends near the west scan pins.
+set block [ord::get_db_block]
+set core_chains 7
+
+# Clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_out"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+set flops {core_clk {} hclk {}}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set root [clock_root [$inst findITerm CLK]]
+  if {![dict exists $flops $root]} {
+    error "scan flop [$inst getName] is clocked from '$root', not core_clk or hclk"
+  }
+  set box [$inst getBBox]
+  dict lappend flops $root [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+}
+
+# CHAIN ORDER
+proc serpentine {entries} {
+  set entries [lsort -real -index 1 $entries]
+  set half [expr {[llength $entries] / 2}]
+  set lower [lsort -real -index 0 [lrange $entries 0 [expr {$half - 1}]]]
+  set upper [lsort -real -decreasing -index 0 [lrange $entries $half end]]
+  return [concat $lower $upper]
+}
+
+set chains {}
+set core_flops [lsort -real -decreasing -index 1 [dict get $flops core_clk]]
+set count [llength $core_flops]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set first [expr {$chain * $count / $core_chains}]
+  set last [expr {($chain + 1) * $count / $core_chains - 1}]
+  lappend chains [serpentine [lrange $core_flops $first $last]]
+}
+lappend chains [serpentine [dict get $flops hclk]]
+
+# CONNECTIONS
+# The RTL ties scan_out low; the tie is removed and the port moved to the
+# last flop's output net.
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set members [lindex $chains $chain]
+  if {![llength $members]} {
+    error "scan chain $chain has no flops"
+  }
+  set previous [port_net "scan_in\[$chain\]"]
+  foreach entry $members {
+    set inst [lindex $entry 2]
+    [$inst findITerm SI] connect $previous
+    set previous [output_net $inst]
+  }
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous
+  if {$tied ne "NULL" && ![llength [$tied getBTerms]]} {
+    foreach iterm [$tied getITerms] {
+      set tie [$iterm getInst]
+      if {[string match TIE* [[$tie getMaster] getName]] && [llength [$tied getITerms]] == 1} {
+        odb::dbInst_destroy $tie
+      }
+    }
+    if {![llength [$tied getITerms]]} {
+      odb::dbNet_destroy $tied
+    }
+  }
+  puts "Scan chain $chain: [llength $members] flops"
+}
