@@ -69,7 +69,9 @@
       "+test=hclk_reset",
       "+test=both_resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=registers",
-      "+test=ahb_core_reset"
+      "+test=ahb_core_reset",
+      "+test=rebuild_order",
+      "+test=report_edges"
     ]
   },
   "spec": "doc/specification.rst",

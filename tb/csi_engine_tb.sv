@@ -16,8 +16,9 @@ module csi_engine_tb;
   localparam int FAILURE_LIMIT = 8;
   localparam int NEVER = 32'h7fff_ffff;
 
-  // A report completes at the end of the write pipeline, some cycles after its last word is taken, so a
-  // query taken within this many cycles of the last word may still see the state before the report.
+  // A report completes at the end of the write pipeline, some cycles after its last word is taken, so a query
+  // taken within this many cycles of the last word may still see the state before the report. The specification
+  // gives no count of cycles, so this is only a bound, and the order of the results is checked exactly.
   localparam int COMPLETION_WINDOW = 100;
 
   // Words of an interrupted rebuild that were already in flight when the update was seen may still leave.
@@ -65,6 +66,7 @@ module csi_engine_tb;
   localparam int OUTCOME_TRUNCATED = 1;
   localparam int OUTCOME_MALFORMED = 2;
   localparam int STRAY_WORD = -1;
+  localparam int HEADER_ONLY = -2;                // less the user: that user's header carrying report_last
 
   // AHB RESPONSES
   localparam int AHB_OKAY = 0;
@@ -78,6 +80,7 @@ module csi_engine_tb;
   localparam int PICK_BANK = 2;
   localparam int PICK_SET = 3;
   localparam int PICK_SEQUENCE = 4;
+  localparam int PICK_LIST = 5;
 
   // READY PATTERNS
   localparam int READY_HIGH = 0;
@@ -119,10 +122,11 @@ module csi_engine_tb;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
 
-  // Interconnect: the slave's own ready during its data phase, else the default slave's
+  // Interconnect: the slave's own ready during its data phase, else that of another slave on the bus
   logic bus_data_phase;
+  logic other_slave_wait;
 
-  assign hready = bus_data_phase ? hreadyout : 1'b1;
+  assign hready = bus_data_phase ? hreadyout : !other_slave_wait;
 
   csi_engine dut (
     .core_clk     (core_clk),
@@ -379,6 +383,15 @@ module csi_engine_tb;
   logic [2:0] prior_mask [USERS];
   int prior_until [USERS];
   int stale_in_window [USERS];
+  int report_end_count [USERS];
+  int report_end_cycle [USERS];
+
+  // Results on a user follow its updates in order: the state before the header, then stale, then the new report.
+  // Phase 0, 1 and 2 of an update, and the highest phase seen so far in each update.
+  int update_count [USERS];
+  logic [2:0] before_mask [USERS];
+  int phase_update [USERS];
+  int phase_seen [USERS];
 
   function automatic logic [2:0] user_mask(int user);
     logic [2:0] mask;
@@ -424,6 +437,8 @@ module csi_engine_tb;
   int close_queries;
   int report_stall_cycles;
   int report_words_taken;
+  int last_report_fire_cycle;
+  int update_order_checks;
   int result_stall_cycles;
   int query_full_cycles;
   int outstanding_peak;
@@ -452,10 +467,17 @@ module csi_engine_tb;
     logic [2:0] mask_a;
     logic [2:0] mask_b;
     logic [1:0] window;
+    logic [2:0] before_a;
+    logic [2:0] after_a;
+    logic [2:0] before_b;
+    logic [2:0] after_b;
+    logic [15:0] update_a;
+    logic [15:0] update_b;
     logic [31:0] cycle;
   } query_entry_t;
 
   query_entry_t scoreboard [$];
+  logic [31:0] last_result;
 
   // unpacker model
   bit unpack_open;
@@ -502,6 +524,8 @@ module csi_engine_tb;
       done_cycle[user] = -1;
       prior_mask[user] = 0;
       prior_until[user] = -1;
+      before_mask[user] = 0;
+      phase_update[user] = -1;
     end
     unpack_open = 0;
     stream_open = 0;
@@ -517,24 +541,6 @@ module csi_engine_tb;
     core_live = 1;
   endfunction
 
-  // A query may be decoded some cycles after it is taken, so queries taken shortly before a change of a user's
-  // state may see the new state too
-  function automatic void widen_recent_queries(int user, logic [2:0] mask);
-    int index;
-    index = scoreboard.size() - 1;
-    while (index >= 0 && int'(scoreboard[index].cycle) >= core_cycle - (pair_interval + 2)) begin
-      if (scoreboard[index].word[5:0] == 6'(user)) begin
-        scoreboard[index].mask_a = scoreboard[index].mask_a | mask;
-        scoreboard[index].window[0] = 1;
-      end
-      if (scoreboard[index].word[12:7] == 6'(user)) begin
-        scoreboard[index].mask_b = scoreboard[index].mask_b | mask;
-        scoreboard[index].window[1] = 1;
-      end
-      index = index - 1;
-    end
-  endfunction
-
   // REPORT WORDS
   function automatic void report_start_event(logic [63:0] data, int id);
     int user;
@@ -546,8 +552,9 @@ module csi_engine_tb;
     unpack_id = id;
     prior_mask[user] = user_mask(user) & (HAS_V0 | HAS_V1);
     prior_until[user] = core_cycle;
+    before_mask[user] = user_mask(user);
+    update_count[user] = update_count[user] + 1;
     current_mask[user] = user_mask(user) | HAS_STALE;
-    widen_recent_queries(user, HAS_STALE);
     update_active[user] = 1;
     update_header_cycle[user] = core_cycle;
     rebuild_due[user] = 0;
@@ -574,6 +581,8 @@ module csi_engine_tb;
       check(outcome == (kind <= KIND_EARLY_FIRST ? OUTCOME_TRUNCATED : OUTCOME_MALFORMED),
             $sformatf("bad report %0d ends unlike its kind %0d", unpack_id, kind));
     end
+    report_end_count[user] = report_end_count[user] + 1;
+    report_end_cycle[user] = core_cycle;
     extra_mask[user] = user_mask(user);
     extra_until[user] = core_cycle + COMPLETION_WINDOW;
     if (outcome == OUTCOME_DONE && unpack_id >= 0 && unpack_id < GOOD_REPORTS) begin
@@ -591,7 +600,6 @@ module csi_engine_tb;
       expected_error = expected_error | ((outcome == OUTCOME_TRUNCATED) ? 4'b0001 : 4'b0010);
       reports_failed = reports_failed + 1;
     end
-    widen_recent_queries(user, current_mask[user]);
     update_active[user] = 0;
     unpack_open = 0;
   endfunction
@@ -644,6 +652,12 @@ module csi_engine_tb;
     entry.mask_a = user_mask(user_a);
     entry.mask_b = user_mask(user_b);
     entry.window = {user_in_window(user_b), user_in_window(user_a)};
+    entry.before_a = user_in_window(user_a) ? before_mask[user_a] : 3'b000;
+    entry.after_a = (user_in_window(user_a) && !update_active[user_a]) ? current_mask[user_a] : 3'b000;
+    entry.before_b = user_in_window(user_b) ? before_mask[user_b] : 3'b000;
+    entry.after_b = (user_in_window(user_b) && !update_active[user_b]) ? current_mask[user_b] : 3'b000;
+    entry.update_a = 16'(update_count[user_a]);
+    entry.update_b = 16'(update_count[user_b]);
     entry.cycle = core_cycle;
     scoreboard.push_back(entry);
     bench_count[COUNT_QUERIES] = bench_count[COUNT_QUERIES] + 1;
@@ -652,13 +666,30 @@ module csi_engine_tb;
     query_gap_seen = 0;
   endfunction
 
-  function automatic bit result_allowed(query_entry_t entry, logic [31:0] result, output string allowed);
+  // Phase of a version (v0, v1, stale) within an update, -1 where the phase cannot be told
+  function automatic int version_phase(int version, logic [2:0] earlier, logic [2:0] later);
+    if (earlier[version] && later[version]) return -1;
+    if (earlier[version]) return 0;
+    if (later[version]) return 2;
+    if (version == 2) return 1;
+    return -1;
+  endfunction
+
+  // Bit p of a phase set is phase p, bit 3 a phase that cannot be told
+  function automatic logic [3:0] phase_bit(int phase);
+    return (phase < 0) ? 4'b1000 : 4'(1 << phase);
+  endfunction
+
+  function automatic bit result_allowed(query_entry_t entry, logic [31:0] result, output string allowed,
+                                        output logic [3:0] phases_a, output logic [3:0] phases_b);
     logic [7:0] tag;
     logic [31:0] candidate;
     bit found;
     tag = entry.word[31:24];
     allowed = "";
     found = 0;
+    phases_a = 0;
+    phases_b = 0;
     if (entry.word[17:14] >= 4'(SUBBANDS)) begin
       candidate = {tag, 2'd3, 22'd0};
       allowed = $sformatf("%08h", candidate);
@@ -674,11 +705,35 @@ module csi_engine_tb;
             candidate = {tag, query_table[5 * int'(entry.index) + 1 + 2 * version_a + version_b][23:0]};
           end
           allowed = {allowed, $sformatf(" %08h", candidate)};
-          if (result == candidate) found = 1;
+          if (result == candidate) begin
+            found = 1;
+            phases_a = phases_a | phase_bit(version_phase(version_a, entry.before_a, entry.after_a));
+            phases_b = phases_b | phase_bit(version_phase(version_b, entry.before_b, entry.after_b));
+          end
         end
       end
     end
     return found;
+  endfunction
+
+  // A result whose phase is known may not fall behind an earlier result of the same update
+  function automatic void note_phase(int user, int update, logic [3:0] phases, logic [31:0] result);
+    int phase;
+    if (!$onehot(phases) || phases[3]) return;
+    phase = $clog2(int'(phases));
+    checks = checks + 1;
+    update_order_checks = update_order_checks + 1;
+    if (phase_update[user] == update && phase < phase_seen[user]) begin
+      fail($sformatf("result %08h shows %s of user %0d after a result that showed %s", result,
+                     (phase == 0) ? "the state before its update" : "a stale state", user,
+                     (phase_seen[user] == 2) ? "the new report" : "a stale state"));
+    end
+    if (phase_update[user] != update) begin
+      phase_update[user] = update;
+      phase_seen[user] = phase;
+    end else if (phase > phase_seen[user]) begin
+      phase_seen[user] = phase;
+    end
   endfunction
 
   function automatic void result_event(logic [31:0] result);
@@ -686,11 +741,14 @@ module csi_engine_tb;
     string allowed;
     bit matched;
     int latency;
+    logic [3:0] phases_a;
+    logic [3:0] phases_b;
     if (scoreboard.size() == 0) begin
       fail($sformatf("result %08h sent with no query outstanding", result));
       return;
     end
     entry = scoreboard.pop_front();
+    last_result = result;
     latency = core_cycle - int'(entry.cycle);
     if (latency < latency_min) latency_min = latency;
     if (latency > latency_max) latency_max = latency;
@@ -700,10 +758,15 @@ module csi_engine_tb;
       fail($sformatf("result %08h carries tag %02h where query %08h (tag %02h) is next: lost, duplicated or reordered",
                      result, result[31:24], entry.word, entry.word[31:24]));
     end else begin
-      matched = result_allowed(entry, result, allowed);
+      matched = result_allowed(entry, result, allowed, phases_a, phases_b);
       if (!matched) begin
         fail($sformatf("result %08h for query %08h (user %0d %s, user %0d %s), allowed:%s", result, entry.word,
                        entry.word[5:0], mask_text(entry.mask_a), entry.word[12:7], mask_text(entry.mask_b), allowed));
+      end else if (entry.word[17:14] < 4'(SUBBANDS)) begin
+        if (entry.window[0]) note_phase(int'(entry.word[5:0]), int'(entry.update_a), phases_a, result);
+        if (entry.window[1] && entry.word[12:7] != entry.word[5:0]) begin
+          note_phase(int'(entry.word[12:7]), int'(entry.update_b), phases_b, result);
+        end
       end
     end
     status_seen[result[23:22]] = status_seen[result[23:22]] + 1;
@@ -838,11 +901,14 @@ module csi_engine_tb;
       if (query_valid) query_full_cycles = query_full_cycles + 1;
     end
     if (!query_valid) query_gap_seen = 1;
+    // A query taken at the edge of a header sees the state before it, and one taken with the last word of a
+    // report cannot see its completion, so the query goes first.
+    if (query_fire) query_event(query_data, query_index);
     if (report_fire) begin
       report_words_taken = report_words_taken + 1;
+      last_report_fire_cycle = core_cycle;
       report_word_event(report_first, report_last, report_data, report_job_id);
     end
-    if (query_fire) query_event(query_data, query_index);
     if (result_fire) result_event(sample_result_data);
     if (sample_weight_valid && (!weight_on_port || weight_fire_before)) port_word_since = core_cycle;
     weight_on_port = sample_weight_valid;
@@ -860,6 +926,7 @@ module csi_engine_tb;
   int query_pick;
   int query_target;
   int query_set [$];
+  int query_list [$];
   int query_sequence_next;
   int query_sequence_end;
   int query_gap_max;
@@ -877,6 +944,7 @@ module csi_engine_tb;
         user = query_set[random_below(query_set.size())];
         return by_user[user][random_below(by_user[user].size())];
       end
+      PICK_LIST: return query_list[random_below(query_list.size())];
       PICK_SEQUENCE: begin
         user = query_sequence_next;
         query_sequence_next = (query_sequence_next + 1 >= query_sequence_end) ? 0 : query_sequence_next + 1;
@@ -954,6 +1022,8 @@ module csi_engine_tb;
           if (report_job_active) begin
             if (report_job_id >= 0) begin
               word = report_word_table[report_start[report_job_id] + report_job_position];
+            end else if (report_job_id <= HEADER_ONLY) begin
+              word = {2'b00, 1'b1, 1'b1, 4'hA, 54'd0, 6'(HEADER_ONLY - report_job_id)};
             end else begin
               word = {2'b00, 1'b0, random_percent(20), random32(), random32()};
             end
@@ -1254,6 +1324,162 @@ module csi_engine_tb;
     rdata = bus_rdata_sample;
   endtask
 
+  // PIPELINED TRANSFERS
+  // Each address phase is driven in the data phase of the transfer before it. A transfer to another slave holds
+  // hready low for its wait states while the next address phase waits on the bus, and during such waits the
+  // master may drive IDLE with any address and size before it turns to NONSEQ.
+  typedef struct {
+    bit own;
+    logic [11:0] address;
+    bit write;
+    logic [31:0] wdata;
+    logic [2:0] size;
+    int other_waits;
+    int idle_cycles;
+    int response;
+    bit compare;
+    logic [31:0] expected;
+  } bus_item_t;
+
+  bus_item_t bus_items [$];
+
+  function automatic void bus_own(logic [11:0] address, bit write, logic [31:0] wdata, logic [2:0] size, int response,
+                                  logic [31:0] expected = 0, int idle_cycles = 0);
+    bus_item_t item;
+    item.own = 1;
+    item.address = address;
+    item.write = write;
+    item.wdata = wdata;
+    item.size = size;
+    item.other_waits = 0;
+    item.idle_cycles = idle_cycles;
+    item.response = response;
+    item.compare = !write && response == AHB_OKAY;
+    item.expected = expected;
+    bus_items.push_back(item);
+  endfunction
+
+  function automatic void bus_other(int waits);
+    bus_item_t item;
+    item.own = 0;
+    item.address = 12'(random32());
+    item.write = random32() % 2 == 1;
+    item.wdata = 0;
+    item.size = 3'b010;
+    item.other_waits = waits;
+    item.idle_cycles = 0;
+    item.response = AHB_OKAY;
+    item.compare = 0;
+    item.expected = 0;
+    bus_items.push_back(item);
+  endfunction
+
+  function automatic void bus_item_done(int index, bit error_first, int waits);
+    bus_item_t item;
+    int response;
+    string name;
+    item = bus_items[index];
+    name = $sformatf("pipelined %s %0d of %03h with hsize %0d", item.write ? string'("write") : string'("read"), index,
+                     item.address, item.size);
+    response = bus_resp_sample ? AHB_ERROR : AHB_OKAY;
+    if (bus_resp_sample) begin
+      check(error_first, $sformatf("ERROR response to %s lacks its first cycle", name));
+    end else begin
+      check(!error_first, $sformatf("hresp to %s rises for one cycle without an ERROR response", name));
+    end
+    check(response == item.response, $sformatf("%s ends with %s after %0d wait states, expected %s", name,
+                                               response_text(response), waits, response_text(item.response)));
+    if (response == AHB_OKAY && item.compare) begin
+      check(bus_rdata_sample == item.expected, $sformatf("%s reads %08h, expected %08h", name, bus_rdata_sample,
+                                                         item.expected));
+    end
+  endfunction
+
+  // Without immediate, the first address phase is driven after the next hclk edge
+  task automatic ahb_sequence(input bit immediate);
+    int next;
+    int address_item;
+    int data_item;
+    int idle_left;
+    int waits_left;
+    int data_waits;
+    int guard;
+    bit address_real;
+    bit error_first;
+    logic [31:0] junk;
+    next = 0;
+    address_item = -1;
+    data_item = -1;
+    idle_left = 0;
+    waits_left = 0;
+    data_waits = 0;
+    error_first = 0;
+    guard = 0;
+    if (!immediate) begin
+      hclk_step();
+      #(DRIVE_DELAY_NS - CHECK_DELAY_NS);
+    end
+    forever begin
+      // drive
+      if (address_item < 0 && next < bus_items.size()) begin
+        address_item = next;
+        next = next + 1;
+        idle_left = bus_items[address_item].idle_cycles;
+      end
+      address_real = 0;
+      if (address_item >= 0 && idle_left > 0) begin
+        junk = random32();
+        hsel = 1;
+        htrans = 2'b00;
+        haddr = junk[11:0];
+        hwrite = junk[12];
+        hsize = junk[15:13];
+        idle_left = idle_left - 1;
+      end else if (address_item >= 0) begin
+        hsel = bus_items[address_item].own;
+        htrans = 2'b10;
+        haddr = bus_items[address_item].address;
+        hwrite = bus_items[address_item].write;
+        hsize = bus_items[address_item].size;
+        address_real = 1;
+      end else begin
+        bus_idle();
+      end
+      other_slave_wait = data_item >= 0 && !bus_items[data_item].own && waits_left > 0;
+      if (other_slave_wait) waits_left = waits_left - 1;
+      if (data_item >= 0 && bus_items[data_item].own) hwdata = bus_items[data_item].wdata;
+      if (address_item < 0 && data_item < 0) break;
+
+      // edge
+      hclk_step();
+      guard = guard + 1;
+      if (guard > AHB_TIMEOUT) begin
+        fail("pipelined AHB transfers hang");
+        break;
+      end
+      if (bus_ready_sample) begin
+        if (data_item >= 0 && bus_items[data_item].own) bus_item_done(data_item, error_first, data_waits);
+        error_first = 0;
+        data_waits = 0;
+        data_item = -1;
+        if (address_real) begin
+          data_item = address_item;
+          address_item = -1;
+          waits_left = bus_items[data_item].other_waits;
+        end
+      end else if (data_item >= 0 && bus_items[data_item].own) begin
+        check(!error_first,
+              $sformatf("ERROR response to pipelined transfer %0d holds hreadyout low in its second cycle", data_item));
+        error_first = bus_resp_sample;
+        data_waits = data_waits + 1;
+      end
+      #(DRIVE_DELAY_NS - CHECK_DELAY_NS);
+    end
+    bus_idle();
+    other_slave_wait = 0;
+    bus_items.delete();
+  endtask
+
   // RESETS
   real minimum_reset_ns;
   int core_reset_release_hclk;
@@ -1325,6 +1551,10 @@ module csi_engine_tb;
 
   task automatic send_good(input int user, input int version);
     report_jobs.push_back(2 * user + version);
+  endtask
+
+  task automatic send_header_only(input int user);
+    report_jobs.push_back(HEADER_ONLY - user);
   endtask
 
   task automatic send_stray(input int count);
@@ -1406,6 +1636,8 @@ module csi_engine_tb;
     end
   endtask
 
+  logic [31:0] capability_value;
+
   task automatic read_capability();
     logic [31:0] data;
     int response;
@@ -1416,6 +1648,7 @@ module csi_engine_tb;
     lanes = int'(data[3:0]);
     check(lanes >= 2 && lanes <= 4 && data == {8'd1, 4'd0, 4'd13, 8'd64, 4'd0, data[3:0]},
           $sformatf("CAPABILITY reads %08h", data));
+    capability_value = data;
     if (lanes < 2 || lanes > 4) lanes = 3;
     pair_interval = (32 + lanes - 1) / lanes;
     if (test_name == "workload") $display("FIGURE lanes %0d", lanes);
@@ -1928,6 +2161,11 @@ module csi_engine_tb;
     int users [$];
     int scenario;
     int waited;
+    int results_before;
+    int valid_before;
+    int user_a;
+    int user_b;
+    logic [31:0] first_query;
     real length_ns;
     for (int round = 0; round < 16; round++) begin
       scenario = round % 8;
@@ -1948,6 +2186,52 @@ module csi_engine_tb;
     end
     background_run = 0;
     quiesce(1);
+
+    // a reset in each cycle of one query's way through the lanes, then the first queries after it, exactly
+    query_gap_max = 0;
+    result_ready_mode = READY_HIGH;
+    weight_ready_mode = READY_HIGH;
+    for (int offset = 0; offset < pair_interval + 16; offset++) begin
+      // a pair of users with queries between them that give a power with the reports loaded after the reset
+      query_list.delete();
+      for (int base = 37 * offset; query_list.size() == 0 && base < 37 * offset + query_count; base++) begin
+        first_query = query_table[5 * (base % query_count)];
+        users = '{int'(first_query[5:0]), int'(first_query[12:7])};
+        for (int index = 0; index < query_count; index++) begin
+          user_a = int'(query_table[5 * index][5:0]);
+          user_b = int'(query_table[5 * index][12:7]);
+          if (user_a inside {users} && user_b inside {users} && query_table[5 * index][17:14] < 4'(SUBBANDS)
+              && query_table[5 * index + 1 + 2 * ((offset + int'(user_a == users[1]) + 1) % 2)
+                             + (offset + int'(user_b == users[1]) + 1) % 2][23:22] == 2'd0) begin
+            query_list.push_back(index);
+          end
+        end
+      end
+      check(query_list.size() > 0, "no pair of users with queries that give a power");
+      foreach (users[index]) send_good(users[index], (offset + index) % 2);
+      wait_reports();
+      query_pick = PICK_LIST;
+      query_single = 1;
+      waited = 0;
+      while (!query_fire && waited < 100) begin
+        core_step();
+        waited = waited + 1;
+      end
+      check(waited < 100, "query before a lane-phase reset not taken");
+      wait_cycles(offset);
+      core_reset_pulse(minimum_reset_ns);
+      first_access_after_core_reset();
+      results_before = results_checked;
+      valid_before = status_seen[0];
+      foreach (users[index]) send_good(users[index], (offset + index + 1) % 2);
+      wait_reports();
+      query_run = 1;
+      wait_cycles(6 * pair_interval);
+      drain_results();
+      check(results_checked >= results_before + 5 && status_seen[0] > valid_before,
+            "too few exact results after a lane-phase reset");
+    end
+    quiesce(1);
     check_counters(1);
     check_user_registers();
     check_error_register();
@@ -1956,7 +2240,8 @@ module csi_engine_tb;
     end
     $display("core resets %0d, queries dropped in flight %0d, words discarded after resets %0d", core_resets,
              queries_dropped, bench_count[COUNT_WORDS_DISCARDED]);
-    check(core_resets == 17 && results_checked >= 300 && weights_checked >= 100, "core reset run checked too little");
+    check(core_resets == 17 + pair_interval + 16 && results_checked >= 300 && weights_checked >= 100,
+          "core reset run checked too little");
   endtask
 
   // TEST: HCLK RESET
@@ -1998,6 +2283,39 @@ module csi_engine_tb;
     end
     ahb_write(REG_CONTROL, 32'h7);
 
+    // transfers sampled while the slave is still held by its reset, sizes mixed, the next address phase
+    // waiting on the bus
+    for (int variant = 0; variant < 6; variant++) begin
+      hclk_step();
+      hclk_reset_pulse(minimum_reset_ns);
+      case (variant)
+        0: bus_own(REG_CONTROL, 0, 0, 3'b000, AHB_ERROR);
+        1: begin
+          bus_own(REG_CONTROL, 0, 0, 3'b010, AHB_OKAY, 32'h7);
+          bus_own(REG_CONTROL, 0, 0, 3'b001, AHB_ERROR);
+        end
+        2: begin
+          bus_own(REG_CONTROL, 1, 32'h0, 3'b011, AHB_ERROR);
+          bus_own(REG_CONTROL, 0, 0, 3'b010, AHB_OKAY, 32'h7);
+        end
+        3: begin
+          bus_own(REG_CAPABILITY, 0, 0, 3'b010, AHB_OKAY, capability_value);
+          bus_own(REG_CAPABILITY, 0, 0, 3'b101, AHB_ERROR);
+          bus_own(REG_CONTROL, 1, 32'h7, 3'b010, AHB_OKAY);
+        end
+        4: begin
+          bus_own(REG_CAPABILITY, 0, 0, 3'b110, AHB_ERROR);
+          bus_own(REG_CAPABILITY, 0, 0, 3'b010, AHB_OKAY, capability_value);
+        end
+        default: begin
+          bus_own(REG_CONTROL + 12'h1, 1, 32'h0, 3'b010, AHB_ERROR);
+          bus_own(REG_CONTROL, 0, 0, 3'b010, AHB_OKAY, 32'h7);
+        end
+      endcase
+      ahb_sequence(1);
+      wait_cycles(random_range(20, 100));
+    end
+
     // an hclk reset alone changes no core register
     background_run = 0;
     quiesce(1);
@@ -2013,7 +2331,7 @@ module csi_engine_tb;
     check_counters(1);
     check_user_registers();
     ahb_write(REG_CONTROL, 32'h7);
-    check(hclk_resets == 16 && results_checked >= 200, "hclk reset run checked too little");
+    check(hclk_resets == 22 && results_checked >= 200, "hclk reset run checked too little");
   endtask
 
   // TEST: BOTH RESETS
@@ -2128,6 +2446,40 @@ module csi_engine_tb;
           bad_size_count = bad_size_count + 1;
         end
       end
+    end
+    expect_register(REG_CONTROL, 32'h7, '1);
+
+    // sizes in pipelined transfers, back to back
+    bus_own(REG_CONTROL, 1, 32'h0, 3'b001, AHB_ERROR);
+    bus_own(REG_CONTROL, 0, 0, 3'b010, AHB_OKAY, 32'h7);
+    bus_own(REG_CONTROL, 1, 32'h5, 3'b010, AHB_OKAY);
+    bus_own(REG_CONTROL, 0, 0, 3'b000, AHB_ERROR);
+    bus_own(REG_CONTROL, 0, 0, 3'b010, AHB_OKAY, 32'h5);
+    bus_own(REG_CAPABILITY, 0, 0, 3'b011, AHB_ERROR);
+    bus_own(REG_CAPABILITY, 0, 0, 3'b010, AHB_OKAY, capability_value);
+    bus_own(REG_CONTROL, 1, 32'h0, 3'b100, AHB_ERROR);
+    bus_own(REG_CAPABILITY, 1, 32'h0, 3'b010, AHB_OKAY);
+    bus_own(REG_CONTROL + 12'h2, 0, 0, 3'b010, AHB_ERROR);
+    bus_own(REG_CONTROL, 1, 32'h7, 3'b010, AHB_OKAY);
+    bus_own(REG_CAPABILITY, 0, 0, 3'b111, AHB_ERROR);
+    bus_own(REG_CONTROL, 0, 0, 3'b010, AHB_OKAY, 32'h7);
+    ahb_sequence(0);
+
+    // address phases held with hready low by another slave, with IDLE and other sizes on the bus before them
+    for (int round = 0; round < 8; round++) begin
+      bus_other(1 + round % 4);
+      bus_own(REG_CONTROL, 0, 0, 3'(round % 2 ? 3'b010 : 3'b001), round % 2 ? AHB_OKAY : AHB_ERROR, 32'h7,
+              round % 3);
+      bus_own(REG_CAPABILITY, 0, 0, 3'(round % 2 ? 3'b000 : 3'b010), round % 2 ? AHB_ERROR : AHB_OKAY,
+              capability_value);
+      bus_other(round % 3);
+      bus_own(REG_CONTROL, 1, 32'h6, 3'(round % 2 ? 3'b011 : 3'b010), round % 2 ? AHB_ERROR : AHB_OKAY, 0,
+              round % 2);
+      bus_own(REG_CONTROL, 0, 0, 3'b010, AHB_OKAY, round % 2 ? 32'h7 : 32'h6);
+      bus_other(2);
+      bus_own(REG_CONTROL, 1, 32'h7, 3'b010, AHB_OKAY, 0, 2);
+      ahb_sequence(round % 2);
+      bad_size_count = bad_size_count + 3;
     end
     expect_register(REG_CONTROL, 32'h7, '1);
 
@@ -2346,6 +2698,324 @@ module csi_engine_tb;
     check(bad_size_count >= 20 && results_checked >= 200, "register run checked too little");
   endtask
 
+  // TEST: REPORT EDGES
+  bit end_sweep_distances [32];
+
+  // Cycles that the unpacker spends on a report: a header or wideband word in one cycle, a subband word in one
+  // cycle for rank 1 and two for rank 2
+  function automatic int report_cycles(int id);
+    return report_rank2[id] ? 3 + 2 * SUBBANDS : 2 + SUBBANDS;
+  endfunction
+
+  function automatic int report_of_rank(int user, bit rank2);
+    for (int version = 0; version < 2; version++) begin
+      if (report_rank2[2 * user + version] == rank2) return 2 * user + version;
+    end
+    return 2 * user + int'(rank2);
+  endfunction
+
+  // With no query in flight no write waits, so the port takes a stream of reports of different users at the
+  // unpacker's rate, and a stream of rank-1 reports with report_ready high throughout
+  task automatic report_rate(input int ids [$]);
+    int cycles;
+    int words_before;
+    int stalls_before;
+    int first_cycle;
+    int waited;
+    bit rank1_only;
+    cycles = 0;
+    rank1_only = 1;
+    foreach (ids[index]) begin
+      cycles = cycles + report_cycles(ids[index]);
+      if (report_rank2[ids[index]]) rank1_only = 0;
+    end
+    check(scoreboard.size() == 0 && !query_valid && !report_busy(), "bench not idle before a report rate test");
+    words_before = report_words_taken;
+    stalls_before = report_stall_cycles;
+    foreach (ids[index]) send_report(ids[index]);
+    waited = 0;
+    while (report_words_taken == words_before && waited < 100) begin
+      core_step();
+      waited = waited + 1;
+    end
+    first_cycle = last_report_fire_cycle;
+    waited = 0;
+    while (report_busy() && waited < 4 * cycles) begin
+      core_step();
+      waited = waited + 1;
+    end
+    check(waited < 4 * cycles, "report stream stalls with no query in flight");
+    $display("%0d reports of %0d unpacker cycles taken in %0d cycles, report_ready low against a word %0d cycles",
+             ids.size(), cycles, last_report_fire_cycle - first_cycle + 1, report_stall_cycles - stalls_before);
+    check(last_report_fire_cycle - first_cycle + 1 <= cycles,
+          $sformatf("%0d reports of %0d unpacker cycles take %0d cycles at the report port with no query in flight",
+                    ids.size(), cycles, last_report_fire_cycle - first_cycle + 1));
+    if (rank1_only) begin
+      check(report_stall_cycles == stalls_before,
+            $sformatf("report_ready low against a waiting word for %0d cycles in a stream of rank-1 reports",
+                      report_stall_cycles - stalls_before));
+    end
+    wait_reports();
+  endtask
+
+  // A query on the user taken at a chosen cycle around the last word of its report, with a report of the follower
+  // (-1 for none) right behind it. query_ready may rise only every other cycle, so the report starts in either
+  // phase of it. Returns the query's cycle counted from the last word, the rank of the report and the result.
+  task automatic query_at_report_end(input int user, input int follower, input int offset, input bit phase,
+                                     output int distance, output bit rank2, output logic [31:0] result);
+    int id;
+    int index;
+    int ends_before;
+    int waited;
+    int accept_cycle;
+    int other;
+    logic [31:0] word;
+    logic [31:0] old_result;
+    logic [31:0] new_result;
+    drain_results();
+    wait_reports();
+    id = 2 * user + next_version(user);
+    rank2 = report_rank2[id];
+
+    // a query of the user with a settled valid partner whose result differs between the two reports
+    index = -1;
+    foreach (by_user[user][position]) begin
+      word = query_table[5 * by_user[user][position]];
+      other = int'(word[12:7]);
+      if (index < 0 && int'(word[5:0]) == user && other != user && other != follower && word[17:14] < 4'(SUBBANDS)
+          && user_version(other) >= 0 && user_version(user) >= 0) begin
+        old_result = query_table[5 * by_user[user][position] + 1 + 2 * user_version(user) + user_version(other)];
+        new_result = query_table[5 * by_user[user][position] + 1 + 2 * (id % 2) + user_version(other)];
+        if (old_result[23:22] == 2'd0 && new_result[23:22] == 2'd0 && old_result[23:0] != new_result[23:0]) begin
+          index = by_user[user][position];
+        end
+      end
+    end
+    check(index >= 0, $sformatf("no query of user %0d tells its two reports apart", user));
+    if (index < 0) index = by_user[user][0];
+
+    ends_before = report_end_count[user];
+    waited = 0;
+    while (!query_ready && waited < 40) begin
+      core_step();
+      waited = waited + 1;
+    end
+    if (phase) core_step();
+    send_report(id);
+    if (follower >= 0) send_good(follower, next_version(follower));
+    waited = 0;
+    while (!(report_valid && report_job_id == id && report_job_position >= report_length[id] - 4)
+           && waited < 200) begin
+      core_step();
+      waited = waited + 1;
+    end
+    repeat (3 + offset) core_step();
+    #(DRIVE_DELAY_NS);
+    word = query_table[5 * index];
+    word[31:24] = query_tag;
+    query_tag = query_tag + 1;
+    query_index = index;
+    query_data = word;
+    query_valid = 1;
+    waited = 0;
+    while ((query_valid || report_end_count[user] == ends_before) && waited < 200) begin
+      core_step();
+      waited = waited + 1;
+    end
+    check(waited < 200, $sformatf("query or report of user %0d not taken", user));
+    accept_cycle = last_query_cycle;
+    distance = accept_cycle - report_end_cycle[user];
+    drain_results();
+    result = last_result;
+  endtask
+
+  // Queries from before the last word to well after it: stale before the completion, the new report after it,
+  // with a single change for each rank. A report of the same user right behind makes the user stale again, so
+  // there the scoreboard alone judges the results.
+  task automatic report_end_sweep(input int user, input int follower);
+    int distance;
+    int first_new [2];
+    int last_stale [2];
+    bit rank_seen [2];
+    bit rank2;
+    logic [31:0] result;
+    first_new = '{NEVER, NEVER};
+    last_stale = '{-NEVER, -NEVER};
+    rank_seen = '{0, 0};
+    for (int trial = 0; trial < 60; trial++) begin
+      query_at_report_end(user, follower, trial / 4 - 3, trial % 4 >= 2, distance, rank2, result);
+      rank_seen[rank2] = 1;
+      if (result[23:22] == 2'd1) begin
+        if (distance > last_stale[rank2]) last_stale[rank2] = distance;
+      end else if (distance < first_new[rank2]) begin
+        first_new[rank2] = distance;
+      end
+      if (distance >= -8 && distance < 24) end_sweep_distances[distance + 8] = 1;
+    end
+    for (int rank = 0; rank < 2; rank++) begin
+      if (rank_seen[rank] && follower != user) begin
+        $display("user %0d, rank %0d, follower %0d: stale up to %0d, new from %0d cycles after the last word",
+                 user, rank + 1, follower, last_stale[rank], first_new[rank]);
+        check(first_new[rank] > 0 && first_new[rank] != NEVER,
+              $sformatf("rank-%0d report of user %0d never seen complete", rank + 1, user));
+        check(last_stale[rank] < first_new[rank],
+              $sformatf("user %0d: a query %0d cycles after the last word of a rank-%0d report is stale, one %0d is not",
+                        user, last_stale[rank], rank + 1, first_new[rank]));
+      end
+    end
+  endtask
+
+  task automatic test_report_edges();
+    int ids [$];
+    int target;
+    int partner;
+    for (int user = 0; user < user_count; user++) send_good(user, random_below(2));
+    wait_reports();
+
+    // report rate with no query in flight
+    ids.delete();
+    for (int user = 0; user < USERS && ids.size() < 10; user++) begin
+      if (!report_rank2[report_of_rank(user, 0)]) ids.push_back(report_of_rank(user, 0));
+    end
+    report_rate(ids);
+    ids.delete();
+    for (int user = 16; user < 24; user++) ids.push_back(report_of_rank(user, 1));
+    report_rate(ids);
+    ids.delete();
+    for (int user = 8; user < 16; user++) ids.push_back(report_of_rank(user, 0));
+    report_rate(ids);
+    ids.delete();
+    for (int user = 0; user < USERS; user = user + 9) ids.push_back(report_of_rank(user, user % 2 == 1));
+    report_rate(ids);
+    ids.delete();
+    for (int user = 40; user < 48; user++) ids.push_back(report_of_rank(user, user % 3 == 0));
+    report_rate(ids);
+
+    // queries in each cycle around the completion, alone, with a report of a different user of the same bank
+    // right behind, and with a report of the same user right behind
+    report_end_sweep(27, -1);
+    report_end_sweep(33, 37);
+    report_end_sweep(44, 44);
+    for (int distance = -2; distance <= 10; distance++) begin
+      check(end_sweep_distances[distance + 8],
+            $sformatf("no query %0d cycles after the last word of a report", distance));
+    end
+
+    // back-to-back reports of the same user or of two users of one bank, queries on both throughout
+    query_pick = PICK_SET;
+    query_gap_max = 0;
+    weight_ready_mode = READY_RANDOM;
+    weight_ready_percent = 70;
+    for (int round = 0; round < 48; round++) begin
+      target = 32 + random_below(8);
+      partner = (round % 3 == 0) ? target : 32 + (target + 1 + random_below(7)) % 8;
+      query_set = '{target, partner};
+      query_run = 1;
+      send_report(report_of_rank(target, round % 2 == 1));
+      send_report(report_of_rank(partner, round % 4 >= 2));
+      if (round % 3 == 2) send_good(target, next_version(target));
+      while (report_busy()) core_step();
+      wait_cycles(random_range(0, 40));
+    end
+    drain_results();
+    wait_reports();
+    quiesce(1);
+    check_counters(1);
+    check_error_register();
+    check_user_registers();
+    check(results_checked >= 400 && reports_completed >= 250, "report edges run checked too little");
+  endtask
+
+  // TEST: REBUILD ORDER
+  int rebuild_starts_checked;
+
+  // The first word of a rebuild is held on the weight port by weight_ready low, so its user can be read there
+  task automatic expect_rebuild_start(input int expected);
+    int waited;
+    waited = 0;
+    while (!weight_valid && waited < 4000) begin
+      core_step();
+      waited = waited + 1;
+    end
+    check(waited < 4000, $sformatf("no rebuild starts where user %0d is next", expected));
+    if (waited < 4000) begin
+      check(weight_data[41:32] == 10'd0 && int'(weight_data[47:42]) == expected,
+            $sformatf("weight word %012h (user %0d) starts a rebuild where the round-robin order gives user %0d",
+                      weight_data, weight_data[47:42], expected));
+      rebuild_starts_checked = rebuild_starts_checked + 1;
+    end
+  endtask
+
+  // A one-word report of the user stops its rebuild and leaves it invalid, so it is not started again
+  task automatic stop_rebuild(input int user);
+    int waited;
+    send_header_only(user);
+    while (report_busy()) core_step();
+    wait_cycles(REBUILD_STOP_CYCLES);
+    weight_ready_mode = READY_HIGH;
+    waited = 0;
+    while (!weight_fire && waited < 100) begin
+      core_step();
+      waited = waited + 1;
+    end
+    weight_ready_mode = READY_LOW;
+    check(waited < 100, $sformatf("held weight word of user %0d not taken", user));
+  endtask
+
+  // The first user is started alone, then every other user of the list becomes pending while it waits on the
+  // port, and the rest follow in round-robin order after it
+  task automatic rebuild_tour(input int first_user, input int users [$]);
+    int order [$];
+    int previous;
+    weight_ready_mode = READY_LOW;
+    send_good(first_user, 0);
+    expect_rebuild_start(first_user);
+    foreach (users[index]) if (users[index] != first_user) send_good(users[index], index % 2);
+    wait_reports();
+    for (int user = first_user + 1; user < USERS; user++) if (user inside {users}) order.push_back(user);
+    for (int user = 0; user < first_user; user++) if (user inside {users}) order.push_back(user);
+    previous = first_user;
+    foreach (order[index]) begin
+      stop_rebuild(previous);
+      expect_rebuild_start(order[index]);
+      previous = order[index];
+    end
+    stop_rebuild(previous);
+    check(!weight_valid, "a rebuild starts with no user pending");
+  endtask
+
+  task automatic test_rebuild_order();
+    int all_users [$];
+    int users [$];
+    for (int user = 0; user < USERS; user++) all_users.push_back(user);
+
+    // every user pending: user 0 follows 63, and the order crosses each quarter of the range from either side
+    rebuild_tour(63, all_users);
+    rebuild_tour(15, all_users);
+    rebuild_tour(16, all_users);
+    rebuild_tour(47, all_users);
+    rebuild_tour(48, all_users);
+
+    // a few users pending, spread across the range
+    users = '{0, 1, 15, 17, 31, 32, 33, 47, 49, 62, 63};
+    rebuild_tour(16, users);
+    users = '{14, 30, 46, 48, 50};
+    rebuild_tour(31, users);
+    users = '{0, 31, 32, 63};
+    rebuild_tour(62, users);
+
+    // a rebuild runs to its end
+    weight_ready_mode = READY_HIGH;
+    send_good(40, 1);
+    wait_reports();
+    wait_rebuilds(4 * WEIGHTS_PER_REPORT + 2000);
+    quiesce(1);
+    check_counters(1);
+    check_error_register();
+    check_user_registers();
+    check(rebuild_starts_checked >= 5 * USERS && rebuilds_completed >= 1, "rebuild order run checked too little");
+  endtask
+
   // TEST: AHB ACCESS AROUND A CORE RESET
   task automatic test_ahb_core_reset();
     logic [31:0] data;
@@ -2436,6 +3106,7 @@ module csi_engine_tb;
              reports_completed, reports_failed, rebuilds_completed, rebuilds_interrupted, core_resets, hclk_resets,
              ahb_core_waits_max);
     if (close_queries > 0) $display("queries taken closer than the pair interval: %0d", close_queries);
+    $display("results ordered against an update of their user: %0d", update_order_checks);
     $display("FIGURE cycles %0d", core_cycle);
     finishing = 1;
     if (failures == 0 && checks >= 100) begin
@@ -2507,6 +3178,8 @@ module csi_engine_tb;
     close_queries = 0;
     report_stall_cycles = 0;
     report_words_taken = 0;
+    update_order_checks = 0;
+    last_report_fire_cycle = 0;
     result_stall_cycles = 0;
     query_full_cycles = 0;
     outstanding_peak = 0;
@@ -2545,6 +3218,7 @@ module csi_engine_tb;
     ahb_core_waits_max = 0;
     bus_ready_sample = 0;
     bus_data_phase = 0;
+    other_slave_wait = 0;
     bus_resp_sample = 0;
     bus_rdata_sample = 0;
     sample_query_ready = 0;
@@ -2554,6 +3228,8 @@ module csi_engine_tb;
     sample_weight_valid = 0;
     sample_weight_data = 0;
     foreach (scenario_hits[index]) scenario_hits[index] = 0;
+    rebuild_starts_checked = 0;
+    foreach (end_sweep_distances[index]) end_sweep_distances[index] = 0;
     for (int counter = 0; counter < COUNTERS; counter++) bench_count[counter] = 0;
     user_count = USERS;
     for (int user = 0; user < user_count; user++) begin
@@ -2569,6 +3245,12 @@ module csi_engine_tb;
       prior_mask[user] = 0;
       prior_until[user] = -1;
       stale_in_window[user] = 0;
+      update_count[user] = 0;
+      report_end_count[user] = 0;
+      report_end_cycle[user] = 0;
+      before_mask[user] = 0;
+      phase_update[user] = -1;
+      phase_seen[user] = 0;
     end
     traffic_defaults();
 
@@ -2594,6 +3276,8 @@ module csi_engine_tb;
       "both_resets": watchdog_ns = 40000;
       "registers": watchdog_ns = 100000;
       "ahb_core_reset": watchdog_ns = 60000;
+      "rebuild_order": watchdog_ns = 100000;
+      "report_edges": watchdog_ns = 100000;
       default: watchdog_ns = 1000;
     endcase
     $display("test %s, seed %0d, core_clk %0.6f ns, hclk offset %0.3f ns, minimum reset %0.3f ns", test_name, seed,
@@ -2637,6 +3321,8 @@ module csi_engine_tb;
       "both_resets": test_both_resets();
       "registers": test_registers();
       "ahb_core_reset": test_ahb_core_reset();
+      "rebuild_order": test_rebuild_order();
+      "report_edges": test_report_edges();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
