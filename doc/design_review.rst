@@ -129,7 +129,9 @@ their plusargs (``test=...``), flow runs by their record under ``runs/``.
      - serious
      - ``valid`` is set only when the last write has been performed in both
        copies of both tables, signalled from the end of the write pipeline.
-     - ``test=updates`` (a query in every cycle after ``report_last``)
+     - ``test=updates`` and ``test=report_edges`` (queries swept from five
+       cycles before to thirteen after the last word, rank 1 and 2, and
+       reports back to back on one bank)
    * - C3
      - The first AHB access after ``hresetn`` is taken while the slave is still
        held by its synchronizer, and is completed with OKAY and lost.
@@ -146,3 +148,17 @@ their plusargs (``test=...``), flow runs by their record under ``runs/``.
      - A ``report_first`` input on the west port. After a reset, and between
        reports, the unpacker discards only words without it.
      - ``test=core_reset`` (a report sent in the first cycle after the reset)
+
+Mutation testing
+================
+
+The sign-off draw catches 30 of 30 mutants over all modules and 19 of 20 in
+control logic. The one survivor leaves the valid flop of a correlator lane's
+first product stage out of the core reset. We added a run that resets the core
+in each cycle of a query's lane phase and checks the first results after it
+exactly, and the mutant still survives. By reasoning it cannot change an output:
+the stale valid reaches the lane's sum three cycles after the reset ends, and
+the first term of every query replaces the sum rather than adding to it, at
+least nine cycles after the earliest query that can follow a reset. It is kept
+as a known survivor.
+

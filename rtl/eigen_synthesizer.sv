@@ -84,6 +84,7 @@ module eigen_synthesizer
   logic               lookup_last;
   logic [15:0]        lookup_coef;      // {imaginary, real}
   logic [15:0]        lookup_rotation;
+  logic [3:0]         phase_index;      // of the current step
 
   logic               product_valid;
   logic               product_first;
@@ -423,23 +424,38 @@ module eigen_synthesizer
 
   // The step counts port {p, i1, i2} and beam b. The phase index is
   // i1 m1 + i2 m2 modulo 16.
-  always_ff @(posedge mac_clk) begin
+  function automatic logic [3:0] phase_of(input logic [6:0] at_step, input logic [19:0] beam_word);
     logic [1:0] beam;
     logic [1:0] index1;
     logic [1:0] index2;
     logic [3:0] beam_index;
     logic [3:0] grid1;
     logic [3:0] grid2;
-    beam = step[1:0];
-    index1 = step[5:4];
-    index2 = step[3:2];
-    beam_index = beams[4 * beam + 4 +: 4];
-    grid1 = {beam_index[1:0], beams[1:0]};
-    grid2 = {beam_index[3:2], beams[3:2]};
-    lookup_first <= (beam == 2'd0);
-    lookup_last <= (beam == 2'd3);
-    lookup_coef <= dequantize(word[8 * {step[6], beam} +: 7]);
-    lookup_rotation <= phase_rotation(4'(index1 * grid1) + 4'(index2 * grid2));
+    beam = at_step[1:0];
+    index1 = at_step[5:4];
+    index2 = at_step[3:2];
+    beam_index = beam_word[4 * beam + 4 +: 4];
+    grid1 = {beam_index[1:0], beam_word[1:0]};
+    grid2 = {beam_index[3:2], beam_word[3:2]};
+    return 4'(index1 * grid1) + 4'(index2 * grid2);
+  endfunction
+
+  // The phase index of a step is formed in the cycle that moves to it, so
+  // that its table lookup has a cycle of its own. Step 0 has index 0 whatever
+  // the beams, and the beams change only while the step is 0.
+  always_ff @(posedge mac_clk) begin
+    if (rst | stop) begin
+      phase_index <= 4'd0;
+    end else if (issue) begin
+      phase_index <= phase_of(step + 7'd1, beams);
+    end
+  end
+
+  always_ff @(posedge mac_clk) begin
+    lookup_first <= (step[1:0] == 2'd0);
+    lookup_last <= (step[1:0] == 2'd3);
+    lookup_coef <= dequantize(word[8 * {step[6], step[1:0]} +: 7]);
+    lookup_rotation <= phase_rotation(phase_index);
   end
 
   // MAC STEP: PRODUCTS
