@@ -21,8 +21,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # CORE SIZE
-# Taps are estimated from the rows: two end caps for each of the six row
-# segments that the macro array leaves, and one tap each 25 um.
+# Taps are counted from the rows. A band row has two end caps, a row across
+# the macro array two for each of its six segments, and every row a tap each
+# 50 um of free width (25 um apart in alternate rows).
 lassign [site_size] site_width row_height
 lassign [master_size $::env(TAP_CELL_NAME)] tap_width tap_height
 set utilization [expr {$::env(TARGET_UTILIZATION) / 100.0}]
@@ -37,8 +38,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set core_height [expr {round(($die_height - 2 * $margin_y) / (2 * $row_height)) * 2 * $row_height}]
   set die_height [expr {$core_height + 2 * $margin_y}]
   set core_width [expr {[base_die_width $die_height] - 2 * $margin_x}]
-  set rows [expr {round($core_height / $row_height)}]
-  set taps [expr {$rows * (12 + ceil($core_width / 25.0))}]
+  set summary [array_summary $margin_x $margin_y]
+  set array_rows [expr {round(([dict get $summary array_top] - $margin_y) / $row_height)}]
+  set band_rows [expr {round($core_height / $row_height) - $array_rows}]
+  set east_width [expr {$margin_x + $core_width - [dict get $summary result_east]}]
+  set taps [expr {$band_rows * (2 + $core_width / 50.0) + $array_rows * (12 + $east_width / 50.0)}]
   set tap_area [expr {$taps * $tap_width * $tap_height}]
 }
 
