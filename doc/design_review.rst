@@ -83,7 +83,8 @@ their plusargs (``test=...``), flow runs by their record under ``runs/``.
      - The band spans the full width, the synthesizer, result buffer and AHB
        slave go to the east column, and the floorplan script holds the band near
        58%.
-     - first placement's density and congestion maps in ``runs/``
+     - density and routing-demand maps of the placed base outline in ``runs/``
+       (band density 48.4%, ``runs/place_rounds.rst``)
    * - R8
      - The early SRAM clock lead built at SS shrinks to about 23 ps at FF, and
        the macros' 50 ps input hold fails on about 270 pins.
@@ -97,7 +98,8 @@ their plusargs (``test=...``), flow runs by their record under ``runs/``.
      - moderate
      - LANES is 3 or 4, chosen among values that meet timing and the latency
        bound. The count is reported against the 50,000 estimate.
-     - first synthesis with LANES = 3 and 4, recorded in ``runs/``
+     - first synthesis with LANES = 3 and 4 (68,391 and 75,802 cells),
+       ``runs/synth_lanes.rst``
    * - R10
      - The latency table missed the SRAM access cycle.
      - minor
@@ -111,7 +113,8 @@ their plusargs (``test=...``), flow runs by their record under ``runs/``.
      - minor
      - The narrowed utilization is derived from the netlist and the floorplan
        check holds it. The README reports it beside the requirement.
-     - floorplan script on both outlines, recorded in ``runs/``
+     - floorplan script on both outlines: 46.0% and 53.2%,
+       ``runs/place_rounds.rst``
    * - C1
      - An unpacker write and a query read meet on one single-port macro of the
        report store or the beam-index table, and no rule decides, so either the

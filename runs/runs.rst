@@ -1,0 +1,27 @@
+====
+Runs
+====
+
+Every run of the flow that decided something. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with ideal clocks and wire parasitics estimated from
+placement, 27 ps of setup uncertainty and 5% derates (10% on the SRAMs).
+"flow SDC" is the flow's own constraints, in which ``scan_en`` is left free so
+that shift paths are repaired too; "func" is the sign-off SDC of the
+functional mode, read by ``scripts/placed_timing.tcl``. Hold, overflow and DRC
+wait for the clock tree and routing, which no run has reached yet.
+
+=====  =========  ================  ==============  ==============  ====  ========  =====  ==================
+run    commit     stage reached     WNS (ps)        TNS (ps)        hold  overflow  DRC    std-cell area
+=====  =========  ================  ==============  ==============  ====  ========  =====  ==================
+1      working    global placement  -825.9 flow     -5,071,191      \-    \-        \-     8,862 um2
+2      working    detailed place    -145.3 flow     -7,683          \-    \-        \-     8,901 um2
+3      8b672cc    detailed place    -64.8 flow,     -29,403 flow,   \-    \-        \-     8,914 um2
+                                    -58.1 func      -2,304 func
+4      02cfe3a    detailed place    -28.8 flow,     -3,467 flow,    \-    \-        \-     8,925 um2
+                                    -28.8 func      -3,442 func
+=====  =========  ================  ==============  ==============  ====  ========  =====  ==================
+
+Runs 1 and 2 were made from the working tree before the flow was committed,
+with the RTL of commit 6f667fa. Run 3 is the CI path of commit 8b672cc, run in
+a fresh clone. Records: ``place_rounds.rst`` (runs 1 to 4) and
+``synth_lanes.rst`` (the first synthesis).

@@ -8,25 +8,36 @@ reconstructed precoders, and streams each user's port weights to the precoder
 weight generator. It is one flat hardened level in ASAP7 at 1.125 GHz, with 20
 SRAM macros.
 
-![placed layout](runs/place_base.png)
+![placed cell density, base outline: the report-store array along the south edge, the north band and the east column](runs/place_base_density.png)
 
 ## Targets and results
 
-Every figure names the run that gave it. The layout is placed, not yet routed,
-so the design is **not signed off**; what is open stands in `signoff/pending`.
+Every figure names the run that gave it (records in `runs/`). The layout is
+placed, not yet routed, so the design is **not signed off**: every check that
+needs the routed database stands in `signoff/pending`.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 1.125 GHz (888.888 ps) at SS, 5% OCV | FILL_TIMING | FILL_TIMING_RUN |
-| query to result | at most 30 cycles | 29 cycles | bench `test=latency` |
+| core clock at SS, 5% OCV, 27 ps uncertainty | 888.888 ps, no negative slack | placed, ideal clocks: worst -28.8 ps (3.2% of the period), total -3,442 ps | run 4, commit 02cfe3a |
+| query to result without contention | at most 30 cycles | 29 cycles | bench `test=latency` |
 | pair interval x lanes | at most 33 | 11 x 3 = 33 | bench `test=workload` |
-| cells | about 50,000 placed | FILL_CELLS | FILL_CELLS_RUN |
-| SRAM macros | 20 | 20 | synthesis |
-| starting utilization | 46%, outline 1.6:1 | FILL_UTIL | FILL_UTIL_RUN |
-| narrowed revision | about 56% | FILL_NARROW | FILL_NARROW_RUN |
-| SLVT share | at most 28% of cells | FILL_SLVT | FILL_SLVT_RUN |
+| cells | about 50,000 placed | 67,311 standard cells and 5,237 taps; 68,391 at synthesis (LANES = 3, the nearest of 3 and 4) | run 4; `runs/synth_lanes.rst` |
+| SRAM macros | 20 | 20 | synthesis, `runs/synth_lanes.rst` |
+| starting utilization, outline 1.6:1 | 46% | 46.0% at the floorplan, 46.2% placed (die 230.688 x 144.180 um) | run 4 |
+| narrowed revision, east 8% removed | about 56% | 53.2% (die 212.220 x 144.180 um) | floorplan of commit 02cfe3a, `VARIANT=narrow` |
+| SLVT share | at most 28% of cells | 21.9% of placed standard cells | run 4 |
+| signal routing M1 to M7, M8 and M9 power | | M1 to M7 set; not routed yet | |
 | static IR drop | within 3% per rail | not run yet | |
-| setup and hold, both modes | SS and FF | not run yet (no routed database) | |
+| setup and hold in both modes, SS and FF | no negative slack | not run yet (no clock tree) | |
+
+The narrowed utilization is derived from the measured netlist, as the
+specification says, and lies below the requirements' "about 56%" because the
+removed strip was free area of 2,100 um2 or so.
+
+The testbench passes its twelve runs (commit f67c735). Coverage is 100% of
+lines and 99.3% of branches (CI path of commit 8b672cc, ten runs). The mutant
+draw catches 30 of 30 and 19 of 20, with one known survivor that the design
+review explains (mutant run on the bench of commit f67c735).
 
 ## Using it
 
@@ -37,11 +48,12 @@ is the project's sign-off. Only a `SIGNOFF PASS` from it is signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-check, `signoff run --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
+| `make ci` | the test command: model self-check and vectors, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan check and its failing case, and `signoff run --early` on the placed database |
 | `make model` | regenerates the bench's vectors in `tests/cases/` from the reference model and runs its self-check |
 | `make sim` | the testbench through `signoff run --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place` | the flow stages, for `VARIANT=base` (default) or `VARIANT=narrow` |
-| `make floorplan-check` | holds the placed design to the floorplan and scan targets |
+| `make floorplan-check` | holds the placed design to the floorplan and scan targets (`scripts/check_floorplan.tcl`) |
+| `make layout-picture` | the placed layout, density and routing-demand pictures |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
