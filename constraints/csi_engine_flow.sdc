@@ -29,6 +29,11 @@ source $constraints_dir/ports_test.sdc
 set_input_delay {*}$core_outside -max [expr {0.50 * $core_period}] [matching_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [matching_ports scan_en]
 
+# scan_en is held at 0 in the functional mode and changes only while the
+# clocks run at the shift rate, where the shift mode times it at 10 ns. Its
+# paths get that period here, so that repair leaves them to hold fixing.
+set_max_delay -from [matching_ports scan_en] 10000
+
 # EXCEPTIONS
 source $constraints_dir/crossings.sdc
 source $constraints_dir/resets.sdc

@@ -65,6 +65,19 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place_stage.tcl
 
 # CLOCK TREE
+# LVT buffers of one size on M4 to M7. The clock gates form the tree's
+# macro clusters, kept small so that their clock pins see a short net. The
+# SRAM clock pins hang three or four buffer levels above the flops, each
+# through a buffer of its own.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-buf_list BUFx12f_ASAP7_75t_L -distance_between_buffers 40 \
+	-sink_clustering_size 24 -sink_clustering_max_diameter 20 \
+	-macro_clustering_size 4 -macro_clustering_max_diameter 30
+export MIN_CLK_ROUTING_LAYER = M4
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+export MACRO_CLOCK_HEIGHT = 3
+export MACRO_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
+export CLOCK_PORT_BUFFER = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 20
