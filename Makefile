@@ -42,8 +42,19 @@ ci:
 	$(MAKE) early
 
 # WHOLE SIGN-OFF
-signoff: finish
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT)
+# The command runs first, then the project's own checks and simulations on
+# the same final database. Each of them runs whatever the others gave, and
+# the target fails if any failed.
+OWN_TARGETS = own-checks own-checks-bad scan-shift scan-shift-bad reset-x reset-x-bad
+SIGNOFF_ARGS ?=
+
+signoff: finish bumps
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) $(SIGNOFF_ARGS) || status=1; \
+	for target in $(OWN_TARGETS); do \
+		$(MAKE) --no-print-directory $$target VARIANT=$(VARIANT) || { echo "FAILED make $$target"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf build/orfs build/signoff

@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	$(FLOW_NETLIST)
 
-.PHONY: synth floorplan place cts route finish flow-ci floorplan-check floorplan-check-bad layout-picture
+.PHONY: synth floorplan place cts grt route finish bumps flow-ci floorplan-check floorplan-check-bad layout-picture
 
 # STAGES
 synth:
@@ -43,6 +43,10 @@ place: floorplan
 
 cts: place
 	$(ORFS) cts
+
+# Global routing alone, to judge overflow and timing before detailed routing
+grt: cts
+	$(ORFS) grt
 
 route: cts
 	$(ORFS) route
@@ -90,3 +94,168 @@ layout-picture: place
 	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb MAPS_DIR=$(MAPS_DIR) openroad -no_init -exit scripts/placement_maps.tcl
 	klayout -zz -r scripts/layout_picture.py -rd maps=$(MAPS_DIR) -rd lefs="$(PICTURE_LEFS)" \
 		-rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+
+# BUMP FEED POINTS
+# The committed feed points must be those that the floorplan gives.
+BUMPS_TOML = signoff/csi_engine.bumps-$(OUTLINE).toml
+
+bumps: floorplan
+	mkdir -p build/bumps
+	FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb BUMPS_TOML=build/bumps/$(OUTLINE).toml \
+		openroad -no_init -exit scripts/bump_sources.tcl
+	diff build/bumps/$(OUTLINE).toml $(BUMPS_TOML)
+
+# SCAN SHIFT AND RESET SIMULATIONS
+# Icarus on the final netlist with the kit's cell models, and for the reset
+# run also on the RTL. The chain file comes from the stitching, never from
+# the netlist under test.
+SIM_BUILD ?= build/sim
+SIM_DIR = $(SIM_BUILD)/$(OUTLINE)
+SIM_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+SIM_ODB ?= $(FLOW_RESULTS)/6_final.odb
+SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
+SIM_THREADS ?= 4
+KIT_VERILOG = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+CELL_MODELS = $(SIM_BUILD)/cells/asap7_cells.v
+MACRO_MODELS = $(sort $(wildcard macros/*.sv))
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SCAN_BAD_DIR = $(SIM_DIR)/scan-shift-bad
+RESET_BAD_DIR = $(SIM_DIR)/reset-x-bad
+
+.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad
+
+$(CELL_MODELS): scripts/cell_models.tcl
+	mkdir -p $(dir $@)
+	tclsh scripts/cell_models.tcl $@ $(KIT_VERILOG)
+
+# Netlist, build folder. The exit status of vvp is kept in the log, so that
+# a run only passes on a clean exit that prints SCAN PASS and no SCAN FAIL.
+define scan_shift
+	@test -f $(1) || { echo "SCAN FAIL no netlist $(1)"; exit 1; }
+	mkdir -p $(2)
+	tclsh scripts/scan_chain_bench.tcl $(SCAN_CHAINS) $(1) $(2)/scan_chains.svh
+	iverilog -g2012 -s scan_shift_tb -I $(2) -o $(2)/scan_shift.vvp tb/scan_shift_tb.sv $(1) $(MACRO_MODELS) $(CELL_MODELS) > $(2)/build.log 2>&1 || { cat $(2)/build.log; exit 1; }
+	vvp -n $(2)/scan_shift.vvp > $(2)/scan_shift.log 2>&1; echo "vvp exit $$?" >> $(2)/scan_shift.log
+	grep -E "^(chain|SCAN|vvp exit)" $(2)/scan_shift.log
+endef
+scan_shift_passed = grep -q "^vvp exit 0$$" $(1) && grep -q "^SCAN PASS" $(1) && ! grep -q "SCAN FAIL" $(1)
+
+# Name, sources, build folder.
+define reset_x
+	mkdir -p $(3)
+	iverilog -g2012 -s reset_x_tb -o $(3)/reset_x.vvp tb/reset_x_tb.sv $(2) $(MACRO_MODELS) $(CELL_MODELS) > $(3)/build.log 2>&1 || { cat $(3)/build.log; exit 1; }
+	vvp -n $(3)/reset_x.vvp > $(3)/reset_x.log 2>&1; echo "vvp exit $$?" >> $(3)/reset_x.log
+	grep -v "finish called" $(3)/reset_x.log | sed "s/^/$(1): /"
+endef
+reset_x_passed = grep -q "^vvp exit 0$$" $(1) && grep -q "^RESET X PASS" $(1) && ! grep -q "RESET X FAIL" $(1)
+
+scan-shift: $(CELL_MODELS)
+	$(call scan_shift,$(SIM_NETLIST),$(SIM_DIR)/scan-shift)
+	$(call scan_shift_passed,$(SIM_DIR)/scan-shift/scan_shift.log)
+
+# The bench must fail on chain 3 cut at one SI pin, and on a chain file that
+# is missing or has a chain fewer than the netlist.
+scan-shift-bad: $(CELL_MODELS)
+	@test -f $(SIM_ODB) || { echo "SCAN FAIL no database $(SIM_ODB)"; exit 1; }
+	mkdir -p $(SCAN_BAD_DIR)
+	! tclsh scripts/scan_chain_bench.tcl $(SCAN_BAD_DIR)/no_such_chains.txt $(SIM_NETLIST) $(SCAN_BAD_DIR)/unused.svh 2> $(SCAN_BAD_DIR)/missing.log
+	grep "SCAN FAIL .*no_such_chains.txt does not exist" $(SCAN_BAD_DIR)/missing.log
+	sed '/^chain 7 /,$$d' $(SCAN_CHAINS) > $(SCAN_BAD_DIR)/seven_chains.txt
+	! tclsh scripts/scan_chain_bench.tcl $(SCAN_BAD_DIR)/seven_chains.txt $(SIM_NETLIST) $(SCAN_BAD_DIR)/unused.svh 2> $(SCAN_BAD_DIR)/count.log
+	grep "SCAN FAIL .* has 8 bits of scan_in, .* has 7 chains" $(SCAN_BAD_DIR)/count.log
+	SCAN_ODB=$(SIM_ODB) SCAN_CHAINS=$(SCAN_CHAINS) CUT_NETLIST=$(SCAN_BAD_DIR)/csi_engine_cut.v \
+		openroad -no_init -exit -threads $(SIM_THREADS) tests/cases/scan_chain_cut.tcl > $(SCAN_BAD_DIR)/cut.log 2>&1
+	grep "chain 3 cut at SI" $(SCAN_BAD_DIR)/cut.log
+	$(call scan_shift,$(SCAN_BAD_DIR)/csi_engine_cut.v,$(SCAN_BAD_DIR))
+	! { $(call scan_shift_passed,$(SCAN_BAD_DIR)/scan_shift.log); }
+	grep -q "^SCAN FAIL chain 3: scan_out is x" $(SCAN_BAD_DIR)/scan_shift.log
+	! grep -q "^SCAN FAIL chain [0-24-9]" $(SCAN_BAD_DIR)/scan_shift.log
+	@echo "scan shift failed on chain 3 alone, and on the missing and short chain files, as it must"
+
+reset-x: $(CELL_MODELS)
+	$(call reset_x,rtl,$(RTL_FILES),$(SIM_DIR)/reset-x-rtl)
+	$(call reset_x_passed,$(SIM_DIR)/reset-x-rtl/reset_x.log)
+	@test -f $(SIM_NETLIST) || { echo "RESET X FAIL no netlist $(SIM_NETLIST)"; exit 1; }
+	$(call reset_x,netlist,$(SIM_NETLIST),$(SIM_DIR)/reset-x-netlist)
+	$(call reset_x_passed,$(SIM_DIR)/reset-x-netlist/reset_x.log)
+
+# The run must fail on a copy of the RTL in which query_ready has no reset.
+reset-x-bad: $(CELL_MODELS)
+	tclsh tests/cases/reset_x_lost_reset.tcl rtl $(RESET_BAD_DIR)/rtl
+	$(call reset_x,lost reset,$(patsubst rtl/%,$(RESET_BAD_DIR)/rtl/%,$(RTL_FILES)),$(RESET_BAD_DIR))
+	! { $(call reset_x_passed,$(RESET_BAD_DIR)/reset_x.log); }
+	grep -q "^RESET X FAIL query_ready is x" $(RESET_BAD_DIR)/reset_x.log
+	@echo "reset run failed on query_ready without its reset, as it must"
+
+# OWN POST-ROUTE CHECKS
+# Insertion delay, skew, SRAM clock advance, clock-pin slew and SRAM input hold
+# in each mode at each corner, and the cell mix, on the final database. Each
+# run writes its report, and the target fails unless every report passed.
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
+FLOORPLAN_ODB = $(FLOW_RESULTS)/2_floorplan.odb
+OWN_DIR = $(FLOW_REPORTS)/own_checks
+OWN_MODES = func shift
+OWN_CORNERS = SS FF TT
+CLOCK_REPORTS = $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),clock-report-$(mode)-$(corner)))
+
+# Without the SPEF the scripts stop, unless ESTIMATE=global_route is given.
+ESTIMATE ?=
+PARASITICS_ENV = SPEF=$(if $(ESTIMATE),,$(FINAL_SPEF)) ESTIMATE=$(ESTIMATE) FLOW_HOME=$(FLOW_HOME)
+
+.PHONY: own-checks own-checks-bad cell-mix $(CLOCK_REPORTS)
+$(CLOCK_REPORTS): clock-report-%: finish
+	mkdir -p $(OWN_DIR)
+	rm -f $(OWN_DIR)/clock_$(subst -,_,$*).txt
+	-FINAL_ODB=$(FINAL_ODB) $(PARASITICS_ENV) MODE_SDC=constraints/csi_engine_$(word 1,$(subst -, ,$*)).sdc \
+		CORNER=$(word 2,$(subst -, ,$*)) REPORT=$(OWN_DIR)/clock_$(subst -,_,$*).txt \
+		openroad -no_init -exit scripts/clock_report.tcl > $(OWN_DIR)/clock_$(subst -,_,$*).log 2>&1
+
+cell-mix: finish
+	mkdir -p $(OWN_DIR)
+	rm -f $(OWN_DIR)/cell_mix.txt
+	-FINAL_ODB=$(FINAL_ODB) FLOORPLAN_ODB=$(FLOORPLAN_ODB) REPORT=$(OWN_DIR)/cell_mix.txt \
+		openroad -no_init -exit scripts/cell_mix.tcl > $(OWN_DIR)/cell_mix.log 2>&1
+
+# A report that is missing or does not end in PASSED fails.
+OWN_REPORTS = $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(OWN_DIR)/clock_$(mode)_$(corner).txt)) \
+	$(OWN_DIR)/cell_mix.txt
+
+own-checks: $(CLOCK_REPORTS) cell-mix
+	@status=0; for report in $(OWN_REPORTS); do \
+		if ! tail -n 1 $$report 2>/dev/null | grep -q "PASSED$$"; then \
+			echo "$$report:"; grep "^FAIL" $$report || echo "no report, see $${report%.txt}.log"; status=1; \
+		fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "own checks passed, reports in $(OWN_DIR)"; fi; exit $$status
+
+# Each check must fail on a damaged input and name the fault planted in it:
+# a clock buffer at its weakest size, an SRAM clock behind a delay chain,
+# every RVT cell swapped to SLVT, no parasitics, and constraints without a
+# clock-path slew limit.
+OWN_BAD_DIR = $(FLOW_BUILD)/own_checks_bad/$(OUTLINE)
+FUNC_SDC = constraints/csi_engine_func.sdc
+
+own-checks-bad: finish
+	mkdir -p $(OWN_BAD_DIR)
+	FINAL_ODB=$(FINAL_ODB) BAD_ODB=$(OWN_BAD_DIR)/clock_slew.odb openroad -no_init -exit tests/cases/clock_slew_bad.tcl
+	! FINAL_ODB=$(OWN_BAD_DIR)/clock_slew.odb $(PARASITICS_ENV) MODE_SDC=$(FUNC_SDC) CORNER=SS REPORT=$(OWN_BAD_DIR)/clock_slew_SS.txt \
+		openroad -no_init -exit scripts/clock_report.tcl > $(OWN_BAD_DIR)/clock_slew_SS.log 2>&1
+	grep -q -F "FAIL clock net of $$(cat $(OWN_BAD_DIR)/clock_slew.name)/Y (BUFx2_" $(OWN_BAD_DIR)/clock_slew_SS.txt
+	FINAL_ODB=$(FINAL_ODB) BAD_ODB=$(OWN_BAD_DIR)/sram_hold.odb openroad -no_init -exit tests/cases/sram_hold_bad.tcl
+	! FINAL_ODB=$(OWN_BAD_DIR)/sram_hold.odb $(PARASITICS_ENV) MODE_SDC=$(FUNC_SDC) CORNER=FF REPORT=$(OWN_BAD_DIR)/sram_hold_FF.txt \
+		openroad -no_init -exit scripts/clock_report.tcl > $(OWN_BAD_DIR)/sram_hold_FF.log 2>&1
+	grep -q -F "FAIL SRAM $$(cat $(OWN_BAD_DIR)/sram_hold.name): " $(OWN_BAD_DIR)/sram_hold_FF.txt
+	FINAL_ODB=$(FINAL_ODB) BAD_ODB=$(OWN_BAD_DIR)/slvt.odb openroad -no_init -exit tests/cases/slvt_bad.tcl
+	! FINAL_ODB=$(OWN_BAD_DIR)/slvt.odb FLOORPLAN_ODB=$(FLOORPLAN_ODB) REPORT=$(OWN_BAD_DIR)/cell_mix.txt \
+		openroad -no_init -exit scripts/cell_mix.tcl > $(OWN_BAD_DIR)/cell_mix.log 2>&1
+	grep -q "FAIL SLVT share .* is over the specification's 28%" $(OWN_BAD_DIR)/cell_mix.txt
+	! FINAL_ODB=$(FINAL_ODB) SPEF= ESTIMATE= FLOW_HOME=$(FLOW_HOME) MODE_SDC=$(FUNC_SDC) CORNER=SS REPORT=$(OWN_BAD_DIR)/no_parasitics.txt \
+		openroad -no_init -exit scripts/clock_report.tcl > $(OWN_BAD_DIR)/no_parasitics.log 2>&1
+	grep -q "FAIL no SPEF given, and ESTIMATE is not global_route" $(OWN_BAD_DIR)/no_parasitics.txt
+	tclsh tests/cases/sdc_no_clock_slew.tcl constraints $(OWN_BAD_DIR)/constraints
+	! FINAL_ODB=$(FINAL_ODB) $(PARASITICS_ENV) MODE_SDC=$(OWN_BAD_DIR)/constraints/csi_engine_func.sdc CORNER=TT REPORT=$(OWN_BAD_DIR)/no_slew_limit_TT.txt \
+		openroad -no_init -exit scripts/clock_report.tcl > $(OWN_BAD_DIR)/no_slew_limit_TT.log 2>&1
+	grep -q "FAIL the SDC sets no clock-path max transition on core_clk" $(OWN_BAD_DIR)/no_slew_limit_TT.txt
+	@echo "own checks failed on each damaged input, as they must"
+

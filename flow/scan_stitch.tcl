@@ -119,3 +119,16 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   }
   puts "Scan chain $chain: [llength $members] flops"
 }
+
+# CHAIN FILE
+# The shift simulation takes its chain lengths and order from this file, so
+# that a chain cut in the netlist cannot pass.
+set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set members [lindex $chains $chain]
+  puts $chain_file "chain $chain [llength $members]"
+  foreach entry $members {
+    puts $chain_file [[lindex $entry 2] getName]
+  }
+}
+close $chain_file

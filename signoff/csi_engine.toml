@@ -1,4 +1,4 @@
-include = "signoff/csi_engine.limits.toml"
+include = ["signoff/csi_engine.limits.toml", "signoff/csi_engine.bumps-$variant.toml"]
 name = "csi_engine-$variant"
 design = "design.json"
 patience = 4
@@ -46,3 +46,18 @@ scheme = "reset"
 from = ["core_rst_n", "hresetn"]
 modes = ["func"]
 reason = "asynchronous resets from outside, each taken through a two-flop synchronizer in every domain that uses it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.reg_req", "u_core_regs.reg_ack"]
+reason = "request and acknowledge of the four-phase register handshake, each taken through a two-flop synchronizer in the far domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.reg_addr", "u_ahb_slave.reg_write", "u_ahb_slave.reg_wdata"]
+reason = "loaded as the request rises and held until the acknowledge has returned; the core uses them only on the edge of its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.reg_rdata"]
+reason = "loaded before the acknowledge rises and held until the next request; the slave takes them on the edge of its synchronized acknowledge"

@@ -1,4 +1,3 @@
-# Usage: PLACED_ODB=... BAD_ODB=... openroad -no_init -exit tests/cases/floorplan_bad.tcl
 read_db $::env(PLACED_ODB)
 set block [ord::get_db_block]
 
