@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	$(FLOW_NETLIST)
 
-.PHONY: synth floorplan place cts grt route finish bumps flow-ci floorplan-check floorplan-check-bad layout-picture
+.PHONY: synth floorplan place cts grt route finish bumps flow-ci floorplan-check floorplan-check-bad layout-picture routed-picture routed-views
 
 # STAGES
 synth:
@@ -94,6 +94,17 @@ layout-picture: place
 	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb MAPS_DIR=$(MAPS_DIR) openroad -no_init -exit scripts/placement_maps.tcl
 	klayout -zz -r scripts/layout_picture.py -rd maps=$(MAPS_DIR) -rd lefs="$(PICTURE_LEFS)" \
 		-rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+
+# Signal wire density of the routed layout, M3 to M7
+routed-picture: finish
+	mkdir -p $(MAPS_DIR)
+	klayout -zz -r scripts/routed_picture.py -rd def=$(FLOW_RESULTS)/6_final.def -rd lefs="$(PICTURE_LEFS)" \
+		-rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd top_share=0.25 -rd out=$(MAPS_DIR)/routed.png
+
+# The flow's own routed layout and congestion views, reduced for runs/
+routed-views: finish
+	convert $(FLOW_REPORTS)/final_routing.webp.png -resize 850x550 -colors 64 runs/route_$(OUTLINE).png
+	convert $(FLOW_REPORTS)/final_congestion.webp.png -resize 850x550 -colors 64 runs/route_$(OUTLINE)_congestion.png
 
 # BUMP FEED POINTS
 # The committed feed points must be those that the floorplan gives.
@@ -259,3 +270,52 @@ own-checks-bad: finish
 	grep -q "FAIL the SDC sets no clock-path max transition on core_clk" $(OWN_BAD_DIR)/no_slew_limit_TT.txt
 	@echo "own checks failed on each damaged input, as they must"
 
+
+# AHB STATE MACHINE PROOF
+# Synthesis recodes the AHB slave's binary state machine as one-hot, and the
+# register comparison of the sign-off command cannot pair the two. This SBY
+# proof on the slave alone stands in for it. It holds only for the one-hot
+# code in tb/ahb_state_proof.sv, so a netlist with another code fails.
+FORMAL_BUILD ?= build/formal
+FORMAL_DIR = $(FORMAL_BUILD)/$(OUTLINE)
+FORMAL_THREADS ?= 2
+FORMAL_TIMEOUT ?= 600
+AHB_PROOF_NETLIST = $(FLOW_RESULTS)/1_2_yosys.v
+AHB_PROOF_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,L R SL,\
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_*.lib*)))
+AHB_PROOF_TASKS = reset reset_choice mapped
+AHB_PROOF_DIR = $(FORMAL_DIR)/ahb-state-proof
+AHB_PROOF_BAD_DIR = $(FORMAL_DIR)/ahb-state-proof-bad
+
+.PHONY: ahb-state-proof ahb-state-proof-bad
+
+# Build folder, tasks. Each task runs in its own sby call, because sby with
+# -j can stall after it stops the induction of a failing task. The exit
+# status of sby is kept in each task's log.
+define ahb_state_proof
+	@test -f $(AHB_PROOF_NETLIST) || { echo "AHB STATE PROOF FAIL no netlist $(AHB_PROOF_NETLIST)"; exit 1; }
+	@test $(words $(AHB_PROOF_LIBERTY)) -eq 15 || { echo "AHB STATE PROOF FAIL 15 TT Liberty files expected in $(FLOW_HOME)"; exit 1; }
+	mkdir -p $(1)
+	yosys -q -l $(1)/models.log -p "read_liberty -ignore_miss_func $(AHB_PROOF_LIBERTY); read_verilog $(AHB_PROOF_NETLIST); \
+		script scripts/ahb_state_models.ys; write_rtlil $(1)/ahb_state_models.il"
+	for task in $(2); do \
+		AHB_STATE_MODELS=$(1)/ahb_state_models.il timeout $(FORMAL_TIMEOUT) sby -f -j $(FORMAL_THREADS) -d $(1)/$$task \
+			scripts/ahb_state_proof.sby $$task > $(1)/$$task.log 2>&1; echo "sby exit $$?" >> $(1)/$$task.log; \
+		grep -E "\] DONE|^sby exit" $(1)/$$task.log; \
+	done
+endef
+
+ahb-state-proof:
+	$(call ahb_state_proof,$(AHB_PROOF_DIR),$(AHB_PROOF_TASKS))
+	$(foreach task,$(AHB_PROOF_TASKS),grep -q "^sby exit 0$$" $(AHB_PROOF_DIR)/$(task).log && \
+		grep -q "\] DONE (PASS, rc=0)" $(AHB_PROOF_DIR)/$(task).log && ) true
+	@echo "AHB state proof passed on $(AHB_PROOF_NETLIST)"
+
+# The proof must fail with the two error states swapped in the code table,
+# on the state code alone.
+ahb-state-proof-bad:
+	$(call ahb_state_proof,$(AHB_PROOF_BAD_DIR),wrong_map)
+	grep -q "\] DONE (FAIL, rc=2)" $(AHB_PROOF_BAD_DIR)/wrong_map.log
+	grep "summary: *failed assertion ahb_state_proof\.state_code_match" $(AHB_PROOF_BAD_DIR)/wrong_map.log
+	! grep -q "failed assertion .*registers_match" $(AHB_PROOF_BAD_DIR)/wrong_map.log
+	@echo "AHB state proof failed on the swapped error codes, as it must"
