@@ -1,4 +1,3 @@
-# Usage: klayout -zz -r scripts/layout_picture.py -rd maps=DIR -rd lefs="TECH.lef CELLS.lef ..." -rd tech=KIT.lyt
 import os
 import struct
 import zlib

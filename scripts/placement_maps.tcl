@@ -1,5 +1,3 @@
-# Usage: PLACED_ODB=... MAPS_DIR=... openroad -no_init -exit scripts/placement_maps.tcl
-
 read_db $::env(PLACED_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

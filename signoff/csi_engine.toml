@@ -61,3 +61,19 @@ reason = "loaded as the request rises and held until the acknowledge has returne
 scheme = "qualified"
 from = ["u_core_regs.reg_rdata"]
 reason = "loaded before the acknowledge rises and held until the next request; the slave takes them on the edge of its synchronized acknowledge"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "SEQ and NONSEQ are served alike, so only htrans[1] tells a transfer from IDLE or BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["query_data[18]", "query_data[19]", "query_data[20]", "query_data[21]", "query_data[22]", "query_data[23]"]
+reason = "bits 23:18 of the query word are ignored, as the interface notes give it"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no register holds more than 7 bits, so write data bits 31:7 are ignored"
