@@ -28,7 +28,8 @@ their plusargs (``test=...``), flow runs by their record under ``runs/``.
        leave reset together.
      - ``test=core_reset``, ``test=hclk_reset``, ``test=both_resets``: resets in
        each phase of a transfer on every port, accepted transfers counted against
-       results
+       results; the same runs on the synthesized and the final
+       netlist of run 5 (sign-off gatesim)
    * - R2
      - A report is written in place over about 28 cycles, so a query on the user
        mixes new beam indices with old phases. A truncated report, or one
@@ -40,7 +41,8 @@ their plusargs (``test=...``), flow runs by their record under ``runs/``.
        and restarts one that is updated mid-rebuild.
      - ``test=updates`` (a query and a rebuild in every cycle of an update),
        ``test=errors`` (truncated and malformed reports), ``test=core_reset``
-       (reset mid-report)
+       (reset mid-report); the same runs on the synthesized and the final
+       netlist of run 5 (sign-off gatesim)
    * - R3
      - A register access raises its request just after a core reset starts. The
        core never acknowledges, ``hreadyout`` stays low and the bus hangs. A
@@ -50,7 +52,8 @@ their plusargs (``test=...``), flow runs by their record under ``runs/``.
        ends with the two-cycle ERROR, only request and acknowledge are reset, and
        the core acts only on a request edge after its own reset ends.
      - ``test=ahb_core_reset``: an access started in each hclk cycle around
-       reset assertion and release, and the first access after each reset
+       reset assertion and release, and the first access after each reset; the same runs on the synthesized and the final
+       netlist of run 5 (sign-off gatesim)
    * - R4
      - With single feed points at 40 um the static drop is about 4.5% on each
        rail at the estimated power density, over the 3% limit.
@@ -58,7 +61,10 @@ their plusargs (``test=...``), flow runs by their record under ``runs/``.
      - Feed points model the bumps at 40 um per rail, spread over their pad
        footprints on the M9 straps, and the mesh is sized from the first power
        figure.
-     - IR check on the first routed database (not run yet)
+     - IR check on the first routed database, run 5 (``runs/route_base.rst``),
+       feed points from ``scripts/bump_sources.tcl``: VSS 4.04% and VDD 3.20%
+       at 143.3 mW, still over the limit; the mesh is not yet sized from this
+       power
    * - R5
      - With entries 0 and 1 queued, reading entry 0 and writing entry 2 both need
        result macro 0. A result that bypasses the buffer can overtake the last
@@ -67,7 +73,8 @@ their plusargs (``test=...``), flow runs by their record under ``runs/``.
      - The write wins and the read waits a cycle. The occupancy counts words in
        flight. A 4-entry skid buffer sits ahead of the result register.
      - ``test=backpressure``: ``result_ready`` toggled at random and held low
-       long enough to fill the buffer, order and count checked
+       long enough to fill the buffer, order and count checked; the same runs on the synthesized and the final
+       netlist of run 5 (sign-off gatesim)
    * - R6
      - Control and counters on hclk diverge from the core after a reset of one
        domain, and an hclk counter sees at most one core event per handshake.
@@ -75,7 +82,8 @@ their plusargs (``test=...``), flow runs by their record under ``runs/``.
      - Control, status and counters live on core_clk and are reached through the
        handshake. hclk keeps only the capability register.
      - ``test=registers``: contents after each reset alone, counters against the
-       bench's counts at full rate
+       bench's counts at full rate; the same runs on the synthesized and the final
+       netlist of run 5 (sign-off gatesim)
    * - R7
      - The north band above the array must carry about 79% density while the
        east column is nearly empty.
@@ -84,14 +92,17 @@ their plusargs (``test=...``), flow runs by their record under ``runs/``.
        slave go to the east column, and the floorplan script holds the band near
        58%.
      - density and routing-demand maps of the placed base outline in ``runs/``
-       (band density 48.4%, ``runs/place_rounds.rst``)
+       (band density 48.4%, ``runs/place_rounds.rst``; 48.1% in run 5)
    * - R8
      - The early SRAM clock lead built at SS shrinks to about 23 ps at FF, and
        the macros' 50 ps input hold fails on about 270 pins.
      - moderate
      - The lead is sized at FF (at least 40 ps there), or a delay cell is put on
        each SRAM input.
-     - hold at FF on every SRAM input pin after the clock tree (not run yet)
+     - hold at FF on every SRAM input pin of the routed run 5, by pin
+       (``make own-checks``): 1,380 pins, worst +12.2 ps, none negative. The
+       lead reached only 14 to 51 ps at FF, so hold buffers on the SRAM inputs
+       carry the rest
    * - R9
      - The cell ceiling lets synthesis reach 150,000 cells, and choosing LANES by
        count could add a lane for size alone.

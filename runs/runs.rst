@@ -7,8 +7,10 @@ Every run of the flow that decided something. Timing is at the slow corner
 placement, 27 ps of setup uncertainty and 5% derates (10% on the SRAMs).
 "flow SDC" is the flow's own constraints, in which ``scan_en`` is left free so
 that shift paths are repaired too; "func" is the sign-off SDC of the
-functional mode, read by ``scripts/placed_timing.tcl``. Hold, overflow and DRC
-wait for the clock tree and routing, which no run has reached yet.
+functional mode, read by ``scripts/placed_timing.tcl``. Run 5 is the first with a clock
+tree and routing: its WNS and TNS are the sign-off's, with propagated clocks
+and extracted parasitics, and its hold is the sign-off's worst over both modes
+and all corners (in shift mode).
 
 =====  =========  ================  ==============  ==============  ====  ========  =====  ==================
 run    commit     stage reached     WNS (ps)        TNS (ps)        hold  overflow  DRC    std-cell area
@@ -19,9 +21,12 @@ run    commit     stage reached     WNS (ps)        TNS (ps)        hold  overfl
                                     -58.1 func      -2,304 func
 4      02cfe3a    detailed place    -28.8 flow,     -3,467 flow,    \-    \-        \-     8,925 um2
                                     -28.8 func      -3,442 func
+5      572d2d6    GDS, whole        -12.9 func      -17.5 func      -8.9  0         8      9,559 um2
+                  sign-off
 =====  =========  ================  ==============  ==============  ====  ========  =====  ==================
 
 Runs 1 and 2 were made from the working tree before the flow was committed,
 with the RTL of commit 6f667fa. Run 3 is the CI path of commit 8b672cc, run in
 a fresh clone. Records: ``place_rounds.rst`` (runs 1 to 4) and
-``synth_lanes.rst`` (the first synthesis).
+``synth_lanes.rst`` (the first synthesis), ``route_base.rst`` (run 5, the
+first clock tree, routing and whole sign-off run).

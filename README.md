@@ -8,52 +8,108 @@ reconstructed precoders, and streams each user's port weights to the precoder
 weight generator. It is one flat hardened level in ASAP7 at 1.125 GHz, with 20
 SRAM macros.
 
-![placed cell density, base outline: the report-store array along the south edge, the north band and the east column](runs/place_base_density.png)
+![routed layout of the base outline: the report-store array along the south edge, the north band and the east column](runs/route_base.png)
 
 ## Targets and results
 
-Every figure names the run that gave it (records in `runs/`). The layout is
-placed, not yet routed, so the design is **not signed off**: every check that
-needs the routed database stands in `signoff/pending`.
+Every figure names the run that gave it (records in `runs/`). Run 5 is the
+first one routed to GDS, with the flow of commit 572d2d6, and its whole
+`signoff run` is recorded in `runs/signoff.csv`. The design is **not signed
+off**: six checks have misses, each listed with its figure in
+`signoff/pending` and described in `runs/route_base.rst`.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps uncertainty | 888.888 ps, no negative slack | placed, ideal clocks: worst -28.8 ps (3.2% of the period), total -3,442 ps | run 4, commit 02cfe3a |
+| core clock at SS, 5% OCV, 27 ps uncertainty | 888.888 ps, no negative slack | routed, propagated clocks: worst setup -12.9 ps on 2 of 15,114 endpoints (func, SS), total -17.5 ps | run 5, sign-off |
+| hold at SS and FF, both modes | no negative slack | func: met at every corner; shift: -8.9 ps on one endpoint (`hresetn` into its synchronizer) | run 5, sign-off |
 | query to result without contention | at most 30 cycles | 29 cycles | bench `test=latency` |
 | pair interval x lanes | at most 33 | 11 x 3 = 33 | bench `test=workload` |
-| cells | about 50,000 placed | 67,311 standard cells and 5,237 taps; 68,391 at synthesis (LANES = 3, the nearest of 3 and 4) | run 4; `runs/synth_lanes.rst` |
-| SRAM macros | 20 | 20 | synthesis, `runs/synth_lanes.rst` |
-| starting utilization, outline 1.6:1 | 46% | 46.0% at the floorplan, 46.2% placed (die 230.688 x 144.180 um) | run 4 |
-| narrowed revision, east 8% removed | about 56% | 53.2% (die 212.220 x 144.180 um) | floorplan of commit 02cfe3a, `VARIANT=narrow` |
-| SLVT share | at most 28% of cells | 21.9% of placed standard cells | run 4 |
-| signal routing M1 to M7, M8 and M9 power | | M1 to M7 set; not routed yet | |
-| static IR drop | within 3% per rail | not run yet | |
-| setup and hold in both modes, SS and FF | no negative slack | not run yet (no clock tree) | |
+| cells | about 50,000 placed | 76,721 standard cells after the tree and repair (taps, fill and decap aside), 68,630 at synthesis (LANES = 3) | run 5 |
+| SRAM macros | 20 | 20 | run 5 |
+| starting utilization, outline 1.6:1 | 46% | 46.04% at the floorplan, 50.32% routed (die 230.688 x 144.180 um) | run 5, `scripts/cell_mix.tcl` |
+| narrowed revision, east 8% removed | about 56% | 53.2% at the floorplan (die 212.220 x 144.180 um); not routed | floorplan of commit 02cfe3a, `VARIANT=narrow` |
+| SLVT share | at most 28% of cells | 19.89% | run 5, `scripts/cell_mix.tcl` |
+| signal routing M1 to M7, M8 and M9 power | | signal nets on M2 to M7 with no overflow; 8 router markers (M4 spacing at the report-store macros' corner pins) | run 5 |
+| static IR drop | within 3% per rail | VSS 4.04%, VDD 3.20% at 143.3 mW, feed points modelling bumps on M9 | run 5, sign-off |
+| clock-pin slew | 60 ps (the SDC's limit, and the kit's at TT) | 186.6 ps at TT on 7 register clock pins (sign-off); 254 tree pins over at SS (`make own-checks`) | run 5 |
 
 The narrowed utilization is derived from the measured netlist, as the
 specification says, and lies below the requirements' "about 56%" because the
 removed strip was free area of 2,100 um2 or so.
 
-The testbench passes its twelve runs (commit f67c735). Coverage is 100% of
-lines and 99.3% of branches (CI path of commit 8b672cc, ten runs). The mutant
-draw catches 30 of 30 and 19 of 20, with one known survivor that the design
-review explains (mutant run on the bench of commit f67c735).
+The testbench passes its twelve runs on the RTL and, in the sign-off gatesim
+check, on the synthesized and the final netlist of run 5. Coverage (in CI) and
+the mutant draw (30 of 30, and 19 of 20 with one known survivor that the
+design review explains) pass in the same run. The scan shift simulation passes
+all eight chains of the final netlist, and no control output is unknown after
+reset in the four-state run, on the RTL and the final netlist.
+
+The sign-off `rtl` check reports 56 registers of the AHB slave as different.
+Synthesis recodes that state machine to one-hot and the check does not pair the
+recoded register. This is listed as a fault of the check in `signoff/pending`,
+and `make ahb-state-proof` stands in for it: a SymbiYosys proof that the
+slave of the synthesized netlist stays equal to its RTL from every pair of
+matching states, and matches it after one reset cycle from any state of the
+netlist. The
+proof fails, as it must, with two state codes swapped (`make
+ahb-state-proof-bad`).
+
+## RTL freeze
+
+The RTL is frozen at commit 0569688, the last change to `rtl/`, whose
+synthesized netlist is the one routed in run 5. From here, an RTL change needs a
+reason from a report, a review or a failing test.
+
+| frozen netlist, base outline | run 5 |
+|---|---|
+| standard cells at synthesis | 8,163 um2 (68,630 cells; 20,823 um2 with the 12,660 um2 of macros) |
+| standard cells at the floorplan, scan flops swapped, taps included | 8,886 um2 (72,541 cells, 153 um2 of taps) |
+| die for 46% at 1.6:1 | 230.688 x 144.180 um, core 228.528 x 139.860 um (46.04%) |
+
+## Known weaknesses
+
+- The AHB address capture has no reset, by design. If the fabric ties `hready`
+  to `hreadyout`, about one power-up in 500 can serve a transfer that was
+  never made (a random held state and capture register), found by reasoning and
+  not yet mended. A fabric-side `hready` that is reset avoids it.
+- Of the 8,134 hold buffers in the final netlist, 7,614 lie on scan paths
+  (they end at an SI pin). The chains are ordered by place only, so a chain
+  runs across clock-gate branches whose registers are up to about 95 ps apart.
+- The clock gates sit about 220 ps ahead of their flops in the tree, so every
+  enable path loses that time.
+- The scan shift and reset simulations have no cell delays (20 ps on flop
+  outputs only), and the state proof's one-hot table is fixed to this synthesis
+  result, so another encoding makes it fail rather than pass.
 
 ## Using it
 
 The tools are those on the project's machine: OpenROAD-flow-scripts in
-`$FLOW_HOME`, Yosys with `read_slang`, Verilator, OpenROAD and KLayout, and the
-sign-off command `signoff`, which the project needs for every check and which
-is the project's sign-off. Only a `SIGNOFF PASS` from it is signed off.
+`$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, SymbiYosys
+with z3, OpenROAD and KLayout, and the sign-off command `signoff`, which the
+project needs for every check and which is the project's sign-off. Only a
+`SIGNOFF PASS` from it is signed off.
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model self-check and vectors, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan check and its failing case, and `signoff run --early` on the placed database |
+| `make signoff` | every stage to GDS, then the whole `signoff run`, then the project's own checks below on the same final database; it fails if any of them fails |
 | `make model` | regenerates the bench's vectors in `tests/cases/` from the reference model and runs its self-check |
 | `make sim` | the testbench through `signoff run --only lock,design,bench` |
-| `make synth`, `make floorplan`, `make place` | the flow stages, for `VARIANT=base` (default) or `VARIANT=narrow` |
+| `make synth` ... `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow stages, for `VARIANT=base` (default) or `VARIANT=narrow` |
 | `make floorplan-check` | holds the placed design to the floorplan and scan targets (`scripts/check_floorplan.tcl`) |
+| `make bumps` | regenerates the IR feed points from the floorplan and compares them with `signoff/csi_engine.bumps-base.toml` |
 | `make layout-picture` | the placed layout, density and routing-demand pictures |
+
+The project's own checks cover what the sign-off command does not measure.
+Each has a `-bad` target that builds a damaged input and requires the check
+to fail on it, naming the fault.
+
+| target | check |
+|---|---|
+| `own-checks` | `scripts/clock_report.tcl` in both modes at SS, FF and TT: insertion delay and skew at the port registers, the SRAM clock advance, clock-pin slew at every pin of the trees against the SDC's 60 ps clock-path limit, and hold on every SRAM input pin; `scripts/cell_mix.tcl`: the SLVT share (at most 28%) and utilization as the plan defines it |
+| `scan-shift` | Icarus shift simulation of the final netlist through all eight chains, with the chain order written by the stitching hook |
+| `reset-x` | four-state Icarus run, RTL and final netlist: no control output is unknown after both resets at their minimum length |
+| `ahb-state-proof` | SymbiYosys proof that the AHB slave of the synthesized netlist equals its RTL, which stands in for the sign-off `rtl` check (see below) |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
@@ -63,12 +119,12 @@ Build results go to `build/`, which may be a link to a cache folder.
 |---|---|
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `macros/` | behavioural models of the three SRAM macros, with the LEF's pins |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench, and the benches of the scan shift, reset and state-proof checks |
 | `model/` | the bit-accurate Python reference model and the vector generator |
-| `tests/cases/` | vectors written by the model, and the floorplan check's bad case |
+| `tests/cases/` | vectors written by the model, and the damaged inputs of the project's own checks |
 | `constraints/` | SDC by mode, clock and interface, in ps and fF |
 | `flow/` | the ORFS configuration and the project's Tcl hooks |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configuration, the locked limits, the generated bump feed points and the pending list |
 | `doc/` | the specification, the interface notes and the design review |
 | `runs/` | the table of runs and a record of each run that decided something |
