@@ -175,6 +175,15 @@ The project's own checks
   its own bit.
 - Four-state reset run: no control output unknown after the resets, on the RTL
   and on the final netlist.
+- AHB state proof: the three tasks pass on the synthesized netlist in 26 s.
+
+``make own-checks-bad scan-shift-bad reset-x-bad ahb-state-proof-bad`` then
+built the damaged inputs from this run's database and netlist, and each check
+failed on them as required: a clock buffer cut to BUFx2, an SRAM clock behind
+eight delay cells, every RVT cell swapped to SLVT, no parasitics, an SDC
+without the clock-path limit, chain 3 cut at one SI pin, a missing and a short
+chain file, the RTL with ``query_ready`` out of reset, and two state codes
+swapped.
 
 Next work
 =========
