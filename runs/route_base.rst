@@ -21,12 +21,15 @@ The flow's SDC leaves ``scan_en`` free so that shift paths get hold repair,
 and it had the functional period with 50% of it outside. ``scan_en`` is held at
 0 in the functional mode and changes only at the shift rate, where the shift
 mode times it. The flow now gives its paths the 10 ns of that mode
-(``set_max_delay -from scan_en``), and the run was stopped and restarted.
+(``set_max_delay -from scan_en``). The run was stopped, and since the SDC had
+changed it started again from synthesis; the placement of run 5 is that second
+one (-50.5 ps with the flow's SDC).
 
 Clock tree, second try: clock gates and the clock ports
 =======================================================
 
-A probe of the tree before repair (the same placement) read -246 ps on the
+A probe of the tree before repair, on a copy of the first placement, read
+-246 ps on the
 running sum of a lane. The launch clock passed a lane clock gate whose input
 net carried eight clock gates spread over the die::
 
@@ -38,8 +41,9 @@ four at a time within 30 um (``-macro_clustering_size 4
 -macro_clustering_max_diameter 30``). The same probe showed the clock ports at
 198 ps of slew, since the BUFx2 that drives each port carried the wire to the
 root. A BUFx12f now sits at each clock pin (``flow/clock_ports.tcl``). With
-both, the worst slack before repair was -129 ps, on the enable of the
-unpacker's clock gate, which is clocked about 220 ps ahead of its flops.
+both, the probe's worst slack before repair was -129 ps, on the enable of the
+unpacker's clock gate, which is clocked about 220 ps ahead of its flops. Run 5
+itself read -135.6 ps there before repair.
 
 A trial that split every clock gate into copies of 48 flops next to them moved
 the gates' clock only 42 ps later and loaded each enable with up to 16 copies.
