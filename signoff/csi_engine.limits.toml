@@ -84,3 +84,10 @@ max = 33
 [[goal]]
 figure = "bench_query_latency_cycles"
 max = 30
+
+# OUTLINE
+# Base outline of the frozen netlist at 46% utilization and 1.6:1, die
+# 230.688 x 144.180 um. The narrowed outline lies within it.
+[[goal]]
+figure = "die_area_um2"
+max = 33261
