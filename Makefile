@@ -31,13 +31,56 @@ include flow/flow.mk
 early: place
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early-$(VARIANT)
 
+# AHB POWER-UP
+# Verilator runs of the whole block with hready tied to hreadyout. Each seed
+# starts every register and memory bit that has no reset at its own random
+# value, releases the resets in one of four orders, and runs a short AHB
+# sequence. At the estimate of one bad power-up in 500, 12,000 seeds miss it
+# with a probability of about e^-24. The failing case is the slave of commit
+# 87d39b0, whose held state can last through the reset, and the run must
+# fail on it with a phantom transfer.
+AHB_POWERUP_DIR = build/sim/ahb-powerup
+AHB_POWERUP_SEEDS ?= 12000
+AHB_POWERUP_THREADS ?= 2
+AHB_POWERUP_BAD_SLAVE = tests/cases/ahb_slave_87d39b0.sv
+
+.PHONY: ahb-powerup ahb-powerup-bad
+
+# Sources, build folder
+define ahb_powerup_build
+	mkdir -p $(2)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+		-j $(AHB_POWERUP_THREADS) --top-module ahb_powerup_tb -Mdir $(2)/obj -o ahb_powerup \
+		$(1) $(MACRO_MODELS) tb/icg_cell.sv tb/ahb_powerup_tb.sv > $(2)/build.log 2>&1 \
+		|| { tail -n 20 $(2)/build.log; echo "AHB POWERUP FAIL the bench does not build"; exit 1; }
+endef
+
+ahb-powerup:
+	$(call ahb_powerup_build,$(RTL_FILES),$(AHB_POWERUP_DIR)/rtl)
+	$(PYTHON) scripts/ahb_powerup.py --binary $(AHB_POWERUP_DIR)/rtl/obj/ahb_powerup --seeds $(AHB_POWERUP_SEEDS) \
+		--threads $(AHB_POWERUP_THREADS) --out $(AHB_POWERUP_DIR)/rtl --name rtl
+
+ahb-powerup-bad:
+	@test -f $(AHB_POWERUP_BAD_SLAVE) || { echo "AHB POWERUP FAIL no $(AHB_POWERUP_BAD_SLAVE)"; exit 1; }
+	$(call ahb_powerup_build,$(patsubst rtl/ahb_slave.sv,$(AHB_POWERUP_BAD_SLAVE),$(RTL_FILES)),$(AHB_POWERUP_DIR)/bad)
+	$(PYTHON) scripts/ahb_powerup.py --binary $(AHB_POWERUP_DIR)/bad/obj/ahb_powerup --seeds $(AHB_POWERUP_SEEDS) \
+		--threads $(AHB_POWERUP_THREADS) --out $(AHB_POWERUP_DIR)/bad --name "slave of 87d39b0" \
+		> $(AHB_POWERUP_DIR)/bad/run.log 2>&1; echo "runner exit $$?" >> $(AHB_POWERUP_DIR)/bad/run.log
+	grep -v "^AHB POWERUP FAIL seed" $(AHB_POWERUP_DIR)/bad/run.log
+	grep -q "^runner exit 1$$" $(AHB_POWERUP_DIR)/bad/run.log
+	grep -Eq "^AHB POWERUP FAIL seed [0-9]+: phantom" $(AHB_POWERUP_DIR)/bad/seeds.log
+	@echo "AHB power-up run failed with a phantom transfer on the slave of 87d39b0, as it must"
+
 # CONTINUOUS INTEGRATION
 # The vectors must be those that the model writes, and the bench, its
-# mutants and coverage pass before the flow runs through placement.
+# mutants, coverage and the AHB power-up runs pass before the flow runs
+# through placement.
 ci:
 	$(MAKE) model
 	git diff --exit-code -- tests/cases
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) ahb-powerup
+	$(MAKE) ahb-powerup-bad
 	$(MAKE) flow-ci
 	$(MAKE) early
 
@@ -45,10 +88,10 @@ ci:
 # The command runs first, then the project's own checks and simulations on
 # the same final database. Each of them runs whatever the others gave, and
 # the target fails if any failed.
-OWN_TARGETS = own-checks own-checks-bad scan-shift scan-shift-bad reset-x reset-x-bad
+OWN_TARGETS = own-checks own-checks-bad scan-shift scan-shift-bad reset-x reset-x-bad ahb-powerup ahb-powerup-bad
 SIGNOFF_ARGS ?=
 
-signoff: finish bumps
+signoff: eco bumps
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) $(SIGNOFF_ARGS) || status=1; \
 	for target in $(OWN_TARGETS); do \

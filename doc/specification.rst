@@ -330,6 +330,11 @@ held in wait states until the acknowledge is seen.
   while the slave is still held by its reset synchronizer is kept, held in wait
   states with ``hreadyout`` low, and served once the slave leaves reset. So the
   first transfer after ``hresetn`` is never accepted and lost.
+* A transfer is held over at most two reset cycles, the two edges at which the
+  synchronizer releases. The held state has no reset, so without that bound a
+  slave that powers up in it with ``hready`` tied to ``hreadyout`` would stall
+  itself through the whole reset and then serve a transfer that was never
+  made. With the bound it leaves the held state within the minimum reset.
 
 Clock gates and scan
 --------------------
@@ -363,6 +368,15 @@ Liberty view, so all SRAM timing is an estimate and is derated by 10%. Their
 clock-to-output is 218 ps and their setup and hold 50 ps. The read data of each
 macro is registered next to its pins before any bank select, and its address,
 enable and write data come from flops next to its pins.
+
+The macro clock pins hang on an earlier branch of the tree than the flops
+around them. The lead helps the macros' input hold and gives the read data
+more time, and it is held only to be positive, so that no macro is clocked
+after the mean of the registers that feed it. Its size is not held, because at
+FF a branch a few buffers shorter gives between almost nothing and about
+70 ps. Hold at each macro input pin at FF and SS is held instead, by the own
+clock report and by sign-off, and hold buffers make it up where the lead is
+short.
 
 Result buffer
 -------------
@@ -407,8 +421,10 @@ RTL freeze.
   query front end is under the north pins, between the two beam-index tables,
   which sit at the north edge with their pins facing it. The lanes lie between
   the hub and the channel mouths. The band carries about three quarters of the
-  logic, so the floorplan script holds its density near 58% in the base
-  revision, and the lanes may spread over the east column.
+  logic, and the lanes may spread over the east column. The floorplan check
+  holds the band's cell density at 66% or less, which keeps its routing demand
+  clear of the 80% that the first estimate gave. The 58% of that estimate is
+  not held, because the lanes spread east and the band comes out lighter.
 * The unpacker is at the west end of the band, next to the ingest pins. Its
   write pipeline runs east along the array, and the ingest path has no latency
   bound, so it is registered as often as the distance needs.

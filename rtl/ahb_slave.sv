@@ -56,6 +56,7 @@ module ahb_slave
   logic [11:0] capture_addr;
   logic        capture_write;
   logic [2:0]  capture_size;
+  logic [1:0]  held_cycles;             // reset cycles a held transfer has waited
 
   logic        dispatch;
   logic        source_valid;
@@ -125,9 +126,18 @@ module ahb_slave
   always_ff @(posedge hclk) begin
     if (rst_port) begin
       hresp <= 1'b0;
-      if ((address_ready && address_valid) || (state == STATE_HELD && !hready)) begin
+      // A held transfer waits at most the two release cycles of the
+      // synchronizer. With hready tied to hreadyout, a held state left by
+      // power-up would otherwise stall the bus through the whole reset and
+      // be served after it.
+      if (address_ready && address_valid) begin
         state <= STATE_HELD;
         hreadyout <= 1'b0;
+        held_cycles <= 2'd0;
+      end else if (state == STATE_HELD && !hready && held_cycles < 2'd2) begin
+        state <= STATE_HELD;
+        hreadyout <= 1'b0;
+        held_cycles <= held_cycles + 2'd1;
       end else begin
         state <= STATE_IDLE;
         hreadyout <= 1'b1;
