@@ -9,6 +9,13 @@ set_case_analysis 0 [matching_ports test_mode]
 
 source $constraints_dir/ports_electrical.sdc
 source $constraints_dir/derates.sdc
+
+# FANOUT
+# The routed wire of a large net can be far slower than its estimate. Run 6
+# routed a 121-load net of the lane combiner in a 13 x 21 um box as one chain
+# of 2.6 kOhm, and its far loads saw 334 ps at FF against the Liberty's 320.
+# Repair splits every net above 32 loads.
+set_max_fanout 32 [current_design]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -85,7 +85,12 @@ export CLOCK_PORT_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_SLEW_TARGET = 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 20
+# Run 6's final database, timed at FF with the placement estimate and with
+# the extracted parasitics: on the 6,849 scan inputs the estimate was more
+# optimistic by 5.5 ps at the 95th percentile, 12.4 ps at the 99th and
+# 21.1 ps at most. The margin covers the 99th percentile, and the last few
+# misses go to the ECO stage on the routed database.
+export HOLD_SLACK_MARGIN = 12
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

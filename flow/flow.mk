@@ -54,6 +54,49 @@ route: cts
 finish: route
 	$(ORFS) finish
 
+# ECO ON THE ROUTED DATABASE
+# Each mode is timed in a session of its own on the final database and its
+# SPEF, and each writes a plan of edits: delay cells on hold misses, flow
+# hold buffers taken off setup misses where hold allows, repeaters on slow
+# wires. One session applies every plan, reroutes the touched nets and
+# writes 6_1_fill.odb again, and the flow's final report and GDS steps rerun
+# on it. Without edits the database is left as routed.
+ECO_DIR = $(FLOW_RESULTS)/eco
+ECO_STAMP = $(ECO_DIR)/eco.done
+ECO_MODES = shift func
+ECO_ENV = ECO_SOURCE_ODB=$(abspath $(FLOW_RESULTS))/6_final.odb \
+	ECO_SOURCE_SPEF=$(abspath $(FLOW_RESULTS))/6_final.spef \
+	ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
+	ECO_DELAY_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R" \
+	ECO_REPEATER_CELL=BUFx12f_ASAP7_75t_SL
+ECO_PLANS = $(foreach mode,$(ECO_MODES),$(abspath $(ECO_DIR))/plan_$(mode).tcl)
+
+.PHONY: eco
+eco: finish
+	@if [ -f $(ECO_STAMP) ] && [ $(ECO_STAMP) -nt $(FLOW_RESULTS)/6_final.odb ]; then \
+		echo "ECO already applied, see $(ECO_DIR)"; exit 0; fi; \
+	set -e; mkdir -p $(ECO_DIR); rm -f $(ECO_DIR)/plan_*.tcl; \
+	plans=""; for mode in $(ECO_MODES); do \
+		$(ECO_ENV) ECO_MODE_SDC=$(abspath constraints)/csi_engine_$$mode.sdc ECO_PLANS_IN="$$plans" \
+			ECO_PLAN_OUT=$(abspath $(ECO_DIR))/plan_$$mode.tcl \
+			$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_plan.tcl) RUN_LOG_NAME_STEM=7_1_eco_plan_$$mode > /dev/null; \
+		grep -q "^# plan complete" $(ECO_DIR)/plan_$$mode.tcl; \
+		plans="$$plans $(abspath $(ECO_DIR))/plan_$$mode.tcl"; \
+	done; \
+	grep -h "^ECO" $(FLOW_LOGS)/7_1_eco_plan_*.log | tee $(ECO_DIR)/plan.txt; \
+	if grep -q "eco_delay_cells\|eco_removals\|eco_repeaters" $(ECO_PLANS); then \
+		cp $(FLOW_RESULTS)/6_1_fill.odb $(ECO_DIR)/6_1_fill_before_eco.odb; \
+		$(ECO_ENV) ECO_PLANS_IN="$(ECO_PLANS)" ECO_RESULT_ODB=$(abspath $(FLOW_RESULTS))/6_1_fill.odb \
+			ECO_DRC_REPORT=$(abspath $(FLOW_REPORTS))/7_2_eco_drc.rpt \
+			$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_2_eco > /dev/null; \
+		grep -h "^ECO" $(FLOW_LOGS)/7_2_eco.log > $(ECO_DIR)/apply.txt; \
+		grep "nets rerouted" $(ECO_DIR)/apply.txt; \
+		$(ORFS) do-6_report do-gds; \
+	else \
+		echo "ECO: no edit planned, the routed database is kept" | tee $(ECO_DIR)/apply.txt; \
+	fi; \
+	touch $(ECO_STAMP)
+
 # CI PATH
 # Synthesis, floorplan and placement stop on an unmatched constraint, an
 # unconstrained endpoint, an illegal macro or an unconnected supply.
@@ -241,7 +284,8 @@ own-checks: $(CLOCK_REPORTS) cell-mix
 	if [ $$status = 0 ]; then echo "own checks passed, reports in $(OWN_DIR)"; fi; exit $$status
 
 # Each check must fail on a damaged input and name the fault planted in it:
-# a clock buffer at its weakest size, an SRAM clock behind a delay chain,
+# a clock buffer at its weakest size, an SRAM clock behind a delay chain
+# (its input hold and its advance),
 # every RVT cell swapped to SLVT, no parasitics, and constraints without a
 # clock-path slew limit.
 OWN_BAD_DIR = $(FLOW_BUILD)/own_checks_bad/$(OUTLINE)
@@ -257,6 +301,7 @@ own-checks-bad: finish
 	! FINAL_ODB=$(OWN_BAD_DIR)/sram_hold.odb $(PARASITICS_ENV) MODE_SDC=$(FUNC_SDC) CORNER=FF REPORT=$(OWN_BAD_DIR)/sram_hold_FF.txt \
 		openroad -no_init -exit scripts/clock_report.tcl > $(OWN_BAD_DIR)/sram_hold_FF.log 2>&1
 	grep -q -F "FAIL SRAM $$(cat $(OWN_BAD_DIR)/sram_hold.name): " $(OWN_BAD_DIR)/sram_hold_FF.txt
+	grep -q -F "FAIL SRAM $$(cat $(OWN_BAD_DIR)/sram_hold.name) is clocked " $(OWN_BAD_DIR)/sram_hold_FF.txt
 	FINAL_ODB=$(FINAL_ODB) BAD_ODB=$(OWN_BAD_DIR)/slvt.odb openroad -no_init -exit tests/cases/slvt_bad.tcl
 	! FINAL_ODB=$(OWN_BAD_DIR)/slvt.odb FLOORPLAN_ODB=$(FLOORPLAN_ODB) REPORT=$(OWN_BAD_DIR)/cell_mix.txt \
 		openroad -no_init -exit scripts/cell_mix.tcl > $(OWN_BAD_DIR)/cell_mix.log 2>&1

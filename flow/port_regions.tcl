@@ -98,3 +98,54 @@ foreach inst [lsort -unique $members] {
   $region addInst $inst
 }
 puts "North port region: [llength [lsort -unique $members]] flops"
+
+# NORTH PORT FENCE
+# The placers keep a region's members inside only when a group holds them,
+# and a group's region also keeps most other cells out. Run 6 placed 146 of
+# the region's 166 flops outside it, the result port's registers 190 um from
+# their pins, and missed setup from result_ready. So the result port, whose
+# module is the 2:1 select on result_ready, and every flop wired straight to a
+# north pin are fenced in a strip 8 um deep under the pins.
+proc pin_flops {net {through 1}} {
+  set flops {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[flop $inst]} {
+      if {$pin in {D QN Q}} {
+        lappend flops $inst
+      }
+    } elseif {$through && [regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+      foreach other [concat [output_nets $inst] [list [[$inst findITerm A] getNet]]] {
+        if {$other ne $net && $other ne "NULL"} {
+          lappend flops {*}[pin_flops $other 0]
+        }
+      }
+    }
+  }
+  return $flops
+}
+
+set fenced {}
+foreach inst [$block getInsts] {
+  if {[string match u_result_buffer/u_result_port/* [$inst getName]] && [flop $inst]} {
+    lappend fenced $inst
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [[$bterm getBBox] yMax] != [$die yMax]} continue
+  lappend fenced {*}[pin_flops $net]
+}
+set fenced [lsort -unique $fenced]
+set depth [expr {round(8.0 * $dbu_per_micron)}]
+set fence [odb::dbRegion_create $block north_port_fence]
+$fence setRegionType INCLUSIVE
+odb::dbBox_create $fence [expr {max([$core xMin], $pin_west - $reach)}] [expr {[$core yMax] - $depth}] \
+  [expr {min([$core xMax], $pin_east + $reach)}] [$core yMax]
+set group [odb::dbGroup_create $fence north_port_fence]
+foreach inst $fenced {
+  $region removeInst $inst
+  $group addInst $inst
+}
+puts "North port fence: [llength $fenced] flops"

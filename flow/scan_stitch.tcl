@@ -1,17 +1,21 @@
 # SCAN STITCHING
-# Scan flops are chained by location after global placement: chains 0 to 6
-# on core_clk, chain 7 on hclk. Each core_clk chain takes one horizontal band
-# of flops, runs east along its lower half and back west along its upper
-# half, so that it starts and ends near the west scan pins.
+# Scan flops are chained after global placement: chains 0 to 6 on core_clk,
+# chain 7 on hclk. Each core_clk chain takes one horizontal band of flops and
+# starts and ends near the west scan pins. Within a band the flops are
+# grouped by the clock gate that drives them. The clock paths of two groups
+# part near the root, so a shift from one group to the next sees the skew and
+# derating of whole branches and needs more hold delay than one inside a
+# group.
 set block [ord::get_db_block]
 set core_chains 7
 
-# Clock port behind a clock pin, through buffers, inverters and clock gates
-proc clock_root {iterm} {
+# Clock port and clock gate behind a clock pin, through buffers and gates
+proc clock_source {iterm} {
+  set gate ""
   set net [$iterm getNet]
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
-      return [$bterm getName]
+      return [list [$bterm getName] $gate]
     }
     set driver ""
     foreach candidate [$net getITerms] {
@@ -20,19 +24,22 @@ proc clock_root {iterm} {
       }
     }
     if {$driver eq ""} {
-      return ""
+      return {}
     }
     set inst [$driver getInst]
+    if {$gate eq "" && [string match ICG* [[$inst getMaster] getName]]} {
+      set gate [$inst getName]
+    }
     set input [$inst findITerm CLK]
     if {$input eq "NULL"} {
       set input [$inst findITerm A]
     }
     if {$input eq "NULL"} {
-      return ""
+      return {}
     }
     set net [$input getNet]
   }
-  return ""
+  return {}
 }
 
 proc output_net {inst} {
@@ -61,21 +68,50 @@ proc port_net {name} {
 set flops {core_clk {} hclk {}}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set root [clock_root [$inst findITerm CLK]]
+  lassign [clock_source [$inst findITerm CLK]] root gate
   if {![dict exists $flops $root]} {
     error "scan flop [$inst getName] is clocked from '$root', not core_clk or hclk"
   }
   set box [$inst getBBox]
-  dict lappend flops $root [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+  dict lappend flops $root [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst $gate]
 }
 
 # CHAIN ORDER
+# Lower half east, upper half west
 proc serpentine {entries} {
   set entries [lsort -real -index 1 $entries]
   set half [expr {[llength $entries] / 2}]
   set lower [lsort -real -index 0 [lrange $entries 0 [expr {$half - 1}]]]
   set upper [lsort -real -decreasing -index 0 [lrange $entries $half end]]
-  return [concat $lower $upper]
+  return [list $lower $upper]
+}
+
+# The ungated flops of a band carry the chain east along their lower half and
+# back west along their upper half. The flops of each clock gate are taken in
+# one loop at the east end, largest group first, so that the chain changes
+# clock branch twice per gate at most.
+proc grouped_chain {entries} {
+  set groups [dict create]
+  foreach entry $entries {
+    dict lappend groups [lindex $entry 3] $entry
+  }
+  set ranked {}
+  dict for {gate members} $groups {
+    lappend ranked [list [llength $members] $gate]
+  }
+  set gates {}
+  foreach entry [lsort -integer -decreasing -index 0 $ranked] {
+    lappend gates [lindex $entry 1]
+  }
+  set spine [expr {[dict exists $groups ""] ? "" : [lindex $gates 0]}]
+  lassign [serpentine [dict get $groups $spine]] out back
+  set chain $out
+  foreach gate $gates {
+    if {$gate eq $spine} continue
+    lassign [serpentine [dict get $groups $gate]] lower upper
+    lappend chain {*}[lreverse $lower] {*}[lreverse $upper]
+  }
+  return [concat $chain $back]
 }
 
 set chains {}
@@ -84,9 +120,9 @@ set count [llength $core_flops]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $count / $core_chains}]
   set last [expr {($chain + 1) * $count / $core_chains - 1}]
-  lappend chains [serpentine [lrange $core_flops $first $last]]
+  lappend chains [grouped_chain [lrange $core_flops $first $last]]
 }
-lappend chains [serpentine [dict get $flops hclk]]
+lappend chains [grouped_chain [dict get $flops hclk]]
 
 # CONNECTIONS
 # The RTL ties scan_out low. The port's buffer takes the last flop's output

@@ -290,7 +290,7 @@ set band_density [expr {100.0 * $band_cells / $band_area}]
 figure band_density_pct [format %.1f $band_density]
 figure band_share_pct [format %.1f [expr {100.0 * $band_cells / $all_cells}]]
 if {$band_density > 66.0} {
-  fail "north band density [format %.1f $band_density]% is far over the planned 58%"
+  fail "north band density [format %.1f $band_density]% is over the specification's 66%"
 }
 
 # PIN SIDES

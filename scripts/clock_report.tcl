@@ -333,7 +333,7 @@ if {[dict size $macro_clock_pins] != $macro_count} {
 
 # SRAM CLOCK ADVANCE
 # The advance is the mean arrival at the registers that feed a macro's
-# inputs less the arrival at its clock pin. It is reported and not held, because
+# inputs less the arrival at its clock pin. Only its sign is held, because
 # the hold section below holds the macro's input pins themselves.
 set macro_inputs {}
 foreach inst_name [lsort [dict keys $macro_clock_pins]] {
@@ -359,7 +359,7 @@ foreach end $ends {
   }
 }
 line ""
-line "SRAM clock advance over its input registers (target at least 40 ps at FF, about 65 ps at SS)"
+line "SRAM clock advance over its input registers (held at 0 ps or more)"
 line "macro                                              registers   mean   clock advance (ps)"
 set advances {}
 foreach inst_name [lsort [dict keys $macro_clock_pins]] {
@@ -375,6 +375,9 @@ foreach inst_name [lsort [dict keys $macro_clock_pins]] {
   set advance [expr {[mean $latencies] - $clock_latency}]
   lappend advances $advance
   line [format "%-50s %10d %7.1f %7.1f %7.1f" $inst_name [llength $latencies] [mean $latencies] $clock_latency $advance]
+  if {$advance < 0} {
+    fail [format "SRAM %s is clocked %.1f ps after the mean of its input registers" $inst_name [expr {-$advance}]]
+  }
 }
 if {[llength $advances]} {
   line [format "SRAM clock advance min %.1f ps, mean %.1f ps, max %.1f ps" \

@@ -1,0 +1,209 @@
+# LIBRARIES AND DATABASE
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ECO_SOURCE_ODB)
+set ::block [ord::get_db_block]
+
+# PARASITICS
+# The final report extracts one SPEF with the platform's single set of rules.
+# It serves both corners here, as the one extraction does at sign-off.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SOURCE_SPEF)
+}
+
+# MODE CONSTRAINTS
+# One mode a session: a second SDC read on top keeps the first one's
+# exceptions and port delays. The mode's SDC carries the derates.
+set ::clock_tree_built 1
+read_sdc $::env(ECO_MODE_SDC)
+
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so in
+# shift mode the registers behind a gate would lose their clock. Such an SE
+# is set to 0 at the gate's own pin, as the own clock report does.
+set released {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+  set enable [get_pins -of_objects $gate -filter "name == SE"]
+  if {[sta::pin_sim_logic_value $enable] eq "1"} {
+    lappend released $enable
+  }
+}
+if {[llength $released]} {
+  set_case_analysis 0 $released
+}
+set mode [file rootname [lindex [split [file tail $::env(ECO_MODE_SDC)] _] end]]
+
+# MARGINS
+# Timing of run 5's routed database from its own SPEF came within 1 ps of
+# sign-off in both modes. The rest of each margin covers the rerouted nets.
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set slow_corner [lindex $::env(CORNERS) 0]
+set fast_corner [lindex $::env(CORNERS) end]
+
+# EARLIER MODES' PLANS
+set ::eco_delay_cells {}
+set ::eco_removals {}
+set ::eco_repeaters {}
+set ::eco_hold_slack {}
+foreach plan $::env(ECO_PLANS_IN) { source $plan }
+set plan [open $::env(ECO_PLAN_OUT) w]
+puts $plan "# $mode"
+
+# insert_buffer may add a number to the names given
+proc new_driver {load_pin} {
+  set net [[sta::sta_to_db_pin [get_pins $load_pin]] getNet]
+  return [[[$net getFirstOutput] getInst] getName]
+}
+
+# Path points as pin, direction and arrival in ps
+proc path_points {path_end} {
+  set points {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    lappend points [list [get_full_name $pin] [get_property $pin direction] [get_property $point arrival]]
+  }
+  return $points
+}
+
+proc stage_delay {points from_pin to_pin} {
+  set from [lsearch -inline -index 0 $points $from_pin]
+  set to [lsearch -inline -index 0 $points $to_pin]
+  if {$from eq "" || $to eq ""} { return "" }
+  return [expr {[lindex $to 2] - [lindex $from 2]}]
+}
+
+# HOLD MISSES
+# repair_timing -hold leaves the last few endpoints; a delay cell on the
+# endpoint pin alone touches no other path. The smallest cell that clears
+# the margin at every corner is taken.
+set delay_cells $::env(ECO_DELAY_CELLS)
+set hold_misses {}
+foreach corner [list $slow_corner $fast_corner] {
+  foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 -slack_max 0] {
+    lappend hold_misses [get_full_name [get_property $path_end endpoint]]
+  }
+}
+foreach pin [lsort -unique $hold_misses] {
+  if {[get_pins -quiet $pin] eq ""} { continue }
+  set before [get_property [get_pins $pin] slack_min]
+  insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $pin] -buffer_name eco_probe
+  set probe [get_cells [new_driver $pin]]
+  set chosen ""
+  foreach cell $delay_cells {
+    replace_cell $probe [lindex [get_lib_cells $cell] 0]
+    set after [get_property [get_pins $pin] slack_min]
+    puts "ECO $mode hold $pin [format %.2f $before] ps: $cell gives [format %.2f $after] ps"
+    set chosen $cell
+    if {$after >= $hold_margin} { break }
+  }
+  # The probe stays: taking it off again crashes the timer, and this
+  # session writes no database.
+  puts $plan [list lappend ::eco_delay_cells [list $pin $chosen]]
+}
+
+# HOLD SLACK OF THE FLOW'S HOLD BUFFERS
+foreach inst [$::block getInsts] {
+  set name [$inst getName]
+  if {![string match hold* [lindex [split $name /] end]]} { continue }
+  set slack [get_property [get_pins $name/Y] slack_min]
+  if {[dict exists $::eco_hold_slack $name]} {
+    set slack [expr {min($slack, [dict get $::eco_hold_slack $name])}]
+  }
+  puts $plan [list dict set ::eco_hold_slack $name $slack]
+  dict set ::eco_hold_slack $name $slack
+}
+
+# SETUP MISSES
+# Paths are read out first: a later query frees the path objects.
+set setup_misses {}
+foreach path_end [find_timing_paths -path_delay max -scenes $slow_corner -group_path_count 100 -slack_max 0] {
+  lappend setup_misses [list [get_full_name [get_property $path_end endpoint]] \
+    [get_property $path_end slack] [path_points $path_end]]
+}
+
+# A miss is mended by taking the flow's hold buffers off its path where
+# hold allows it, and otherwise by a repeater halfway along its slowest
+# wire.
+set removals {}
+set repeaters {}
+foreach miss $setup_misses {
+  lassign $miss endpoint slack points
+  set needed [expr {$setup_margin - $slack}]
+  set candidates {}
+  set longest_wire 0
+  set previous ""
+  foreach point $points {
+    lassign $point name direction arrival
+    if {$direction eq "input" && $previous ne ""} {
+      set wire [expr {$arrival - [lindex $previous 1]}]
+      if {$wire > $longest_wire} {
+        set longest_wire $wire
+        set wire_pins [list [lindex $previous 0] $name]
+      }
+    }
+    if {$direction eq "output"} { set previous [list $name $arrival] }
+    set inst_name [file dirname $name]
+    if {$direction ne "output" || ![string match hold* [file tail $inst_name]]} { continue }
+    if {[dict exists $removals $inst_name]} {
+      set needed [expr {$needed - [dict get $removals $inst_name]}]
+      continue
+    }
+    set slow [stage_delay $points $inst_name/A $name]
+    set fast_ends [find_timing_paths -path_delay min -scenes $fast_corner -through [get_pins $name]]
+    if {$fast_ends eq "" || $slow eq ""} { continue }
+    set fast [stage_delay [path_points [lindex $fast_ends 0]] $inst_name/A $name]
+    if {$fast eq ""} { continue }
+    set hold [get_property [get_pins $name] slack_min]
+    if {[dict exists $::eco_hold_slack $inst_name]} {
+      set hold [expr {min($hold, [dict get $::eco_hold_slack $inst_name])}]
+    }
+    lappend candidates [list $inst_name $slow $fast $hold]
+  }
+  if {$needed <= 0} {
+    puts "ECO $mode setup $endpoint: mended by an earlier removal"
+    continue
+  }
+
+  # Most setup for the least hold first
+  set ranked {}
+  foreach candidate $candidates {
+    lappend ranked [list [expr {[lindex $candidate 1] / [lindex $candidate 2]}] {*}$candidate]
+  }
+  set chosen {}
+  set gain 0
+  set cost 0
+  set hold_left 1e9
+  foreach candidate [lsort -real -decreasing -index 0 $ranked] {
+    lassign $candidate ratio inst_name slow fast hold
+    if {min($hold_left, $hold) - $cost - $fast < $hold_margin} { continue }
+    set hold_left [expr {min($hold_left, $hold)}]
+    lappend chosen $inst_name
+    dict set removals $inst_name $slow
+    set gain [expr {$gain + $slow}]
+    set cost [expr {$cost + $fast}]
+    if {$gain >= $needed} { break }
+  }
+  if {$gain >= $needed} {
+    puts "ECO $mode setup $endpoint [format %.2f $slack] ps: remove $chosen, [format %.1f $gain] ps\
+      for [format %.1f $needed], hold [format %.1f $hold_left] ps less [format %.1f $cost]"
+    foreach inst_name $chosen { puts $plan [list lappend ::eco_removals $inst_name] }
+    continue
+  }
+  foreach inst_name $chosen { dict unset removals $inst_name }
+  if {$longest_wire < 15} {
+    puts "ECO $mode setup $endpoint [format %.2f $slack] ps: no edit found"
+  } elseif {[dict exists $repeaters [lindex $wire_pins 0]]} {
+    puts "ECO $mode setup $endpoint [format %.2f $slack] ps: shares the repeater on [lindex $wire_pins 0]"
+  } else {
+    dict set repeaters {*}$wire_pins
+    puts "ECO $mode setup $endpoint [format %.2f $slack] ps: repeater from [lindex $wire_pins 0]\
+      to [lindex $wire_pins 1], wire [format %.1f $longest_wire] ps"
+    puts $plan [list lappend ::eco_repeaters $wire_pins]
+  }
+}
+puts $plan "# plan complete"
+close $plan
