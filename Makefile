@@ -88,7 +88,7 @@ ci:
 # The command runs first, then the project's own checks and simulations on
 # the same final database. Each of them runs whatever the others gave, and
 # the target fails if any failed.
-OWN_TARGETS = own-checks own-checks-bad scan-shift scan-shift-bad reset-x reset-x-bad ahb-powerup ahb-powerup-bad
+OWN_TARGETS = own-checks own-checks-bad scan-shift scan-shift-bad reset-x reset-x-bad ahb-powerup ahb-powerup-bad views-check views-check-bad
 SIGNOFF_ARGS ?=
 
 signoff: eco bumps

@@ -314,3 +314,130 @@ own-checks-bad: finish
 		openroad -no_init -exit scripts/clock_report.tcl > $(OWN_BAD_DIR)/no_slew_limit_TT.log 2>&1
 	grep -q "FAIL the SDC sets no clock-path max transition on core_clk" $(OWN_BAD_DIR)/no_slew_limit_TT.txt
 	@echo "own checks failed on each damaged input, as they must"
+
+# HAND-OFF VIEWS
+# Built from the outline's final database into build/views/OUTLINE. Each
+# Liberty view of the functional mode is written in an openroad session of
+# its own with one corner loaded, from a copy of the sign-off SDC that sets
+# no driving cell, because write_timing_model counts a port's driver into
+# its arcs and gives every corner the slow clock-to-output when several are
+# loaded. The SPEF is the flow's own, since the kit's extraction rules hold
+# one corner.
+VIEWS_DIR = build/views/$(OUTLINE)
+VIEW_CORNERS = SS TT FF
+VIEW_THREADS ?= 2
+VIEW_SDC = $(VIEWS_DIR)/sdc_view/csi_engine_func.sdc
+VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/csi_engine_func_$(corner).lib)
+MODE_COPIES = $(foreach mode,$(OWN_MODES),$(VIEWS_DIR)/sdc/csi_engine_$(mode).sdc)
+WRITTEN_SDCS = $(foreach mode,$(OWN_MODES),$(VIEWS_DIR)/csi_engine_$(mode).sdc)
+VIEW_FILES = $(VIEWS_DIR)/csi_engine.gds $(VIEWS_DIR)/csi_engine.lef $(VIEWS_DIR)/csi_engine.v \
+	$(VIEWS_DIR)/csi_engine.spef $(VIEW_LIBS) $(MODE_COPIES) $(WRITTEN_SDCS) $(VIEWS_DIR)/scan_chains.txt
+VIEW_ENV = FINAL_ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) FLOW_HOME=$(FLOW_HOME)
+CONSTRAINT_FILES = $(wildcard constraints/*.sdc)
+
+.PHONY: views views-check views-check-bad
+
+views: $(VIEW_FILES)
+	@ls -l $(VIEW_FILES) $(VIEW_LIBS:.lib=.latency)
+
+# A missing final database is built by the flow and its ECO stage, an
+# existing one is used as it stands.
+$(FINAL_ODB) $(FINAL_SPEF) $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.def:
+	$(MAKE) --no-print-directory eco VARIANT=$(VARIANT) OUTLINE=$(OUTLINE)
+
+$(VIEWS_DIR)/csi_engine.gds: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/csi_engine.v: $(FLOW_RESULTS)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/csi_engine.spef: $(FINAL_SPEF)
+	mkdir -p $(@D)
+	cp $< $@
+
+# The flops of each chain in order, as the stitching wrote them
+$(VIEWS_DIR)/scan_chains.txt: $(FINAL_ODB)
+	mkdir -p $(@D)
+	cp $(SCAN_CHAINS) $@
+
+$(VIEWS_DIR)/csi_engine.lef: $(FINAL_ODB) flow/abstract.tcl
+	mkdir -p $(VIEWS_DIR)/logs
+	FINAL_ODB=$(FINAL_ODB) VIEW_LEF=$@ openroad -no_init -exit -threads $(VIEW_THREADS) flow/abstract.tcl \
+		> $(VIEWS_DIR)/logs/abstract.log 2>&1 || { rm -f $@; tail -n 20 $(VIEWS_DIR)/logs/abstract.log; exit 1; }
+
+# The sign-off constraints of both modes, with every file that they source
+$(MODE_COPIES) &: $(CONSTRAINT_FILES)
+	mkdir -p $(VIEWS_DIR)/sdc
+	cp $(CONSTRAINT_FILES) $(VIEWS_DIR)/sdc/
+
+$(VIEW_SDC): $(CONSTRAINT_FILES) scripts/view_sdc.tcl
+	rm -rf $(VIEWS_DIR)/sdc_view
+	tclsh scripts/view_sdc.tcl constraints $(VIEWS_DIR)/sdc_view
+
+$(VIEWS_DIR)/csi_engine_func_%.lib: $(FINAL_ODB) $(FINAL_SPEF) $(VIEW_SDC) flow/timing_view.tcl
+	mkdir -p $(VIEWS_DIR)/logs
+	$(VIEW_ENV) MODE_SDC=$(VIEW_SDC) CORNER=$* VIEW_LIB=$@ \
+		openroad -no_init -exit -threads $(VIEW_THREADS) flow/timing_view.tcl > $(VIEWS_DIR)/logs/timing_view_$*.log 2>&1 \
+		|| { rm -f $@ $(@:.lib=.latency); grep -v STA-1212 $(VIEWS_DIR)/logs/timing_view_$*.log | tail -n 20; exit 1; }
+
+# The constraints as the sign-off reads them at SS, written out resolved
+$(VIEWS_DIR)/csi_engine_%.sdc: $(FINAL_ODB) $(FINAL_SPEF) $(CONSTRAINT_FILES) flow/timing_view.tcl
+	mkdir -p $(VIEWS_DIR)/logs
+	$(VIEW_ENV) MODE_SDC=constraints/csi_engine_$*.sdc CORNER=SS WRITTEN_SDC=$@ \
+		openroad -no_init -exit -threads $(VIEW_THREADS) flow/timing_view.tcl > $(VIEWS_DIR)/logs/written_sdc_$*.log 2>&1 \
+		|| { rm -f $@; grep -v STA-1212 $(VIEWS_DIR)/logs/written_sdc_$*.log | tail -n 20; exit 1; }
+
+# VIEW CHECKS
+# Each Liberty view is read back in OpenSTA under a top with one instance
+# of the block, its pins compared with the netlist's ports, and its port
+# timing held to the port budgets. The abstract is read back and its pins
+# compared with the netlist's ports. Every run writes a report, and the
+# target fails unless each report passed.
+VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
+VIEW_CHECK_ENV = NETLIST=$(VIEWS_DIR)/csi_engine.v CONSTRAINTS=constraints TOP_DIR=$(VIEWS_CHECK_DIR) FLOW_HOME=$(FLOW_HOME)
+LEF_CHECK_ENV = NETLIST=$(VIEWS_DIR)/csi_engine.v DEF=$(FLOW_RESULTS)/6_final.def FLOW_HOME=$(FLOW_HOME)
+VIEW_REPORTS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK_DIR)/liberty_$(corner).txt) $(VIEWS_CHECK_DIR)/lef.txt
+
+views-check: $(VIEW_FILES) $(FLOW_RESULTS)/6_final.def
+	mkdir -p $(VIEWS_CHECK_DIR)
+	rm -f $(VIEW_REPORTS)
+	-for corner in $(VIEW_CORNERS); do \
+		$(VIEW_CHECK_ENV) VIEW_LIB=$(VIEWS_DIR)/csi_engine_func_$$corner.lib LATENCY=$(VIEWS_DIR)/csi_engine_func_$$corner.latency \
+			CORNER=$$corner REPORT=$(VIEWS_CHECK_DIR)/liberty_$$corner.txt \
+			sta -no_init -exit scripts/views_check.tcl > $(VIEWS_CHECK_DIR)/liberty_$$corner.log 2>&1; \
+	done
+	-$(LEF_CHECK_ENV) VIEW_LEF=$(VIEWS_DIR)/csi_engine.lef REPORT=$(VIEWS_CHECK_DIR)/lef.txt \
+		openroad -no_init -exit -threads 1 scripts/lef_check.tcl > $(VIEWS_CHECK_DIR)/lef.log 2>&1
+	@status=0; for report in $(VIEW_REPORTS); do \
+		echo "$$report:"; \
+		if ! tail -n 1 $$report 2>/dev/null | grep -q "PASSED$$"; then \
+			grep "^FAIL" $$report || echo "no report, see $${report%.txt}.log"; status=1; \
+		else \
+			grep -E "^(mean |group,|north |west |east |south |test |size |signal |supply |obstructions )" $$report; \
+		fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "views check passed, reports in $(VIEWS_CHECK_DIR)"; fi; exit $$status
+
+# The check must fail on a view with the setup arcs of query_valid made
+# 400 ps slower, naming that pin alone, on a view cut short, and on an
+# abstract without the pin weight_ready.
+VIEWS_BAD_DIR = $(VIEWS_DIR)/check-bad
+
+views-check-bad: $(VIEW_FILES) $(FLOW_RESULTS)/6_final.def
+	mkdir -p $(VIEWS_BAD_DIR)
+	tclsh tests/cases/view_slow_pin.tcl $(VIEWS_DIR)/csi_engine_func_SS.lib $(VIEWS_BAD_DIR)/slow_pin.lib query_valid 400
+	! $(VIEW_CHECK_ENV) TOP_DIR=$(VIEWS_BAD_DIR) VIEW_LIB=$(VIEWS_BAD_DIR)/slow_pin.lib LATENCY=$(VIEWS_DIR)/csi_engine_func_SS.latency \
+		CORNER=SS REPORT=$(VIEWS_BAD_DIR)/slow_pin.txt sta -no_init -exit scripts/views_check.tcl > $(VIEWS_BAD_DIR)/slow_pin.log 2>&1
+	grep -q "^FAIL query_valid setup: " $(VIEWS_BAD_DIR)/slow_pin.txt
+	test "$$(grep -c '^FAIL' $(VIEWS_BAD_DIR)/slow_pin.txt)" = 1
+	head -n 200 $(VIEWS_DIR)/csi_engine_func_SS.lib > $(VIEWS_BAD_DIR)/cut_short.lib
+	! $(VIEW_CHECK_ENV) TOP_DIR=$(VIEWS_BAD_DIR) VIEW_LIB=$(VIEWS_BAD_DIR)/cut_short.lib LATENCY=$(VIEWS_DIR)/csi_engine_func_SS.latency \
+		CORNER=SS REPORT=$(VIEWS_BAD_DIR)/cut_short.txt sta -no_init -exit scripts/views_check.tcl > $(VIEWS_BAD_DIR)/cut_short.log 2>&1
+	grep -q "^FAIL read_liberty " $(VIEWS_BAD_DIR)/cut_short.txt
+	tclsh tests/cases/lef_missing_pin.tcl $(VIEWS_DIR)/csi_engine.lef $(VIEWS_BAD_DIR)/missing_pin.lef weight_ready
+	! $(LEF_CHECK_ENV) VIEW_LEF=$(VIEWS_BAD_DIR)/missing_pin.lef REPORT=$(VIEWS_BAD_DIR)/missing_pin.txt \
+		openroad -no_init -exit -threads 1 scripts/lef_check.tcl > $(VIEWS_BAD_DIR)/missing_pin.log 2>&1
+	grep -q "^FAIL netlist port weight_ready is not a pin of the abstract" $(VIEWS_BAD_DIR)/missing_pin.txt
+	@echo "views check failed on the slow pin, the cut view and the missing pin, as it must"

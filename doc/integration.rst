@@ -1,0 +1,346 @@
+==============================
+csi_engine integration notes
+==============================
+
+csi_engine is handed to chip integration as one flat hardened block in ASAP7,
+230.688 x 144.180 um in the base outline, with two asynchronous clocks
+(``core_clk`` at 888.888 ps and ``hclk`` at 2.5 ns) and two modes (``func``
+and ``shift``). These notes give what the top needs to hook it up. The ports
+and word formats are in *csi_engine interface*, the function and the plan in
+*csi_engine: Type II CSI reconstructor and correlator*.
+
+Every figure below comes from run 6, ``make signoff`` of commit 87d39b0 on the
+base outline (record ``runs/release_base.rst``), unless it says otherwise.
+The block is not signed off: run 6 misses setup on the ``result_ready``
+input at SS and slew at FF on two internal nets (see Known weaknesses). The
+narrowed revision is not yet routed, so none of its figures exist yet.
+
+Hand-off views
+==============
+
+``make views VARIANT=base`` (or ``narrow``) builds the views from the
+outline's final database into ``build/views/OUTLINE/``, and runs the flow
+first where that database is missing. None of them is committed.
+
+=============================  ============================================================
+file                           contents and origin
+=============================  ============================================================
+``csi_engine.gds``             copy of the flow's ``6_final.gds``. The 20 SRAM cells in it
+                               are empty, because the kit's SRAM macros have no layout
+``csi_engine.lef``             abstract from ``write_abstract_lef -bloat_occupied_layers``:
+                               the signal pins, VDD and VSS on M9, and M1 to M9 blocked over
+                               the whole outline
+``csi_engine_func_SS.lib``     timing views of the functional mode from
+``csi_engine_func_TT.lib``     ``write_timing_model``, one openroad session for each corner
+``csi_engine_func_FF.lib``     with only that corner's libraries loaded
+``csi_engine_func_*.latency``  mean clock arrival at the block's registers for each clock,
+                               measured in the session that wrote the view
+``csi_engine.v``               copy of ``6_final.v``, which the flow writes without fill,
+                               tap and decap cells and without supply ports
+``csi_engine.spef``            copy of the flow's ``6_final.spef`` (OpenRCX with the kit's
+                               ``rcx_patterns.rules``). The kit's rules hold one RC corner,
+                               so this file serves SS, TT and FF
+``sdc/``                       the sign-off constraints of both modes (``csi_engine_func.sdc``,
+                               ``csi_engine_shift.sdc``) with every file that they source
+``csi_engine_func.sdc``,       the same constraints as OpenSTA reads them at SS after the
+``csi_engine_shift.sdc``       SPEF, written by ``write_sdc`` with every variable, query
+                               and reference pin resolved
+``sdc_view/``                  the copy of ``constraints/`` without ``set_driving_cell``
+                               from which the timing views are written
+                               (``scripts/view_sdc.tcl``)
+``scan_chains.txt``            the flops of each scan chain in chain order, as the stitching
+                               wrote them
+=============================  ============================================================
+
+The files under ``sdc/`` source ``/opt/signoff/sdc.tcl`` for
+``at_mean_arrival``, which exists only where the sign-off command is
+installed. The written files under the view folder need nothing beyond
+OpenSTA.
+
+The timing views are written from an SDC without driving cells, because
+``write_timing_model`` counts the clock port's driver into every arc, and in a
+session with one corner, because with several corners loaded every view gets
+the slow corner's clock-to-output. They carry setup and hold arcs for every
+input that reaches a register, clock-to-output tables over the load for every
+output, and ``min_clock_tree_path`` and ``max_clock_tree_path`` on both clock
+pins. ``write_timing_model`` leaves out the derates, so the views carry no
+OCV, and it gives one clock-to-output (the late one) for each output.
+
+Clocks and resets
+=================
+
+=========  ==========  =====  ===========================================
+clock      period      pin    notes
+=========  ==========  =====  ===========================================
+core_clk   888.888 ps  north  everything but the AHB slave
+hclk       2.5 ns      south  AHB-Lite slave, asynchronous to core_clk
+both       10 ns       same   scan shift
+=========  ==========  =====  ===========================================
+
+The block assumes 27 ps of setup and 8 ps of hold uncertainty on both
+clocks. Each clock pin drives one BUFx12f port buffer (2.7 fF at the pin). The
+block's own tree starts there, so the top delivers the clock to the pin and
+balances it as follows.
+
+The port budgets count from the mean clock arrival at the block's
+registers, not from the clock pin. The top's tree must therefore feed each
+clock pin of the block ahead of the registers it talks to by the block's mean
+insertion delay:
+
+======  ============================  ==========================  ===========
+corner  core_clk mean (tree min/max)  hclk mean (tree min/max)    from
+======  ============================  ==========================  ===========
+SS      317.9 ps (199.0 / 375.7)      64.0 ps (60.7 / 66.8)       run 6 views
+TT      240.6 ps (155.1 / 285.8)      48.3 ps (46.1 / 50.3)       run 6 views
+FF      197.5 ps (130.1 / 235.8)      39.8 ps (38.1 / 41.4)       run 6 views
+======  ============================  ==========================  ===========
+
+The means are those of the ``.latency`` files and the ranges the views'
+clock tree paths (rising edge), all without a driver at the clock pin.
+
+``core_rst_n`` and ``hresetn`` are asynchronous and active low, and the block
+synchronizes each of them in every domain that uses it. The top must:
+
+* hold each reset low for at least 12 cycles of ``core_clk`` and 4 cycles of
+  ``hclk``, with both clocks running (10.7 ns in the functional mode);
+* drive the resets free of glitches. They may be asserted and released alone
+  or together, in any order;
+* expect an access to a core register to end with ERROR until the
+  core-in-reset flag clears, up to three ``hclk`` cycles after ``core_rst_n``
+  rises.
+
+The views give the resets setup arcs to their synchronizers' clocks
+(``core_rst_n``: -130.6 ps to ``core_clk`` and 120.1 ps to ``hclk`` at SS) but
+no port budget. In ``shift`` the resets bypass the synchronizers and are data
+with half the 10 ns cycle outside.
+
+Port budgets
+============
+
+Each interface splits the cycle between the block and the top. The outside
+share is the delay in the port constraints, counted from the mean clock
+arrival at the block's registers. The inside share is the rest of the cycle,
+and it must hold the block's wire, the flop's setup, 27 ps of uncertainty and
+the 5% derates. Every input is assumed driven by BUFx2_ASAP7_75t_R and every
+output loads 10 fF.
+
+=============  =====================================================  ========  ==================  =========
+interface      ports                                                  clock     outside (top)       inside
+=============  =====================================================  ========  ==================  =========
+query, result  query_valid, query_data[31:0], result_ready in,        core_clk  580 ps              308.9 ps
+               query_ready, result_valid, result_data[31:0] out
+report ingest  report_valid, report_first, report_last,               core_clk  45%, 400.0 ps       488.9 ps
+               report_data[63:0] in, report_ready out
+port weights   weight_ready in, weight_valid, weight_data[47:0] out   core_clk  40%, 355.6 ps       533.3 ps
+registers      hsel, haddr, htrans, hwrite, hsize, hwdata, hready     hclk      1250 ps             1250 ps
+               in, hrdata, hreadyout, hresp out
+scan           scan_in[6:0], scan_out[6:0]                            core_clk  50%, 444.4 ps       444.4 ps
+scan           scan_in[7], scan_out[7]                                hclk      50%, 1250 ps        1250 ps
+test controls  scan_en, test_mode                                     both      50% of each clock   \-
+=============  =====================================================  ========  ==================  =========
+
+The hold side of every interface is an outside delay of at least 0, counted
+from the same mean arrival. In ``shift`` every port has half of the 10 ns
+cycle on each side.
+
+``make views-check`` holds the timing views to these budgets under a top with
+one instance of the block, clocks propagated and the clock pins fed ahead by
+the mean arrival. For an input the setup arc plus the mean arrival is the time
+used, for an output the clock-to-output at 10 fF less the mean arrival. The
+slack is the inside budget less the time used, the 27 ps and, for an input,
+the BUFx2 driver. Worst port of each group in the run 6 views (time used,
+slack), all in ps. The worst north output is ``result_data[2]`` at SS and TT
+and ``result_data[23]`` at FF, the worst scan input ``scan_in[1]`` at SS and
+``scan_in[0]`` at TT and FF.
+
+================  =============  ==============  ===============  ==============
+group             worst port     SS              TT               FF
+================  =============  ==============  ===============  ==============
+north in, setup   result_ready   235.9, +30.4    192.3, +79.0     171.8, +102.0
+north out         result_data    215.1, +66.8    163.7, +118.2    136.0, +145.8
+west in, setup    report_valid   367.5, +72.9    269.1, +178.4    214.1, +237.2
+west out          report_ready   218.8, +243.1   154.5, +307.4    118.6, +343.3
+east in, setup    weight_ready   163.2, +327.7   110.9, +385.3    83.6, +415.3
+east out          weight_valid   216.2, +290.2   147.1, +359.2    107.7, +398.7
+south in, setup   hsize[2]       302.0, +918.3   212.4, +1008.7   166.3, +1055.3
+south out         hreadyout      159.0, +1064.0  108.9, +1114.1   80.5, +1142.5
+scan in, setup    scan_in        211.9, +202.4   134.5, +280.1    93.2, +322.1
+scan out          scan_out[6]    240.4, +177.1   166.7, +250.8    127.2, +290.2
+================  =============  ==============  ===============  ==============
+
+Input hold is met in every group at every corner, worst +28.6 ps (``hready``,
+FF). Note that the views are more lenient than the block's sign-off, because
+they carry no OCV and count from the mean rather than from the reference
+register. On ``result_ready`` at SS the views leave +30.4 ps, the sign-off
+with 5% derates -29.4 ps, and the same path read flat from the run 6 database
+with the sign-off SDC and its derates removed +11.7 ps. Until that miss is
+mended, ``result_ready`` needs 29.4 ps more than the views show.
+
+Pin order
+=========
+
+Pins sit on the die edge at a pitch of 0.192 um, each 0.2 um deep, on M4 on
+the west and east edges and on M5 on the north and south edges. Each edge
+keeps the order below, buses from bit 0 upwards. The spans are pin centers in
+the base outline of run 6, read from its abstract.
+
+=====  =====  ====  =============================================================  ===========================
+edge   layer  pins  order                                                          span (um)
+=====  =====  ====  =============================================================  ===========================
+west   M4     86    north to south: report_valid, report_first, report_last,       y 122.796 to 106.476
+                    report_data, report_ready, scan_en, test_mode, scan_in,
+                    scan_out
+north  M5     70    west to east: query_valid, query_data, query_ready,            x 73.356 to 86.604
+                    core_rst_n, core_clk, result_valid, result_data,
+                    result_ready
+east   M4     50    north to south: weight_valid, weight_data, weight_ready        y 70.956 to 61.548
+south  M5     88    west to east: hclk, hresetn, hsel, htrans, hwrite, hsize,      x 188.556 to 205.260
+                    haddr, hready, hwdata, hrdata, hreadyout, hresp
+=====  =====  ====  =============================================================  ===========================
+
+Each revision gets a pin order file written from its routed database by the
+pin order script (``scripts/pin_order.*``), which is not yet in the
+repository. Until then ``flow/pins.tcl`` and the abstract define the pins.
+The narrowed revision removes the east 8% of the die (212.220 x 144.180 um
+at the floorplan of commit 02cfe3a). Its east pins move with the east edge in
+the same order and at the same heights. The north, south and west pins keep
+their coordinates, since none lies in the removed strip (the south span ends
+at x = 205.260 um). The narrowed coordinates are not yet routed.
+
+Power
+=====
+
+The block has one supply pair, VDD and VSS (0.63 V at SS, 0.70 V at TT,
+0.77 V at FF). Its pins are the M9 straps of its own grid: 21 straps of each
+net, 1.6 um wide, from y = 2.151 to 142.029 um, at a pitch of 10.8 um (VSS
+from x = 2.28 um, VDD from x = 4.28 um). The abstract blocks M1 to M9 over the
+whole outline, so the top routes nothing across the block and feeds it from
+above.
+
+The IR figure assumes package bumps on a 40 um lattice for each rail, the VSS
+lattice offset by 20 um in both directions, each bump feeding the M9 straps
+of its net within a 16 um pad footprint (``scripts/bump_sources.tcl``,
+``signoff/csi_engine.bumps-base.toml``, grid in ``flow/pdn.tcl``). In the
+base outline that is 24 VDD bumps at (15.344 + 40 i, 12.09 + 40 j) um and
+15 VSS bumps at (35.344 + 40 i, 32.09 + 40 j) um, in block coordinates. With
+these feeds run 6 reads a static drop of 2.18% on VSS and 1.98% on VDD at
+143.8 mW (TT, sustained workload). The figure is pessimistic, because the
+check adds the specification's macro powers to each macro's own Liberty
+power. The drop from the bumps outward belongs to the chip and adds to the
+block's, so the 3% limit per rail is divided between the levels. A chip bump
+map that differs from this lattice needs the IR check run again with its own
+feed points. The narrowed revision's bump file is not yet generated.
+
+SRAM macros
+===========
+
+The block holds 20 macros of the kit: 16 ``fakeram_256x64`` (report store),
+2 ``fakeram7_128x64`` (beam-index table) and 2 ``fakeram7_256x32`` (result
+buffer). Their views are an abstract LEF and one typical Liberty view
+(0.7 V, 25 C) with no layout. The block uses the typical view at every corner
+and derates it by 10% early and late (``constraints/derates.sdc``). Every
+timing and power figure through a macro is therefore an estimate. No port path
+passes through a macro, since each is registered on both sides inside the
+block, so the port arcs of the views do not depend on the SRAM model. The
+block's GDS holds empty cells for the macros, which the chip's stream-out must
+fill or keep as black boxes.
+
+AHB-Lite hookup
+===============
+
+The slave takes ``hready`` from the fabric's ready multiplexer or, in a
+fabric with this slave alone, tied to its own ``hreadyout``. Its address phase
+capture has no reset. A transfer whose address phase is sampled in the two
+release cycles of the slave's reset synchronizer is held in wait states and
+served once the slave leaves reset. A held state lasts at most two cycles of
+the reset, after which the slave returns to idle with ``hreadyout`` high, so a
+held state left by power-up is cleared before the reset ends and no transfer
+is served that was never made. The fabric must keep its masters idle while
+``hresetn`` is low.
+
+That rule came into ``rtl/ahb_slave.sv`` with commit 80e366a, after run 6.
+The power-up bench (``make ahb-powerup``) ties ``hready`` to ``hreadyout``,
+and ``make ahb-powerup-bad`` requires it to find a transfer that was never
+made on the slave of commit 87d39b0. The netlist of run 6 has that older
+slave, which keeps a held transfer through the whole reset, so about one
+power-up in 500 can serve such a transfer. With that netlist, drive
+``hready`` from a fabric signal that is reset.
+
+Scan and test controls
+======================
+
+=======  ===========  =============  ================================
+mode     ``scan_en``  ``test_mode``  clocks
+=======  ===========  =============  ================================
+func     0            0              core_clk 888.888 ps, hclk 2.5 ns
+shift    1            1              both 10 ns
+=======  ===========  =============  ================================
+
+* There are eight chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6
+  shift on ``core_clk`` (968 flops each in run 6) and chain 7 on ``hclk``
+  (73 flops). The order is in ``scan_chains.txt``.
+* The scan flops (SDFH) have only an inverted output, so a chain may invert.
+  The shift simulation (``make scan-shift``) accounts for it and passed on the
+  final netlist of run 6.
+* ``scan_en`` is also the test enable of the clock gates. ``test_mode``
+  bypasses the reset synchronizers, so in ``shift`` the resets drive the logic
+  directly.
+* Reset and data synchronizer stages are not in the chains.
+* In ``func`` both controls must be held at 0. The timing views are of this
+  mode, and they give no arc for ``scan_en`` or ``test_mode``.
+
+Known weaknesses
+================
+
+The flow changes of commit 2a4831e (the north port fence, a fanout limit,
+chains grouped by clock gate and the ECO stage) answer the first items below.
+They came after run 6, and no run of them is recorded yet.
+
+* Not signed off (run 6): setup -29.4 ps at SS on 45 endpoints, all inputs
+  from ``result_ready`` into the result port's skid registers, which are
+  clocked about 40 ps before the mean of the port registers. TT and FF meet
+  setup.
+* Slew at FF of 334.2 ps against the Liberty's 320 ps on 98 loads of two lane
+  combiner nets (run 6).
+* Run 6 has 8,210 hold buffers, most of them on scan paths, since its chains
+  are ordered by place across clock-gate branches.
+* The AHB address capture, with ``hready`` tied to ``hreadyout``, in the
+  netlist of run 6 (see AHB-Lite hookup).
+* The clock gates sit about 220 ps ahead of their flops in the tree, so every
+  enable path loses that time.
+* The SRAM clock lead is 1.7 to 73.1 ps at FF in run 6, and the
+  specification holds it only to be positive. Hold on every SRAM input is met
+  by hold buffers.
+* The IR figure is pessimistic, as said under Power.
+* The scan shift and reset simulations have no cell delays.
+* The views carry no OCV and one clock-to-output per output (the late one),
+  so the top's hold check on the block's outputs is optimistic, and its setup
+  check against the views is more lenient than the block's sign-off (see Port
+  budgets).
+* The views have no shift-mode timing and no power. The top's shift timing
+  needs the flat netlist, the SPEF and ``csi_engine_shift.sdc``.
+* The timing views list VDD and VSS as plain inputs without arcs, as
+  ``write_timing_model`` writes them. The netlist has no supply ports, and the
+  abstract gives the supplies as power and ground pins.
+* All SRAM timing and power are estimates from typical-only views, and the
+  GDS has no SRAM layout.
+
+Checking the views
+==================
+
+``make views-check`` reads each timing view back in OpenSTA alone (a warning
+fails too), then under a top with one instance of the block, compares its
+pins with the ports of ``csi_engine.v``, and holds its port timing to the
+budgets above. It also reads the abstract back in OpenROAD and requires every
+netlist port to be a signal pin of the same direction at the outline, the
+supplies on M9, every metal layer blocked over the outline, and the
+abstract's size equal to the layout's die. Inputs that the netlist never reads
+(``query_data[23:18]``, ``hwdata[31:7]``, ``htrans[0]``) have no arc and are
+listed as such.
+
+On run 6 every check passed at SS, TT and FF. ``make views-check-bad``
+requires the check to fail on a view whose ``query_valid`` setup arcs were
+made 400 ps slower (it fails on that pin alone, slack -288.4 ps at SS), on a
+view cut short, and on an abstract without the pin ``weight_ready``. With
+other jobs on the machine, ``make views`` took 9 minutes on 2 threads,
+``make views-check`` 14 s and ``make views-check-bad`` 5 s.

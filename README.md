@@ -103,6 +103,7 @@ project needs for every check and which is the project's sign-off. Only a
 | `make floorplan-check` | holds the placed design to the floorplan and scan targets (`scripts/check_floorplan.tcl`) |
 | `make bumps` | regenerates the IR feed points from the floorplan and compares them with `signoff/csi_engine.bumps-base.toml` |
 | `make layout-picture` | the placed layout, density and routing-demand pictures |
+| `make views` | the hand-off views of the outline from its final database into `build/views/`: GDS, abstract LEF, Liberty of the functional mode at SS, TT and FF, netlist, SPEF and the SDC of each mode (`doc/integration.rst`) |
 
 The project's own checks cover what the sign-off command does not measure.
 Each has a `-bad` target that builds a damaged input and requires the check
@@ -113,6 +114,7 @@ to fail on it, naming the fault.
 | `own-checks` | `scripts/clock_report.tcl` in both modes at SS, FF and TT: insertion delay and skew at the port registers, the SRAM clock advance, clock-pin slew at every pin of the trees against the SDC's 60 ps clock-path limit, and hold on every SRAM input pin; `scripts/cell_mix.tcl`: the SLVT share (at most 28%) and utilization as the plan defines it |
 | `scan-shift` | Icarus shift simulation of the final netlist through all eight chains, with the chain order written by the stitching hook |
 | `reset-x` | four-state Icarus run, RTL and final netlist: no control output is unknown after both resets at their minimum length |
+| `views-check` | `scripts/views_check.tcl`: each Liberty view read back in OpenSTA under a one-instance top, its pins against the netlist's ports and its port timing against the port budgets; `scripts/lef_check.tcl`: the abstract's pins, supplies, obstructions and size |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
@@ -129,5 +131,5 @@ Build results go to `build/`, which may be a link to a cache folder.
 | `flow/` | the ORFS configuration and the project's Tcl hooks |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits, the generated bump feed points and the pending list |
-| `doc/` | the specification, the interface notes and the design review |
+| `doc/` | the specification, the interface notes, the integration notes and the design review |
 | `runs/` | the table of runs and a record of each run that decided something |
