@@ -344,9 +344,11 @@ the dequantizer, the synthesizer and the unpacker when they are idle. Their
 test enable is ``scan_en``.
 
 Plain flops are swapped for SDFH scan flops by a database script after the
-floorplan and stitched by placement after global placement: 7 chains on
-core_clk and 1 on hclk, with ``scan_in[7:0]`` and ``scan_out[7:0]``. Reset and
-data synchronizer stages are left out of the chains. The SDFH flop has only an
+floorplan and stitched after global placement: 7 chains on core_clk and 1 on
+hclk, with ``scan_in[7:0]`` and ``scan_out[7:0]``. Each core_clk chain takes
+one horizontal band of flops, and within a band the flops of each clock gate
+are taken together, so that a shift crosses between clock branches at most
+twice a gate. Reset and data synchronizer stages are left out of the chains. The SDFH flop has only an
 inverted output, so a chain may invert, and the shift test accounts for it.
 
 Memories

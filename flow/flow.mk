@@ -11,11 +11,11 @@ FLOW_LOGS = $(FLOW_BUILD)/logs/asap7/csi_engine/$(OUTLINE)
 # DFFHQx4 has no scan twin, and barring it maps every flop to DFFHQN.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
-# The narrowed outline is built from the base outline's netlist.
-BASE_NETLIST = $(abspath $(FLOW_BUILD))/results/asap7/csi_engine/base/1_2_yosys.v
-ifeq ($(OUTLINE),narrow)
-FLOW_NETLIST = SYNTH_NETLIST_FILES=$(BASE_NETLIST)
-endif
+# The narrowed outline is built from the base outline's synthesis. Its
+# results are copied with their times, so that the flow sees them as up to
+# date for the narrowed variant too.
+BASE_RESULTS = $(FLOW_BUILD)/results/asap7/csi_engine/base
+BASE_SYNTH_FILES = 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc clock_period.txt
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -23,8 +23,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	FLOW_VARIANT=$(OUTLINE) \
 	OUTLINE=$(OUTLINE) \
 	NUM_CORES=$(FLOW_THREADS) \
-	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-	$(FLOW_NETLIST)
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 .PHONY: synth floorplan place cts grt route finish bumps flow-ci floorplan-check floorplan-check-bad layout-picture routed-picture routed-views
 
@@ -32,8 +31,11 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 synth:
 ifeq ($(OUTLINE),narrow)
 	$(MAKE) --no-print-directory synth VARIANT=base OUTLINE=base
-endif
+	mkdir -p $(FLOW_RESULTS)
+	cd $(BASE_RESULTS) && cp -p $(BASE_SYNTH_FILES) $(abspath $(FLOW_RESULTS))/
+else
 	$(ORFS) synth
+endif
 
 floorplan: synth
 	$(ORFS) floorplan
