@@ -61,6 +61,10 @@ export POST_PDN_TCL = $(FLOW_DIR)/check_floorplan_stage.tcl
 export PLACE_DENSITY = 0.58
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Repair aims 20% under each slew limit. Run 7 routed a 9-pin net of the
+# report store across 135 um from a flop, whose far pins saw 360 ps at SS
+# against 320 after the estimate had passed it.
+export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_OUT_BUFFER = BUFx4f_ASAP7_75t_L
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place_stage.tcl

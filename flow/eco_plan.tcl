@@ -87,8 +87,17 @@ foreach corner [list $slow_corner $fast_corner] {
     lappend hold_misses [get_full_name [get_property $path_end endpoint]]
   }
 }
+set planned {}
+foreach edit $::eco_delay_cells {
+  lappend planned [lindex $edit 0]
+}
 foreach pin [lsort -unique $hold_misses] {
   if {[get_pins -quiet $pin] eq ""} { continue }
+  # An earlier mode's plan already gives this pin its delay cell.
+  if {$pin in $planned} {
+    puts "ECO $mode hold $pin: planned by an earlier mode"
+    continue
+  }
   set before [get_property [get_pins $pin] slack_min]
   insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $pin] -buffer_name eco_probe
   set probe [get_cells [new_driver $pin]]
@@ -205,5 +214,31 @@ foreach miss $setup_misses {
     puts $plan [list lappend ::eco_repeaters $wire_pins]
   }
 }
+# SLEW MISSES
+# The routed wire of a long net can be far slower than repair estimated. A
+# net whose loads see more than their limit gets a repeater halfway between
+# its driver and its worst load, which then drives every load.
+foreach edit $::eco_repeaters {
+  dict set repeaters [lindex $edit 0] [lindex $edit 1]
+}
+set slew_file [file rootname $::env(ECO_PLAN_OUT)].slew.rpt
+report_check_types -max_slew -violators > $slew_file
+set file [open $slew_file]
+set slew_lines [split [read $file] \n]
+close $file
+foreach line $slew_lines {
+  if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> load limit slew slack]} { continue }
+  set load_pin [get_pins -quiet $load]
+  if {$load_pin eq ""} { continue }
+  set driver ""
+  foreach pin [get_pins -of_objects [get_nets -of_objects $load_pin] -filter "direction == output"] {
+    set driver [get_full_name $pin]
+  }
+  if {$driver eq "" || [dict exists $repeaters $driver]} { continue }
+  dict set repeaters $driver $load
+  puts "ECO $mode slew $load [format %.1f $slew] against [format %.1f $limit]: repeater from $driver"
+  puts $plan [list lappend ::eco_repeaters [list $driver $load]]
+}
+
 puts $plan "# plan complete"
 close $plan
