@@ -26,6 +26,11 @@ run    commit     stage reached     WNS (ps)        TNS (ps)        hold  overfl
 6      87d39b0    GDS, whole        -29.4 func      -883.8 func     +8.9  0         0      9,534 um2
                   sign-off, clean
                   clone
+7      311dc41    GDS, whole        -16.6 func      -29.5 func      -12.0 0         0      9,525 um2
+                  sign-off before
+                  the ECO
+7n     311dc41    global route,     -97.6 flow      \-              \-    0         \-     \-
+                  narrowed
 =====  =========  ================  ==============  ==============  ====  ========  =====  ==================
 
 Runs 1 and 2 were made from the working tree before the flow was committed,
@@ -33,4 +38,8 @@ with the RTL of commit 6f667fa. Run 3 is the CI path of commit 8b672cc, run in
 a fresh clone. Records: ``place_rounds.rst`` (runs 1 to 4) and
 ``synth_lanes.rst`` (the first synthesis), ``route_base.rst`` (run 5, the
 first clock tree, routing and whole sign-off run) and ``release_base.rst``
-(run 6, ``make signoff`` in a fresh clone).
+(run 6, ``make signoff`` in a fresh clone) and ``closure_base.rst`` (run 7, the
+closure of run 6's misses, and run 7n, the narrowed revision through global
+routing). Run 7 is the flow in the working checkout with an empty build
+folder; its sign-off ran on a copy of the routed database taken before the
+ECO stage.

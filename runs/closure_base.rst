@@ -1,0 +1,259 @@
+======================================
+Closure of the base outline after run 6
+======================================
+
+Run 6 (``release_base.rst``, commit 87d39b0) ended in SIGNOFF FAIL on setup
+from ``result_ready`` and on slew at FF on two lane-combiner nets, and it
+needed 8,210 hold buffers. We took each class to its cause on run 6's
+databases and put every fix that we could justify into run 7. Run 7 is the
+flow from synthesis in the working checkout with an empty build folder, on 8
+threads, with the base flow of commit 311dc41. Its routed database was signed
+off before the ECO stage, in a copy (``signoff run`` and every own check).
+Figures below name their run.
+
+Setup from result_ready
+=======================
+
+Sign-off of run 6, func at SS::
+
+  Startpoint: result_ready (input port clocked by core_clk)
+  Endpoint: u_result_buffer/u_result_port/skid_count[2]$_DFF_P_
+     0.5800    0.9401 v input external delay
+     0.0237    0.9816 v wire10127/Y (BUFx12f_ASAP7_75t_SL)
+     0.0653    1.0469 v place14193/Y (BUFx12f_ASAP7_75t_SL)
+     0.0473    1.0941 v u_result_buffer/u_result_port/place14192/Y (BUFx12f_ASAP7_75t_SL)
+                                        1.1436   data arrival time
+                                       -0.0294   slack (VIOLATED)
+
+The input delay counts from the mean register clock arrival (360 ps), and the
+skid register's clock arrived at 270 ps, so about 174 ps were left for the
+path from the pin, which took 203 ps. The cause was not the clock but the
+place: the result port's 38 registers stood at x 167 to 192 um and y 19 to
+50 um, in the east column, while ``result_ready`` enters at (86.6, 144.0).
+The floorplan hook had put them, with 128 other flops, in a region under the
+north pins, but a region without a group binds neither placer, and run 6's
+global placement left 146 of the 166 flops outside it.
+
+The hook now also makes a group with a fence 8 um deep under the north pins,
+which holds the result port's registers and every flop wired straight to a
+north pin (69 flops). Global placement then places the group's members inside
+the fence, and keeps most other cells out of it. The wider region stays as it
+was, and still binds nothing.
+
+=====================================  ==============  ==============
+figure                                 run 6           run 7
+=====================================  ==============  ==============
+result port registers from their pins  about 190 um    within 16 um
+setup WNS, tree step before repair     -137.1 ps       -107.1 ps
+setup WNS, tree step after repair      -44.1 ps (39)   -18.2 ps (33)
+setup WNS, global route                -32.9 ps        -10.6 ps (12)
+sign-off setup func SS                 -29.4 ps (45)   -16.6 ps (6)
+=====================================  ==============  ==============
+
+Slew at FF on the lane combiner
+===============================
+
+Sign-off of run 6 read 334.2 ps at FF (Liberty limit 320 ps) on 98 pins,
+every one a load of ``u_lane_combiner/net13143`` or of the buffer
+``place13066`` on it. The net has a BUFx24 driver and 121 pins in a box of
+13 x 21 um. Its extracted tree (346 resistors, 92 fF) runs as one chain of 82
+segments and 2.6 kOhm from the driver to the far loads, whose Elmore delay is
+115 ps, so the far slew is set by the wire and not the driver. The flow's
+estimate of that net was far lower, and no fanout limit made repair split it.
+The flow SDC now sets a fanout limit of 32, and repair splits every larger
+net. Global placement's repair found 371 nets over the limit in run 7.
+
+==============================  ==============  ==============
+figure                          run 6           run 7
+==============================  ==============  ==============
+worst slew at FF (sign-off)     334.2 ps        FF: none over; SS: 359.8 ps
+pins over the limit             98              0 at FF, 6 at SS
+==============================  ==============  ==============
+
+Hold repair volume
+==================
+
+``scripts/hold_buffers.tcl`` counts the flow's hold buffers by the pins that
+their chain ends on. Run 6 had 8,210 of them (10.8% of 76,042 cells): 7,228
+on scan inputs, 838 on functional inputs and 144 on SRAM inputs.
+
+To set the margin we timed run 6's final database at FF twice, with the
+flow's placement estimate and with sign-off's extracted parasitics, and took
+the difference of hold slack on every pin:
+
+==============  =====  ======  =====  =====  =====  =====
+pins            count  median  p95    p99    max    p1
+==============  =====  ======  =====  =====  =====  =====
+scan inputs     6,849  +0.1    +5.5   +12.4  +21.1  -17.9
+data inputs     7,892  -0.4    +8.6   +13.2  +27.8  -23.6
+SRAM inputs     1,400  +0.5    +11.9  +22.1  +27.5  -16.9
+==============  =====  ======  =====  =====  =====  =====
+
+A positive difference is an estimate more optimistic than the extraction (ps,
+shift mode; func gave the same on these pins). ``HOLD_SLACK_MARGIN`` was 20 ps
+on top of the SDC's 8 ps hold uncertainty and 5% derates, and is now 12 ps,
+the 99th percentile on scan inputs. The SRAM inputs' tail is longer, and the
+ECO stage takes what the margin leaves there. The scan chains are also
+grouped by the clock gate that drives each flop within a band, so that a shift
+crosses from one clock branch to another at most twice a gate.
+
+=========================  ======  ======
+hold buffers               run 6   run 7
+=========================  ======  ======
+tree step                  7,944   1,649
+global route step          266     217
+final: scan inputs         7,228   857
+final: functional inputs   838     976
+final: SRAM inputs         144     32
+final: total               8,210   1,866 (and 1 on a scan enable)
+=========================  ======  ======
+
+ECO stage
+=========
+
+``make eco`` runs after the flow's final report and ahead of sign-off. Each
+mode is timed in a session of its own on 6_final.odb and its SPEF, with the
+mode's sign-off SDC, and writes a plan: a delay cell on each hold miss, the
+flow's hold buffers taken off a setup miss where hold allows, and otherwise a
+repeater halfway along the path's slowest wire. One session then applies the
+plans with every other cell locked, destroys the wires of the touched nets,
+routes incrementally, fills and writes 6_1_fill.odb, and the flow's final
+report and GDS steps run again on it. With no edit planned the database is
+kept.
+
+On run 6's database the func plan read the result port at -29.7 ps
+(sign-off -29.4 ps) and planned three repeaters, one on the ``result_ready``
+wire. The apply session placed them, and its detailed route then started
+over on every net: pin access took 19 minutes and the first pass 63 minutes
+and 22 GB on 3 threads, ending with 177 markers. That probe was stopped there
+to keep the memory for run 7, so it gave no routed result.
+
+On run 7's routed database the shift plan found one hold miss, on the SI pin
+of ``u_report_store/g_bank[1].data0[8]`` (-14.3 ps at FF in the plan's
+session), and chose an HB3xp67 for it. The func plan found the same pin and
+planned a second cell, and four setup misses from ``result_ready`` (worst
+-15.1 ps) got repeaters. The plan now skips a pin that an earlier mode has
+planned, and it puts a repeater on each net with a slew miss; run again on
+run 7's database it planned the one delay cell, three slew repeaters and the
+four setup repeaters.
+
+Run 7's own ``make signoff`` then applied its plans (the two delay cells and
+four repeaters). Pin access took 18 minutes and the router's first pass 33
+minutes and 23 GB on 8 threads, with 145 markers left for the later passes.
+The session ended during those passes, so no ECO result was routed, and the
+sign-off above is of the database before the ECO.
+
+Clock gate lead
+===============
+
+The clock gates' clock pins sit 150 to 200 ps ahead of the registers behind
+them, so each enable path loses that much. In run 6 at SS in func the worst
+enable setup slack of the 17 gates was +18.9 ps (the unpacker's gate), then
++20.5 ps and +28.8 ps (two of the synthesizer's), and every other gate had
++44 ps or more. In run 7 the tightest were +21.2 ps (the synthesizer's
+multiply gate) and +31.6 ps (the overlap kernel's issue gate), and the rest
++43.9 ps or more. The lead limits nothing that fails, so nothing was
+changed. It is the first place to look if the synthesizer's control logic
+grows.
+
+Own rows
+========
+
+The specification now states what the design holds. The SRAM clock lead is
+held only to be positive (no macro clocked after the mean of its input
+registers), because hold at each macro input pin is held directly and hold
+buffers make up a short lead. Run 6 gave 1.7 to 73.1 ps at FF. The north band's
+density is held at 66% or less, clear of the 80% of the first estimate; run 6
+placed it at 48.5%.
+
+Run 7 through the flow
+======================
+
+=======================  ============  ============  =========  ================
+step                     WNS (ps)      TNS (ps)      failing    hold
+=======================  ============  ============  =========  ================
+placement, func SDC      -75.2         -8,543        \-         \-
+tree, before repair      -107.1        -29,057       722        \-
+tree, after repair       -18.2         -210          33         1,649 buffers
+global route, repaired   -10.6         -40           12         217 buffers
+flow's final report      -15.6         -24           \-         \-
+=======================  ============  ============  =========  ================
+
+Placement is with ideal clocks (``scripts/placed_timing.tcl``), the other
+rows with the flow SDC as the flow read them. Global routing had no overflow,
+with 22.3% of the resources used. Detailed routing ended with no marker after
+its iterations in 105 minutes on 8 threads. At placement the result port's
+select gates stood about 22 um east of its registers, and the buffer tree
+that repair built for ``result_ready`` ran through the result buffer's loads
+at x = 160 um before it reached them.
+
+Sign-off of run 7 before the ECO
+================================
+
+The routed database was copied before the ECO stage and judged there by the
+whole ``signoff run`` and by every own check. SIGNOFF FAIL. Every check
+passed but these:
+
+- slack: setup -16.6 ps at SS in func on 6 endpoints (TNS -29.5 ps), all from
+  ``result_ready`` into the result port; +42.8 ps at TT and +79.1 ps at FF.
+  Hold -12.0 ps at SS, -6.5 ps at TT and -4.2 ps at FF in both modes on one
+  path, from the port ``scan_in[6]`` to the SI pin of
+  ``u_report_store/g_bank[1].data0[8]``. Every other hold endpoint met.
+- electrical: slew 359.8 ps at SS against 320 ps on six pins, every one a load
+  of report-store nets that flops drive across about 135 um (for example
+  ``u_report_store/_00978_`` from ``head_data[57]`` at x = 4 um to loads up to
+  x = 137 um). The lane-combiner nets of run 6 are gone, and no pin is over the
+  limit at FF. Also ``scan_in[6]`` meets its flop with no buffer between
+  (``port_buffers``).
+- record: the hold slack and wire length differ from ``runs/signoff.csv``,
+  which still holds run 6.
+
+=========================  ============  ============
+figure                     run 6         run 7
+=========================  ============  ============
+placed cells               76,042        75,316
+cell area                  9,534 um2     9,525 um2
+wire length                418,618 um    462,134 um
+port skew, core_clk, SS    40.6 ps       20.3 ps
+clock-pin slew (TT)        50.0 ps       49.1 ps
+IR drop VSS / VDD          2.18 / 1.98%  2.04 / 2.58%
+power                      143.8 mW      144.6 mW
+SLVT share                 20.30%        20.93%
+SRAM advance at FF         1.7 to 73.1   8.6 to 37.8 ps
+SRAM input hold at FF      +10.5 ps      +4.8 ps
+=========================  ============  ============
+
+The own checks (clock report in both modes at SS, FF and TT, cell mix, scan
+shift through all eight chains, reset run on RTL and netlist, the AHB
+power-up runs and the view checks) passed on this database, and each -bad
+case failed as required. The 20% slew margin and the ECO stage's slew
+repeaters answer the slew misses, and the ECO's delay cell the hold miss;
+neither was in run 7's flow.
+
+Run 7n, the narrowed revision
+=============================
+
+Run 7n takes run 7's synthesis results (``make ... VARIANT=narrow`` copies
+them with their times, so both revisions route one netlist) and the same flow
+through global routing, on 4 threads. Before that copy, the flow's
+``SYNTH_NETLIST_FILES`` path rewrote the clock period file at every stage
+call and so reran the floorplan and placement each time.
+
+- Floorplan: die 212.220 x 144.180 um, utilization 53.3% by the
+  specification's definition (the outline script's cell and tap area over the
+  core area that the macros leave free). The floorplan check passed, with the
+  north, south and west pins at the base's coordinates and the east pins
+  moved with the edge; the band's density is 58.0% (50.4% in the base).
+- After the tree: setup -133.6 ps (38 endpoints) after repair, 1,454 hold
+  buffers.
+- Global route: no overflow, setup -97.6 ps after repair on 38 endpoints,
+  all into the result port from ``result_ready``, and 143 more hold buffers
+  (1,597 in all: 762 scan, 825 functional, 10 SRAM).
+
+The result port's registers clock about 48 ps before the register mean, and
+the path from the pin spends about 290 ps, most of it in the repair's buffer
+tree, which reaches the result buffer's loads in the east column before the
+port's own select gates. Fencing the port's select gates with its registers
+was begun in a trial from run 7's floorplan and stopped at global placement
+to leave the machine to run 7, so it has no result. The narrowed revision has
+not been detail-routed, and none of its sign-off has run.

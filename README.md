@@ -10,78 +10,107 @@ SRAM macros.
 
 ![routed layout of the base outline: the report-store array along the south edge, the north band and the east column](runs/release_base.png)
 
+The picture is the base outline of run 6. The narrowed revision has been
+placed and globally routed (run 7n) but not detail-routed, so it has no
+routed picture yet.
+
 ## Targets and results
 
-Every figure names the run that gave it (records in `runs/`). Run 6 is
-`make signoff` of commit 87d39b0 in a fresh clone, every stage rebuilt to GDS,
-and its whole `signoff run` is recorded in `runs/signoff.csv`. The design is
-**not signed off**: two checks have misses (setup at SS on 45 input endpoints,
-and slew at FF on two nets), each listed with its figure in `signoff/pending`
-and described in `runs/release_base.rst`.
+Every figure names the run that gave it (records in `runs/`, table in
+`runs/runs.rst`). Run 7 is the flow of commit 311dc41 from synthesis to GDS
+in the working checkout with an empty build folder, on 8 threads, with the
+whole `signoff run` on its routed database; `runs/closure_base.rst` is its
+record. Run 7n is the narrowed revision from run 7's synthesis, through
+global routing. Neither revision is **signed off**. Run 7's sign-off fails on
+setup at SS on 6 input endpoints (-16.6 ps), hold on one scan input
+(-12.0 ps), slew at SS on six pins of one report-store net, and one scan
+input port without a buffer; each is listed with its figure in
+`signoff/pending`. Run 6 (commit 87d39b0, `runs/release_base.rst`) remains
+the last `make signoff` from a clean clone, and `runs/signoff.csv` holds its
+figures.
 
-| target | requirement | measured | run |
-|---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps uncertainty | 888.888 ps, no negative slack | routed, propagated clocks: worst setup -29.4 ps on 45 of 15,108 endpoints (func, SS, all from `result_ready`), total -883.8 ps; met at TT and FF | run 6, sign-off |
-| hold at SS and FF, both modes | no negative slack | met in both modes at every corner, worst +8.9 ps (FF) | run 6, sign-off |
-| query to result without contention | at most 30 cycles | 29 cycles | bench `test=latency` |
-| pair interval x lanes | at most 33 | 11 x 3 = 33 | bench `test=workload` |
-| cells | about 50,000 placed | 76,042 placed cells after the tree and repair (sign-off count), 68,542 at synthesis (LANES = 3) | run 6 |
-| SRAM macros | 20 | 20 | run 6 |
-| starting utilization, outline 1.6:1 | 46% | 46.03% at the floorplan, 50.19% routed (die 230.688 x 144.180 um) | run 6, `scripts/cell_mix.tcl` |
-| narrowed revision, east 8% removed | about 56% | 53.2% at the floorplan (die 212.220 x 144.180 um); not routed | floorplan of commit 02cfe3a, `VARIANT=narrow` |
-| SLVT share | at most 28% of cells | 20.30% | run 6, `scripts/cell_mix.tcl` |
-| signal routing M1 to M7, M8 and M9 power | | signal nets on M2 to M7 with no overflow, no router marker, no open or short | run 6, sign-off |
-| static IR drop | within 3% per rail | VSS 2.18%, VDD 1.98% at 143.8 mW, feed points modelling bumps on M9 | run 6, sign-off |
-| clock-pin slew | 60 ps (the SDC's limit, and the kit's at TT) | 50.0 ps worst at TT (sign-off); at SS 58.9 ps worst of 8,181 core_clk tree pins, none over (`make own-checks`) | run 6 |
+| target | requirement | base: measured | run | narrowed: measured | run |
+|---|---|---|---|---|---|
+| core clock at SS, 5% OCV, 27 ps uncertainty | 888.888 ps, no negative slack | worst setup -16.6 ps on 6 of 15,112 endpoints (func, SS, all from `result_ready`), total -29.5 ps; +42.8 ps at TT and +79.1 ps at FF | run 7, sign-off | -97.6 ps at global route (flow estimate, 38 endpoints, the result port) | run 7n |
+| hold at SS and FF, both modes | no negative slack | -12.0 ps at SS, -4.2 ps at FF on one path (`scan_in[6]` to its first flop), every other endpoint met | run 7, sign-off | not routed | |
+| query to result without contention | at most 30 cycles | 29 cycles | bench `test=latency` | same netlist | |
+| pair interval x lanes | at most 33 | 11 x 3 = 33 | bench `test=workload` | same netlist | |
+| cells | about 50,000 placed | 75,316 placed cells (sign-off count), 68,846 at synthesis (LANES = 3) | run 7 | 74,420 at global route | run 7n |
+| SRAM macros | 20 | 20 | run 7 | 20 | run 7n |
+| starting utilization, outline 1.6:1 | 46% | 46.19% at the floorplan, 50.14% routed (die 230.688 x 144.180 um) | run 7, `scripts/cell_mix.tcl` | | |
+| narrowed revision, east 8% removed | about 56% | | | 53.3% at the floorplan (die 212.220 x 144.180 um) | run 7n, `flow/outline.tcl` |
+| SLVT share | at most 28% of cells | 20.93% | run 7, `scripts/cell_mix.tcl` | not routed | |
+| signal routing M1 to M7, M8 and M9 power | | signal nets on M2 to M7 with no overflow, no router marker, no open or short | run 7, sign-off | no global-route overflow | run 7n |
+| static IR drop | within 3% per rail | VSS 2.04%, VDD 2.58% at 144.6 mW, feed points modelling bumps on M9 | run 7, sign-off | not routed | |
+| clock-pin slew | 60 ps (the SDC's limit, and the kit's at TT) | 49.1 ps worst at TT (sign-off); at SS 55.8 ps worst (`make own-checks`) | run 7 | not routed | |
+| hold buffers | | 1,866 (857 scan, 976 functional, 32 SRAM, 1 scan enable) against 8,210 in run 6 | run 7, `scripts/hold_buffers.tcl` | 1,597 at global route | run 7n |
 
 The narrowed utilization is derived from the measured netlist, as the
 specification says, and lies below the requirements' "about 56%" because the
 removed strip was free area of 2,100 um2 or so.
 
-The testbench passes its twelve runs on the RTL and, in the sign-off gatesim
-check, on the synthesized and the final netlist of run 6. Coverage (in CI) and
-the mutant draw (30 of 30, and 19 of 20 with one known survivor that the
-design review explains) pass in the same run. The scan shift simulation passes
-all eight chains of the final netlist, and no control output is unknown after
-reset in the four-state run, on the RTL and the final netlist.
+The testbench passes its runs on the RTL and, in the sign-off gatesim check,
+on the synthesized and the final netlist of run 7. Coverage (100% of lines
+and branches) and the mutant draw pass in the same run. On run 7's routed
+database the scan shift simulation passes all eight chains, no control
+output is unknown after reset in the four-state run, and the AHB power-up
+runs pass 12,000 seeds with `hready` tied to `hreadyout`.
 
 ## RTL freeze
 
 The RTL was frozen at commit 0569688, and from there an RTL change needs a
-reason from a report, a review or a failing test. One change has been made
-since, in commit 7fafd37, whose netlist is the one routed in run 6. The sign-off `rtl`
-check of run 5 reported 56 registers of the AHB slave as different, because
-synthesis had recoded its state machine to one-hot and the check pairs
-registers by name. The state register now carries `fsm_encoding = "none"`,
-which keeps the RTL's binary code and changes no function.
+reason from a report, a review or a failing test. Two changes have been made
+since. In commit 7fafd37 the AHB slave's state register got
+`fsm_encoding = "none"`, because the sign-off `rtl` check of run 5 could not
+pair its one-hot recoding with the RTL. In commit 80e366a a transfer that the
+AHB slave holds over its reset waits at most two reset cycles, because a
+slave that powered up in its held state with `hready` tied to `hreadyout`
+stalled itself through the reset and then served a transfer that was never
+made. The new power-up bench failed 477 of 12,000 seeds on the old slave (8
+of them reached the core register file) and passes 40,000 on the new one.
+Run 7 routes the netlist of commit 80e366a.
 
-| frozen netlist, base outline | run 6 |
+| frozen netlist, base outline | run 7 |
 |---|---|
-| standard cells at synthesis | 8,162 um2 (68,542 cells; 20,822 um2 with the 12,660 um2 of macros) |
-| standard cells at the floorplan, scan flops swapped, taps included | 8,885 um2 (72,471 cells) |
-| die for 46% at 1.6:1 | 230.688 x 144.180 um, core 228.528 x 139.860 um (46.04%) |
+| standard cells at synthesis | 8,191 um2 (68,866 cells; 20,852 um2 with the 12,660 um2 of macros) |
+| standard cells at the floorplan, scan flops swapped, taps included | 8,918 um2 (8,760 um2 of cells and 158 um2 of taps, the outline script's count) |
+| die for 46% at 1.6:1 | 230.688 x 144.180 um, core 228.528 x 139.860 um (46.19%) |
 
 ## Known weaknesses
 
-- The AHB address capture has no reset, by design. If the fabric ties `hready`
-  to `hreadyout`, about one power-up in 500 can serve a transfer that was
-  never made (a random held state and capture register), found by reasoning and
-  not yet mended. A fabric-side `hready` that is reset avoids it.
-- The tree and global-route steps of run 6 inserted 8,210 hold buffers, most
-  of them on scan paths. The chains are ordered by place only, so a chain runs
-  across clock-gate branches. In a probe on run 5's global placement, chains
-  grouped by clock gate within each band cut the tree step's hold buffers from
-  7,446 to 5,890, for 15% more chain wire; that change is not yet in the flow.
-- The result port's registers that take `result_ready` are clocked about
-  40 ps before the mean of the port registers, which is where run 6 misses
-  setup. An ECO on the routed database is not yet a stage of the flow. A probe
-  of one on run 5's database showed that its incremental detailed route
-  reloads every net's guides, and so costs about as much time and memory as a
-  full route.
+- Run 7 misses setup at SS from `result_ready` into the result port by
+  16.6 ps. The port's registers now sit under their pins, but its select
+  gates do not, and the repair's buffer tree for `result_ready` runs through
+  the result buffer's loads in the east column first. The narrowed revision
+  misses the same paths by 97.6 ps at global route.
+- One scan input (`scan_in[6]`) drives its first flop with no buffer, and that
+  path misses hold by 12.0 ps at SS. A report-store net of 135 um driven by a
+  flop reaches 360 ps of slew at SS. Both came after the estimate had passed
+  them. The flow now repairs slew to 20% under each limit, and the ECO stage
+  plans a repeater on each slew miss; neither change has been run yet.
+- The ECO stage's incremental detailed route reroutes the whole block. On
+  run 6's database its pin access took 19 minutes and its first pass 63
+  minutes and 22 GB on 3 threads. On run 7's database (one delay cell and four
+  repeaters) pin access took 18 minutes and the first pass 33 minutes and
+  23 GB on 8 threads, ending with 145 markers; the session ended before its
+  later passes, so the stage has not yet given a routed, signed-off result.
+- The ECO plan of run 7 gave the one scan-input hold miss two delay cells,
+  one from each mode's plan. The plan now skips a pin that an earlier mode
+  has planned.
 - The IR check counts each macro's Liberty power (about 3.2 mW at the workload)
   and adds the specification's 3 mW or 2 mW to it, so its drop is pessimistic.
-- The clock gates sit about 220 ps ahead of their flops in the tree, so every
-  enable path loses that time.
+- The clock gates' clock pins sit 150 to 200 ps ahead of their registers, so
+  every enable path loses that time; in run 7 the tightest enable paths keep
+  21.2 ps of setup slack (the synthesizer's multiply gate) and 31.6 ps.
+- At power-up the core register file can act on random request and
+  synchronizer state in its first core edges, before its reset has taken
+  effect (about 12% of the power-up seeds). The reset that follows restores
+  every register such an access could write, and no check after reset fails,
+  but the specification's "the core acts only on a request edge seen after its
+  own reset ends" does not strictly allow it.
+- The hand-off views carry no OCV and only the late clock-to-output, so a top
+  timed with them is more lenient than the block's sign-off
+  (`doc/integration.rst`).
 - The scan shift and reset simulations have no cell delays (20 ps on flop
   outputs only).
 
@@ -96,7 +125,8 @@ project needs for every check and which is the project's sign-off. Only a
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model self-check and vectors, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan check and its failing case, and `signoff run --early` on the placed database |
-| `make signoff` | every stage to GDS, then the whole `signoff run`, then the project's own checks below on the same final database; it fails if any of them fails |
+| `make signoff` | every stage to GDS and the ECO stage, then the whole `signoff run`, then the project's own checks below on the same final database; it fails if any of them fails |
+| `make eco` | the ECO stage on the routed database: a plan per mode from the final database and its SPEF (delay cells on hold misses, hold buffers off setup misses, repeaters on slow wires and slew misses), then one session that applies the plans, reroutes the touched nets and reruns the final report and GDS; without a planned edit the database is kept |
 | `make model` | regenerates the bench's vectors in `tests/cases/` from the reference model and runs its self-check |
 | `make sim` | the testbench through `signoff run --only lock,design,bench` |
 | `make synth` ... `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow stages, for `VARIANT=base` (default) or `VARIANT=narrow` |
@@ -114,6 +144,7 @@ to fail on it, naming the fault.
 | `own-checks` | `scripts/clock_report.tcl` in both modes at SS, FF and TT: insertion delay and skew at the port registers, the SRAM clock advance, clock-pin slew at every pin of the trees against the SDC's 60 ps clock-path limit, and hold on every SRAM input pin; `scripts/cell_mix.tcl`: the SLVT share (at most 28%) and utilization as the plan defines it |
 | `scan-shift` | Icarus shift simulation of the final netlist through all eight chains, with the chain order written by the stitching hook |
 | `reset-x` | four-state Icarus run, RTL and final netlist: no control output is unknown after both resets at their minimum length |
+| `ahb-powerup` | Verilator runs of the whole block with `hready` tied to `hreadyout`, 12,000 seeds that each start every register without a reset at a random value, release the resets in one of four orders and run a short AHB sequence; any access that the master did not make fails (`-bad`: the slave of commit 87d39b0) |
 | `views-check` | `scripts/views_check.tcl`: each Liberty view read back in OpenSTA under a one-instance top, its pins against the netlist's ports and its port timing against the port budgets; `scripts/lef_check.tcl`: the abstract's pins, supplies, obstructions and size |
 
 Build results go to `build/`, which may be a link to a cache folder.
