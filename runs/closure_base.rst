@@ -190,6 +190,8 @@ at x = 160 um before it reached them.
 Sign-off of run 7 before the ECO
 ================================
 
+``closure_base.png`` is the routed layout of run 7 as the flow draws it.
+
 The routed database was copied before the ECO stage and judged there by the
 whole ``signoff run`` and by every own check. SIGNOFF FAIL. Every check
 passed but these:

@@ -8,9 +8,9 @@ reconstructed precoders, and streams each user's port weights to the precoder
 weight generator. It is one flat hardened level in ASAP7 at 1.125 GHz, with 20
 SRAM macros.
 
-![routed layout of the base outline: the report-store array along the south edge, the north band and the east column](runs/release_base.png)
+![routed layout of the base outline: the report-store array along the south edge, the north band and the east column](runs/closure_base.png)
 
-The picture is the base outline of run 6. The narrowed revision has been
+The picture is the base outline as run 7 routed it, before the ECO stage. The narrowed revision has been
 placed and globally routed (run 7n) but not detail-routed, so it has no
 routed picture yet.
 
