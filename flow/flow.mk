@@ -161,6 +161,43 @@ bumps: floorplan
 		openroad -no_init -exit scripts/bump_sources.tcl
 	diff build/bumps/$(OUTLINE).toml $(BUMPS_TOML)
 
+# PIN ORDER AND COMPARISON
+# The pin order of each revision is written from its routed database. North,
+# south and west pins must match exactly between the revisions, and east pins
+# keep their order on the moved edge. PIN_STAGE=3_place compares the placed
+# databases instead.
+PIN_STAGE ?= 6_final
+OUTLINE_RESULTS = $(FLOW_BUILD)/results/asap7/csi_engine
+PIN_BAD_DIR = $(FLOW_BUILD)/pins_bad
+
+.PHONY: pin-order pin-compare pin-compare-bad
+
+pin-order:
+	PIN_ODB=$(FLOW_RESULTS)/$(PIN_STAGE).odb PIN_ORDER=$(FLOW_RESULTS)/$(PIN_STAGE).pins \
+		openroad -no_init -exit scripts/pin_order.tcl
+
+pin-compare:
+	for outline in base narrow; do \
+		PIN_ODB=$(OUTLINE_RESULTS)/$$outline/$(PIN_STAGE).odb PIN_ORDER=$(OUTLINE_RESULTS)/$$outline/$(PIN_STAGE).pins \
+			openroad -no_init -exit scripts/pin_order.tcl || exit 1; \
+	done
+	tclsh scripts/pin_compare.tcl $(OUTLINE_RESULTS)/base/$(PIN_STAGE).pins $(OUTLINE_RESULTS)/narrow/$(PIN_STAGE).pins
+
+# The comparison must fail on a copy of the narrowed database in which one
+# south pin moved a track east, and name that pin alone.
+pin-compare-bad:
+	mkdir -p $(PIN_BAD_DIR)
+	PIN_ODB=$(OUTLINE_RESULTS)/base/$(PIN_STAGE).odb PIN_ORDER=$(PIN_BAD_DIR)/base.pins \
+		openroad -no_init -exit scripts/pin_order.tcl
+	PIN_ODB=$(OUTLINE_RESULTS)/narrow/$(PIN_STAGE).odb BAD_ODB=$(PIN_BAD_DIR)/narrow_moved.odb \
+		openroad -no_init -exit tests/cases/pin_moved.tcl
+	PIN_ODB=$(PIN_BAD_DIR)/narrow_moved.odb PIN_ORDER=$(PIN_BAD_DIR)/narrow_moved.pins \
+		openroad -no_init -exit scripts/pin_order.tcl
+	! tclsh scripts/pin_compare.tcl $(PIN_BAD_DIR)/base.pins $(PIN_BAD_DIR)/narrow_moved.pins > $(PIN_BAD_DIR)/compare.log
+	grep -F "FAIL south pin haddr[3] moved" $(PIN_BAD_DIR)/compare.log
+	! grep "^FAIL" $(PIN_BAD_DIR)/compare.log | grep -v -F "pin haddr[3] "
+	@echo "pin comparison failed on the moved south pin alone, as it must"
+
 # SCAN SHIFT AND RESET SIMULATIONS
 # Icarus on the final netlist with the kit's cell models, and for the reset
 # run also on the RTL. The chain file comes from the stitching, never from

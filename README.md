@@ -133,6 +133,7 @@ project needs for every check and which is the project's sign-off. Only a
 | `make floorplan-check` | holds the placed design to the floorplan and scan targets (`scripts/check_floorplan.tcl`) |
 | `make bumps` | regenerates the IR feed points from the floorplan and compares them with `signoff/csi_engine.bumps-base.toml` |
 | `make layout-picture` | the placed layout, density and routing-demand pictures |
+| `make pin-order`, `make pin-compare` | the pin order of a revision from its routed database (`scripts/pin_order.tcl`), and the comparison of both revisions (`scripts/pin_compare.tcl`): north, south and west pins equal by name, layer and coordinates, east pins in the same order on the moved edge; `PIN_STAGE=3_place` compares the placed databases. On run 7 and run 7n's placed databases 244 kept pins matched and 50 east pins moved 18.468 um with the edge, and `pin-compare-bad` failed on a copy with one south pin moved, naming it alone. `make signoff` does not yet build and compare both revisions |
 | `make views` | the hand-off views of the outline from its final database into `build/views/`: GDS, abstract LEF, Liberty of the functional mode at SS, TT and FF, netlist, SPEF and the SDC of each mode (`doc/integration.rst`) |
 
 The project's own checks cover what the sign-off command does not measure.
