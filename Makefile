@@ -91,7 +91,7 @@ ci:
 OWN_TARGETS = own-checks own-checks-bad scan-shift scan-shift-bad reset-x reset-x-bad ahb-powerup ahb-powerup-bad views-check views-check-bad
 SIGNOFF_ARGS ?=
 
-signoff: eco bumps
+signoff: eco finish bumps
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) $(SIGNOFF_ARGS) || status=1; \
 	for target in $(OWN_TARGETS); do \

@@ -67,6 +67,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_OUT_BUFFER = BUFx4f_ASAP7_75t_L
+export SCAN_IN_BUFFER = BUFx2_ASAP7_75t_R
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place_stage.tcl
 
 # CLOCK TREE
@@ -100,3 +101,15 @@ export HOLD_SLACK_MARGIN = 12
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
+
+# ECO ON THE ROUTED DATABASE
+# In the detailed-route session, after the router's last pass (flow/eco.tcl):
+# a plan per mode from the extracted routed database, then the edits and a
+# second routing pass over the touched nets. The margins are the slack that
+# each planned edit must leave, in ps, for the nets that the edits reroute.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco.tcl
+export ECO_MODES = shift func
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 5
+export ECO_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export ECO_REPEATER_CELL = BUFx12f_ASAP7_75t_SL

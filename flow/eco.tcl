@@ -1,25 +1,85 @@
-# LIBRARIES AND DATABASE
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
-  foreach lib $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $lib
-  }
-}
-read_db $::env(ECO_SOURCE_ODB)
-set ::block [ord::get_db_block]
-source $::env(PLATFORM_DIR)/setRC.tcl
+# ECO ON THE ROUTED DATABASE
+# The flow's POST_DETAIL_ROUTE_TCL. It runs in the detailed-route session,
+# once the router has finished, so that the router keeps its state and its
+# second pass routes only the nets that the edits touched. A new session
+# from the routed database rerouted the whole block (run 7: 69 minutes of
+# detailed routing for 6 new cells).
+#
+# 1. The routed database is saved, and extracted with the rules that the
+#    final report uses.
+# 2. Each mode is timed in an openroad session of its own on that database
+#    and SPEF (flow/eco_plan.tcl), and each writes a plan of edits: delay
+#    cells on hold misses, flow hold buffers taken off setup misses where
+#    hold allows, repeaters on slow wires and on slew misses.
+# 3. This session applies every plan, legalizes the new cells with all
+#    others locked, reroutes the touched nets globally and then in detail.
+# Without a planned edit the routed database is left as it is.
 
-# MODE PLANS
+set ::eco_dir $::env(RESULTS_DIR)/eco
+file delete -force $::eco_dir
+file mkdir $::eco_dir
+set ::eco_record [open $::eco_dir/eco.txt w]
+proc eco_note {text} {
+  puts "ECO $text"
+  puts $::eco_record "ECO $text"
+  flush $::eco_record
+}
+
+# ROUTED DATABASE AND ITS PARASITICS
+# The routed database is kept, so that a failed ECO can be studied and the
+# flow resumed from it.
+set eco_start [clock seconds]
+write_db $::eco_dir/5_2_route_before_eco.odb
+source $::env(FLOW_DIR)/layer_rc.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::eco_dir/5_2_route_before_eco.spef
+
+# PLANS
+# One mode a session, in the order of ECO_MODES; a later mode skips the
+# pins that an earlier mode's plan mends.
+set plans {}
+foreach mode $::env(ECO_MODES) {
+  set plan $::eco_dir/plan_$mode.tcl
+  set ::env(ECO_SOURCE_ODB) $::eco_dir/5_2_route_before_eco.odb
+  set ::env(ECO_SOURCE_SPEF) $::eco_dir/5_2_route_before_eco.spef
+  set ::env(ECO_MODE_SDC) $::env(PROJECT_DIR)/constraints/csi_engine_$mode.sdc
+  set ::env(ECO_PLANS_IN) $plans
+  set ::env(ECO_PLAN_OUT) $plan
+  if {[catch {exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) \
+      $::env(FLOW_DIR)/eco_plan.tcl > $::eco_dir/plan_$mode.log 2>@1} message]} {
+    error "ECO plan of mode $mode failed, see $::eco_dir/plan_$mode.log: $message"
+  }
+  set file [open $plan]
+  set text [read $file]
+  close $file
+  if {![string match "*\n# plan complete\n*" "\n$text"]} {
+    error "ECO plan of mode $mode is incomplete, see $::eco_dir/plan_$mode.log"
+  }
+  set file [open $::eco_dir/plan_$mode.log]
+  foreach line [split [read $file] \n] {
+    if {[string match "ECO *" $line]} { eco_note [string range $line 4 end] }
+  }
+  close $file
+  lappend plans $plan
+}
+
 set ::eco_delay_cells {}
 set ::eco_removals {}
 set ::eco_repeaters {}
 set ::eco_hold_slack {}
-foreach plan $::env(ECO_PLANS_IN) { source $plan }
+foreach plan $plans { source $plan }
+eco_note "plans: [llength $::eco_delay_cells] delay cells, [llength [lsort -unique $::eco_removals]]\
+  hold buffers to remove, [llength $::eco_repeaters] repeaters, [expr {[clock seconds] - $eco_start}] s"
+
+if {[llength $::eco_delay_cells] + [llength $::eco_removals] + [llength $::eco_repeaters] == 0} {
+  eco_note "no edit planned, the routed database is kept"
+  close $::eco_record
+  return
+}
 
 # INCREMENTAL ROUTING START
-# Fillers go first, so that new cells find room, and the router sees each
-# edit through its callbacks.
-remove_fillers
+# The router sees each edit through its callbacks.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
@@ -37,6 +97,7 @@ proc new_driver {load_pin} {
   return [[[$net getFirstOutput] getInst] getName]
 }
 
+set block [ord::get_db_block]
 set new_cells {}
 set touched_nets {}
 
@@ -48,7 +109,7 @@ foreach edit $::eco_delay_cells {
   insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
     -buffer_name eco_hold_$index -net_name eco_hold_net_$index
   lappend new_cells [new_driver $pin]
-  puts "ECO delay cell [lindex $new_cells end] ($cell) on $pin"
+  eco_note "delay cell [lindex $new_cells end] ($cell) on $pin"
 }
 
 # HOLD BUFFERS OFF SETUP MISSES
@@ -61,13 +122,13 @@ foreach inst_name [lsort -unique $::eco_removals] {
   remove_buffers [get_cells $inst_name]
   set kept {}
   foreach name [list $input_net $output_net] {
-    if {[$::block findNet $name] ne "NULL"} {
+    if {[$block findNet $name] ne "NULL"} {
       lappend kept $name
     }
   }
   if {![llength $kept]} { error "ECO neither net of $inst_name is left" }
   lappend touched_nets {*}$kept
-  puts "ECO removed $inst_name"
+  eco_note "removed $inst_name"
 }
 
 # REPEATERS HALFWAY ALONG SLOW WIRES
@@ -85,13 +146,13 @@ foreach edit $::eco_repeaters {
   insert_buffer -buffer_cell $repeater_cell -net $net -location [list $x $y] \
     -buffer_name eco_repeater_$index -net_name eco_repeater_net_$index
   lappend new_cells [new_driver $load]
-  puts "ECO repeater [lindex $new_cells end] on [get_full_name $net] at $x $y"
+  eco_note "repeater [lindex $new_cells end] on [get_full_name $net] at $x $y"
 }
 
 # LEGALISATION OF NEW CELLS
 # Every other cell is locked, so that only the new cells move.
 set locked {}
-foreach inst [$::block getInsts] {
+foreach inst [$block getInsts] {
   if {[lsearch -exact $new_cells [$inst getName]] >= 0} { continue }
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -101,13 +162,13 @@ foreach inst [$::block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 foreach cell $new_cells {
-  set inst [$::block findInst $cell]
-  puts "ECO placed $cell [[$inst getMaster] getName] at [$inst getLocation]"
+  set inst [$block findInst $cell]
+  eco_note "placed $cell [[$inst getMaster] getName] at [$inst getLocation]"
 }
 
 # WIRES OF TOUCHED NETS
 foreach cell $new_cells {
-  foreach iterm [[$::block findInst $cell] getITerms] {
+  foreach iterm [[$block findInst $cell] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [lsearch {POWER GROUND} [$net getSigType]] < 0} {
       lappend touched_nets [$net getName]
@@ -115,28 +176,25 @@ foreach cell $new_cells {
   }
 }
 foreach name [lsort -unique $touched_nets] {
-  set net [$::block findNet $name]
+  set net [$block findNet $name]
   if {$net eq "NULL"} { error "ECO no net $name" }
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  puts "ECO rerouted net $name"
+  eco_note "rerouted net $name"
 }
 
 # ROUTING
+# The router's second pass in this session, with the stage's own arguments.
 global_route -end_incremental
-detailed_route -output_drc $::env(ECO_DRC_REPORT) -droute_end_iter 64 -verbose 1
-
-# FILL AND SUPPLIES
-filler_placement $::env(FILL_CELLS)
+set route_start [clock seconds]
+detailed_route {*}$::all_args
 global_connect
 foreach cell $new_cells {
-  foreach iterm [[$::block findInst $cell] getITerms] {
-    if {[$iterm getNet] eq "NULL"} { puts "ECO unconnected [$iterm getName]" }
+  foreach iterm [[$block findInst $cell] getITerms] {
+    if {[$iterm getNet] eq "NULL"} { error "ECO unconnected [$iterm getName]" }
   }
 }
 check_placement
-
-# RESULTS
-# The final report extracts and writes the views again from this database.
-puts "ECO [llength $new_cells] new cells, [llength [lsort -unique $touched_nets]] nets rerouted"
-write_db $::env(ECO_RESULT_ODB)
+eco_note "[llength $new_cells] new cells, [llength [lsort -unique $touched_nets]] nets rerouted,\
+  detailed route [expr {[clock seconds] - $route_start}] s, ECO [expr {[clock seconds] - $eco_start}] s"
+close $::eco_record

@@ -57,47 +57,16 @@ finish: route
 	$(ORFS) finish
 
 # ECO ON THE ROUTED DATABASE
-# Each mode is timed in a session of its own on the final database and its
-# SPEF, and each writes a plan of edits: delay cells on hold misses, flow
-# hold buffers taken off setup misses where hold allows, repeaters on slow
-# wires. One session applies every plan, reroutes the touched nets and
-# writes 6_1_fill.odb again, and the flow's final report and GDS steps rerun
-# on it. Without edits the database is left as routed.
+# The ECO runs inside the detailed-route stage (POST_DETAIL_ROUTE_TCL,
+# flow/eco.tcl), so that its second routing pass is part of the stage and
+# the fill, final report and GDS steps run once. This target shows its
+# record: the plans of both modes and each edit.
 ECO_DIR = $(FLOW_RESULTS)/eco
-ECO_STAMP = $(ECO_DIR)/eco.done
-ECO_MODES = shift func
-ECO_ENV = ECO_SOURCE_ODB=$(abspath $(FLOW_RESULTS))/6_final.odb \
-	ECO_SOURCE_SPEF=$(abspath $(FLOW_RESULTS))/6_final.spef \
-	ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
-	ECO_DELAY_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R" \
-	ECO_REPEATER_CELL=BUFx12f_ASAP7_75t_SL
-ECO_PLANS = $(foreach mode,$(ECO_MODES),$(abspath $(ECO_DIR))/plan_$(mode).tcl)
 
 .PHONY: eco
-eco: finish
-	@if [ -f $(ECO_STAMP) ] && [ $(ECO_STAMP) -nt $(FLOW_RESULTS)/6_final.odb ]; then \
-		echo "ECO already applied, see $(ECO_DIR)"; exit 0; fi; \
-	set -e; mkdir -p $(ECO_DIR); rm -f $(ECO_DIR)/plan_*.tcl; \
-	plans=""; for mode in $(ECO_MODES); do \
-		$(ECO_ENV) ECO_MODE_SDC=$(abspath constraints)/csi_engine_$$mode.sdc ECO_PLANS_IN="$$plans" \
-			ECO_PLAN_OUT=$(abspath $(ECO_DIR))/plan_$$mode.tcl \
-			$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_plan.tcl) RUN_LOG_NAME_STEM=7_1_eco_plan_$$mode > /dev/null; \
-		grep -q "^# plan complete" $(ECO_DIR)/plan_$$mode.tcl; \
-		plans="$$plans $(abspath $(ECO_DIR))/plan_$$mode.tcl"; \
-	done; \
-	grep -h "^ECO" $(FLOW_LOGS)/7_1_eco_plan_*.log | tee $(ECO_DIR)/plan.txt; \
-	if grep -q "eco_delay_cells\|eco_removals\|eco_repeaters" $(ECO_PLANS); then \
-		cp $(FLOW_RESULTS)/6_1_fill.odb $(ECO_DIR)/6_1_fill_before_eco.odb; \
-		$(ECO_ENV) ECO_PLANS_IN="$(ECO_PLANS)" ECO_RESULT_ODB=$(abspath $(FLOW_RESULTS))/6_1_fill.odb \
-			ECO_DRC_REPORT=$(abspath $(FLOW_REPORTS))/7_2_eco_drc.rpt \
-			$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_2_eco > /dev/null; \
-		grep -h "^ECO" $(FLOW_LOGS)/7_2_eco.log > $(ECO_DIR)/apply.txt; \
-		grep "nets rerouted" $(ECO_DIR)/apply.txt; \
-		$(ORFS) do-6_report do-gds; \
-	else \
-		echo "ECO: no edit planned, the routed database is kept" | tee $(ECO_DIR)/apply.txt; \
-	fi; \
-	touch $(ECO_STAMP)
+eco: route
+	@test -f $(ECO_DIR)/eco.txt || { echo "ECO FAIL no record $(ECO_DIR)/eco.txt"; exit 1; }
+	cat $(ECO_DIR)/eco.txt
 
 # CI PATH
 # Synthesis, floorplan and placement stop on an unmatched constraint, an
@@ -379,10 +348,10 @@ CONSTRAINT_FILES = $(wildcard constraints/*.sdc)
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES) $(VIEW_LIBS:.lib=.latency)
 
-# A missing final database is built by the flow and its ECO stage, an
-# existing one is used as it stands.
+# A missing final database is built by the flow, an existing one is used as
+# it stands.
 $(FINAL_ODB) $(FINAL_SPEF) $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.def:
-	$(MAKE) --no-print-directory eco VARIANT=$(VARIANT) OUTLINE=$(OUTLINE)
+	$(MAKE) --no-print-directory finish VARIANT=$(VARIANT) OUTLINE=$(OUTLINE)
 
 $(VIEWS_DIR)/csi_engine.gds: $(FLOW_RESULTS)/6_final.gds
 	mkdir -p $(@D)

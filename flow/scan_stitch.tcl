@@ -124,6 +124,36 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lappend chains [grouped_chain [dict get $flops hclk]]
 
+# SCAN INPUT BUFFERS
+# The flow buffers ports at the start of global placement, when the scan
+# inputs drive nothing yet, so each chain's input gets its buffer here, at
+# its pin. Run 7 left scan_in[6] driving the first flop of its chain
+# straight from the pin, and that one path missed hold at sign-off.
+proc scan_in_buffer {chain} {
+  set block [ord::get_db_block]
+  set port_net [port_net "scan_in\[$chain\]"]
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  if {[llength [$port_net getITerms]]} {
+    error "scan_in\[$chain\] already drives logic"
+  }
+  set master [[ord::get_db] findMaster $::env(SCAN_IN_BUFFER)]
+  set buffer [odb::dbInst_create $block $master "scan_in_buffer_$chain"]
+  set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  set core [$block getCoreArea]
+  set pin [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
 # CONNECTIONS
 # The RTL ties scan_out low. The port's buffer takes the last flop's output
 # net in place of the tie, which is removed.
@@ -133,7 +163,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   if {![llength $members]} {
     error "scan chain $chain has no flops"
   }
-  set previous [port_net "scan_in\[$chain\]"]
+  set previous [scan_in_buffer $chain]
   foreach entry $members {
     set inst [lindex $entry 2]
     [$inst findITerm SI] connect $previous
