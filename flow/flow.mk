@@ -1,7 +1,7 @@
 # FLOW SETTINGS
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build/orfs
-FLOW_THREADS ?= 8
+FLOW_THREADS ?= 12
 OUTLINE ?= $(VARIANT)
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/csi_engine/$(OUTLINE)
 FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/csi_engine/$(OUTLINE)
