@@ -49,9 +49,6 @@ export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/port_regions.tcl
-# The result port's cells in the north fence: its registers, or all of them
-# where the placer took its select gates away (flow/port_regions.tcl).
-export RESULT_PORT_FENCE = $(if $(filter narrow,$(OUTLINE)),all,registers)
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 0.54
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl

@@ -132,10 +132,12 @@ foreach inst_name [lsort -unique $::eco_removals] {
 }
 
 # REPEATERS HALFWAY ALONG SLOW WIRES
+# A setup repeater drives the one load pin of the missing path, a slew
+# repeater every load of the net.
 set repeater_cell $::env(ECO_REPEATER_CELL)
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach edit $::eco_repeaters {
-  lassign $edit driver load
+  lassign $edit driver load kind
   set net [get_nets -of_objects [get_pins $driver]]
   set driver_box [[[sta::sta_to_db_pin [get_pins $driver]] getInst] getBBox]
   set load_box [[[sta::sta_to_db_pin [get_pins $load]] getInst] getBBox]
@@ -143,10 +145,17 @@ foreach edit $::eco_repeaters {
   set y [expr {([$driver_box yMin] + [$driver_box yMax] + [$load_box yMin] + [$load_box yMax]) / 4.0 / $dbu}]
   set index [llength $new_cells]
   lappend touched_nets [db_net_name $net]
-  insert_buffer -buffer_cell $repeater_cell -net $net -location [list $x $y] \
-    -buffer_name eco_repeater_$index -net_name eco_repeater_net_$index
+  if {$kind eq "setup"} {
+    insert_buffer -buffer_cell $repeater_cell -load_pins [get_pins $load] -location [list $x $y] \
+      -buffer_name eco_repeater_$index -net_name eco_repeater_net_$index
+  } elseif {$kind eq "slew"} {
+    insert_buffer -buffer_cell $repeater_cell -net $net -location [list $x $y] \
+      -buffer_name eco_repeater_$index -net_name eco_repeater_net_$index
+  } else {
+    error "ECO repeater of kind '$kind' on $driver"
+  }
   lappend new_cells [new_driver $load]
-  eco_note "repeater [lindex $new_cells end] on [get_full_name $net] at $x $y"
+  eco_note "$kind repeater [lindex $new_cells end] on [get_full_name $net] at $x $y"
 }
 
 # LEGALISATION OF NEW CELLS

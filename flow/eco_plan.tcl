@@ -211,13 +211,16 @@ foreach miss $setup_misses {
     dict set repeaters {*}$wire_pins
     puts "ECO $mode setup $endpoint [format %.2f $slack] ps: repeater from [lindex $wire_pins 0]\
       to [lindex $wire_pins 1], wire [format %.1f $longest_wire] ps"
-    puts $plan [list lappend ::eco_repeaters $wire_pins]
+    puts $plan [list lappend ::eco_repeaters [list {*}$wire_pins setup]]
   }
 }
 # SLEW MISSES
 # The routed wire of a long net can be far slower than repair estimated. A
 # net whose loads see more than their limit gets a repeater halfway between
-# its driver and its worst load, which then drives every load.
+# its driver and its worst load, which then drives every load. A setup
+# repeater, above, drives the missing endpoint's load pin alone, since one
+# that took every load of the net delayed the others: run 7's ECO turned
+# 6 setup misses into 16.
 foreach edit $::eco_repeaters {
   dict set repeaters [lindex $edit 0] [lindex $edit 1]
 }
@@ -237,7 +240,7 @@ foreach line $slew_lines {
   if {$driver eq "" || [dict exists $repeaters $driver]} { continue }
   dict set repeaters $driver $load
   puts "ECO $mode slew $load [format %.1f $slew] against [format %.1f $limit]: repeater from $driver"
-  puts $plan [list lappend ::eco_repeaters [list $driver $load]]
+  puts $plan [list lappend ::eco_repeaters [list $driver $load slew]]
 }
 
 puts $plan "# plan complete"

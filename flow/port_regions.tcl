@@ -126,19 +126,18 @@ proc pin_flops {net {through 1}} {
   return $flops
 }
 
-# In the narrowed outline (run 7n) the result port's select gates, fenced
-# out of the strip with the rest of its logic, went about 100 um south-east
-# of its registers, towards the result buffer's read logic, and result_ready
-# ran down to them and back: -98 ps at global route on 38 endpoints. With
-# RESULT_PORT_FENCE = all every cell of the result port is fenced; with
-# registers, its registers alone.
-set fence_all_cells [expr {$::env(RESULT_PORT_FENCE) eq "all"}]
-if {!$fence_all_cells && $::env(RESULT_PORT_FENCE) ne "registers"} {
-  error "RESULT_PORT_FENCE is $::env(RESULT_PORT_FENCE), not all or registers"
-}
+# With its registers alone fenced, the result port's select gates were left
+# to the placer: run 7 missed setup by 16.6 ps from result_ready at
+# sign-off, and in the narrowed outline (run 7n) the gates sat about 100 um
+# south-east of the
+# registers, towards the result buffer's read logic, so that result_ready
+# ran down to them and back (-98 ps at global route on 38 endpoints). With
+# every cell of the result port fenced, a placement of the base outline
+# (commit 2a4831e) left no result_ready endpoint under zero, against 38
+# without. So the whole result port is fenced.
 set fenced {}
 foreach inst [$block getInsts] {
-  if {[string match u_result_buffer/u_result_port/* [$inst getName]] && ($fence_all_cells || [flop $inst])} {
+  if {[string match u_result_buffer/u_result_port/* [$inst getName]]} {
     lappend fenced $inst
   }
 }
@@ -158,4 +157,4 @@ foreach inst $fenced {
   $region removeInst $inst
   $group addInst $inst
 }
-puts "North port fence: [llength $fenced] cells, result port fence: $::env(RESULT_PORT_FENCE)"
+puts "North port fence: [llength $fenced] cells"
