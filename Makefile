@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/csi_engine.toml
 VARIANT ?= base
 
-.PHONY: all model sim mutants coverage ci early signoff clean
+.PHONY: all model sim mutants coverage ci early signoff signoff-revision clean
 
 all: place
 
@@ -39,7 +39,7 @@ early: place
 # with a probability of about e^-24. The failing case is the slave of commit
 # 87d39b0, whose held state can last through the reset, and the run must
 # fail on it with a phantom transfer.
-AHB_POWERUP_DIR = build/sim/ahb-powerup
+AHB_POWERUP_DIR = build/sim/$(VARIANT)/ahb-powerup
 AHB_POWERUP_SEEDS ?= 12000
 AHB_POWERUP_THREADS ?= 2
 AHB_POWERUP_BAD_SLAVE = tests/cases/ahb_slave_87d39b0.sv
@@ -85,13 +85,39 @@ ci:
 	$(MAKE) early
 
 # WHOLE SIGN-OFF
-# The command runs first, then the project's own checks and simulations on
-# the same final database. Each of them runs whatever the others gave, and
-# the target fails if any failed.
+# One synthesis serves both revisions. Each revision is then built and
+# judged in a make of its own, side by side, with its log in build/logs:
+# the flow to GDS (the ECO inside the detailed-route stage), the hand-off
+# views, the whole signoff run, and the project's own checks and
+# simulations on the same final database. Each of them runs whatever the
+# others gave. The pin comparison of the two routed databases runs last,
+# and the target fails if anything failed.
+REVISIONS = base narrow
 OWN_TARGETS = own-checks own-checks-bad scan-shift scan-shift-bad reset-x reset-x-bad ahb-powerup ahb-powerup-bad views-check views-check-bad
 SIGNOFF_ARGS ?=
+SIGNOFF_LOGS = build/logs
 
-signoff: eco finish bumps
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	$(MAKE) --no-print-directory synth VARIANT=base || exit 1; \
+	$(MAKE) --no-print-directory $(CELL_MODELS) || exit 1; \
+	for revision in $(REVISIONS); do \
+		rm -f $(SIGNOFF_LOGS)/signoff-$$revision.status; \
+		( $(MAKE) --no-print-directory signoff-revision VARIANT=$$revision > $(SIGNOFF_LOGS)/signoff-$$revision.log 2>&1; \
+		  echo $$? > $(SIGNOFF_LOGS)/signoff-$$revision.status ) & \
+	done; \
+	wait; \
+	for revision in $(REVISIONS); do \
+		echo "== $$revision: $(SIGNOFF_LOGS)/signoff-$$revision.log"; \
+		grep -E "^(SIGNOFF |FAILED make )" $(SIGNOFF_LOGS)/signoff-$$revision.log || echo "no sign-off verdict"; \
+		test "$$(cat $(SIGNOFF_LOGS)/signoff-$$revision.status 2>/dev/null)" = 0 || { echo "FAILED revision $$revision"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory pin-compare || { echo "FAILED make pin-compare"; status=1; }; \
+	$(MAKE) --no-print-directory pin-compare-bad || { echo "FAILED make pin-compare-bad"; status=1; }; \
+	exit $$status
+
+# One revision, VARIANT=base or narrow
+signoff-revision: finish eco bumps views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) $(SIGNOFF_ARGS) || status=1; \
 	for target in $(OWN_TARGETS); do \

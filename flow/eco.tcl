@@ -1,20 +1,8 @@
 # ECO ON THE ROUTED DATABASE
-# The flow's POST_DETAIL_ROUTE_TCL. It runs in the detailed-route session,
-# once the router has finished, so that the router keeps its state and its
-# second pass routes only the nets that the edits touched. A new session
-# from the routed database rerouted the whole block (run 7: 69 minutes of
-# detailed routing for 6 new cells).
-#
-# 1. The routed database is saved, and extracted with the rules that the
-#    final report uses.
-# 2. Each mode is timed in an openroad session of its own on that database
-#    and SPEF (flow/eco_plan.tcl), and each writes a plan of edits: delay
-#    cells on hold misses, flow hold buffers taken off setup misses where
-#    hold allows, repeaters on slow wires and on slew misses.
-# 3. This session applies every plan, legalizes the new cells with all
-#    others locked, reroutes the touched nets globally and then in detail.
-# Without a planned edit the routed database is left as it is.
-
+# Runs as POST_DETAIL_ROUTE_TCL, in the router's own session, because a new
+# session from the routed database rerouted the whole block (run 7: pin
+# access again and 69 minutes of detailed routing for 6 new cells), and the
+# final report and GDS then ran twice.
 set ::eco_dir $::env(RESULTS_DIR)/eco
 file delete -force $::eco_dir
 file mkdir $::eco_dir
@@ -36,8 +24,8 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::eco_dir/5_2_route_before_eco.spef
 
 # PLANS
-# One mode a session, in the order of ECO_MODES; a later mode skips the
-# pins that an earlier mode's plan mends.
+# One mode a session, since a second SDC read on top keeps the first one's
+# exceptions. A later mode skips the pins that an earlier plan mends.
 set plans {}
 foreach mode $::env(ECO_MODES) {
   set plan $::eco_dir/plan_$mode.tcl

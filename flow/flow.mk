@@ -50,8 +50,13 @@ cts: place
 grt: cts
 	$(ORFS) grt
 
+# Two detailed routes at once need more memory than the machine has (about
+# 25 GB each), so a revision waits for the other's to end. A route stage
+# that is up to date takes no lock.
+ROUTE_LOCK ?= $(abspath $(FLOW_BUILD))/route.lock
+
 route: cts
-	$(ORFS) route
+	if ! $(ORFS) -q $(abspath $(FLOW_RESULTS))/5_route.odb; then flock $(ROUTE_LOCK) $(ORFS) route; fi
 
 finish: route
 	$(ORFS) finish
@@ -338,7 +343,7 @@ VIEW_SDC = $(VIEWS_DIR)/sdc_view/csi_engine_func.sdc
 VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/csi_engine_func_$(corner).lib)
 MODE_COPIES = $(foreach mode,$(OWN_MODES),$(VIEWS_DIR)/sdc/csi_engine_$(mode).sdc)
 WRITTEN_SDCS = $(foreach mode,$(OWN_MODES),$(VIEWS_DIR)/csi_engine_$(mode).sdc)
-VIEW_FILES = $(VIEWS_DIR)/csi_engine.gds $(VIEWS_DIR)/csi_engine.lef $(VIEWS_DIR)/csi_engine.v \
+VIEW_FILES = $(VIEWS_DIR)/csi_engine.gds $(VIEWS_DIR)/csi_engine.lef $(VIEWS_DIR)/csi_engine.pins $(VIEWS_DIR)/csi_engine.v \
 	$(VIEWS_DIR)/csi_engine.spef $(VIEW_LIBS) $(MODE_COPIES) $(WRITTEN_SDCS) $(VIEWS_DIR)/scan_chains.txt
 VIEW_ENV = FINAL_ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) FLOW_HOME=$(FLOW_HOME)
 CONSTRAINT_FILES = $(wildcard constraints/*.sdc)
@@ -369,6 +374,11 @@ $(VIEWS_DIR)/csi_engine.spef: $(FINAL_SPEF)
 $(VIEWS_DIR)/scan_chains.txt: $(FINAL_ODB)
 	mkdir -p $(@D)
 	cp $(SCAN_CHAINS) $@
+
+# Every pin with its edge, layer and coordinates, in order along each edge
+$(VIEWS_DIR)/csi_engine.pins: $(FINAL_ODB) scripts/pin_order.tcl
+	mkdir -p $(@D)
+	PIN_ODB=$(FINAL_ODB) PIN_ORDER=$@ openroad -no_init -exit scripts/pin_order.tcl || { rm -f $@; exit 1; }
 
 $(VIEWS_DIR)/csi_engine.lef: $(FINAL_ODB) flow/abstract.tcl
 	mkdir -p $(VIEWS_DIR)/logs

@@ -1,6 +1,6 @@
-======================================
+=======================================
 Closure of the base outline after run 6
-======================================
+=======================================
 
 Run 6 (``release_base.rst``, commit 87d39b0) ended in SIGNOFF FAIL on setup
 from ``result_ready`` and on slew at FF on two lane-combiner nets, and it
@@ -138,10 +138,41 @@ run 7's database it planned the one delay cell, three slew repeaters and the
 four setup repeaters.
 
 Run 7's own ``make signoff`` then applied its plans (the two delay cells and
-four repeaters). Pin access took 18 minutes and the router's first pass 33
-minutes and 23 GB on 8 threads, with 145 markers left for the later passes.
-The session ended during those passes, so no ECO result was routed, and the
-sign-off above is of the database before the ECO.
+four repeaters) in the stage of that time, a session of its own on the final
+database. Its detailed route started over on every net: pin access took 18
+minutes, and the passes 69 minutes in all (23 GB, 26.5 GB at the peak, on 8
+threads) to no marker, and the final report and GDS then ran again. We call
+the result run 7e and judged it by the whole ``signoff run``:
+
+=============================  ========================  ============================
+figure                         run 7                     run 7e (ECO)
+=============================  ========================  ============================
+setup func SS                  -16.6 ps (6)              -18.2 ps (16), TNS -127.2 ps
+hold, worst of both modes      -12.0 ps (SS)             +4.7 ps (FF)
+slew at SS                     6 pins, 359.8 ps          6 pins, 359.8 ps
+port_buffers                   no buffer on scan_in[6]   passed
+=============================  ========================  ============================
+
+The delay cells mended the hold miss, and the first of them counts as the
+port's buffer. Each setup repeater had been put on the whole net, so it
+delayed every other load of that net, and the setup misses grew from 6 to
+16. The slew repeaters were not in that plan. Three changes came from this:
+
+- A setup repeater now drives the missing path's load pin alone. A slew
+  repeater still drives every load of its net.
+- The ECO is now the detailed-route stage's ``POST_DETAIL_ROUTE_TCL``
+  (``flow/eco.tcl``). It extracts the routed database with the final
+  report's rules, plans each mode in an openroad session of its own, and
+  applies the plans and routes again in the router's own session, so the
+  fill, final report and GDS steps run once. On a small block of the
+  platform (gcd) such a second pass took 65 s against 104 s for the first,
+  so it is not incremental, but it saves the new session's pin access and the
+  second final report. Run on run 7's routed database with its last routing
+  pass stubbed out, the stage planned one delay cell, four setup repeaters
+  and three slew repeaters in 372 s and applied them.
+- The stitching now puts a buffer at each scan input pin, since the flow
+  buffers its ports at the start of global placement, while the scan inputs
+  still drive nothing.
 
 Clock gate lead
 ===============

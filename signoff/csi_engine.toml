@@ -77,3 +77,14 @@ reason = "bits 23:18 of the query word are ignored, as the interface notes give 
 what = "unread_input"
 names = ["hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "no register holds more than 7 bits, so write data bits 31:7 are ignored"
+
+# HAND-OFF CONTRACT
+# The committed abstract and pin order of each revision equal the ones that
+# make views writes from its final database.
+[[rebuilt]]
+committed = "views/$variant/csi_engine.lef"
+built = "build/views/$variant/csi_engine.lef"
+
+[[rebuilt]]
+committed = "views/$variant/csi_engine.pins"
+built = "build/views/$variant/csi_engine.pins"
