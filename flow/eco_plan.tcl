@@ -139,6 +139,7 @@ foreach path_end [find_timing_paths -path_delay max -scenes $slow_corner -group_
 # wire.
 set removals {}
 set repeaters {}
+set setup_wires {}
 foreach miss $setup_misses {
   lassign $miss endpoint slack points
   set needed [expr {$setup_margin - $slack}]
@@ -205,9 +206,11 @@ foreach miss $setup_misses {
   foreach inst_name $chosen { dict unset removals $inst_name }
   if {$longest_wire < 15} {
     puts "ECO $mode setup $endpoint [format %.2f $slack] ps: no edit found"
-  } elseif {[dict exists $repeaters [lindex $wire_pins 0]]} {
-    puts "ECO $mode setup $endpoint [format %.2f $slack] ps: shares the repeater on [lindex $wire_pins 0]"
+  } elseif {$wire_pins in $setup_wires} {
+    puts "ECO $mode setup $endpoint [format %.2f $slack] ps: shares the repeater from [lindex $wire_pins 0]\
+      to [lindex $wire_pins 1]"
   } else {
+    lappend setup_wires $wire_pins
     dict set repeaters {*}$wire_pins
     puts "ECO $mode setup $endpoint [format %.2f $slack] ps: repeater from [lindex $wire_pins 0]\
       to [lindex $wire_pins 1], wire [format %.1f $longest_wire] ps"

@@ -125,16 +125,16 @@ project needs for every check and which is the project's sign-off. Only a
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model self-check and vectors, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan check and its failing case, and `signoff run --early` on the placed database |
-| `make signoff` | every stage to GDS and the ECO stage, then the whole `signoff run`, then the project's own checks below on the same final database; it fails if any of them fails |
-| `make eco` | the ECO stage on the routed database: a plan per mode from the final database and its SPEF (delay cells on hold misses, hold buffers off setup misses, repeaters on slow wires and slew misses), then one session that applies the plans, reroutes the touched nets and reruns the final report and GDS; without a planned edit the database is kept |
+| `make signoff` | one synthesis, then for each revision (base and narrowed) side by side: every stage to GDS with the ECO inside the detailed-route stage, the hand-off views, the whole `signoff run` and the project's own checks below on the same final database, each revision's log in `build/logs/`; then the pin comparison of both routed databases and its failing case. It fails if any of them fails |
+| `make eco` | shows the ECO record of the detailed-route stage (`flow/eco.tcl`): the routed database is extracted, each mode is planned in a session of its own (delay cells on hold misses, hold buffers off setup misses, a repeater on the load pin of a slow wire, a repeater on each net with a slew miss), and the edits are applied and routed again in the router's own session; without a planned edit the database is kept |
 | `make model` | regenerates the bench's vectors in `tests/cases/` from the reference model and runs its self-check |
 | `make sim` | the testbench through `signoff run --only lock,design,bench` |
 | `make synth` ... `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow stages, for `VARIANT=base` (default) or `VARIANT=narrow` |
 | `make floorplan-check` | holds the placed design to the floorplan and scan targets (`scripts/check_floorplan.tcl`) |
 | `make bumps` | regenerates the IR feed points from the floorplan and compares them with `signoff/csi_engine.bumps-base.toml` |
 | `make layout-picture` | the placed layout, density and routing-demand pictures |
-| `make pin-order`, `make pin-compare` | the pin order of a revision from its routed database (`scripts/pin_order.tcl`), and the comparison of both revisions (`scripts/pin_compare.tcl`): north, south and west pins equal by name, layer and coordinates, east pins in the same order on the moved edge; `PIN_STAGE=3_place` compares the placed databases. On run 7 and run 7n's placed databases 244 kept pins matched and 50 east pins moved 18.468 um with the edge, and `pin-compare-bad` failed on a copy with one south pin moved, naming it alone. `make signoff` does not yet build and compare both revisions |
-| `make views` | the hand-off views of the outline from its final database into `build/views/`: GDS, abstract LEF, Liberty of the functional mode at SS, TT and FF, netlist, SPEF and the SDC of each mode (`doc/integration.rst`) |
+| `make pin-order`, `make pin-compare` | the pin order of a revision from its routed database (`scripts/pin_order.tcl`), and the comparison of both revisions (`scripts/pin_compare.tcl`): north, south and west pins equal by name, layer and coordinates, east pins in the same order on the moved edge; `PIN_STAGE=3_place` compares the placed databases. `pin-compare-bad` must fail on a copy with one south pin moved, naming it alone |
+| `make views` | the hand-off views of the outline from its final database into `build/views/`: GDS, abstract LEF, pin order, Liberty of the functional mode at SS, TT and FF, netlist, SPEF and the SDC of each mode (`doc/integration.rst`). The abstract and pin order of each revision are also committed in `views/`, and the sign-off holds them equal to the rebuilt ones |
 
 The project's own checks cover what the sign-off command does not measure.
 Each has a `-bad` target that builds a damaged input and requires the check
@@ -164,4 +164,5 @@ Build results go to `build/`, which may be a link to a cache folder.
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits, the generated bump feed points and the pending list |
 | `doc/` | the specification, the interface notes, the integration notes and the design review |
+| `views/` | the hand-off contract of each revision: its abstract LEF and pin order, as `make views` writes them |
 | `runs/` | the table of runs and a record of each run that decided something |
