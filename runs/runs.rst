@@ -12,26 +12,34 @@ tree and routing: their WNS and TNS are the sign-off's, with propagated clocks
 and extracted parasitics, and their hold is the sign-off's worst over both modes
 and all corners.
 
-=====  =========  ================  ==============  ==============  ====  ========  =====  ==================
-run    commit     stage reached     WNS (ps)        TNS (ps)        hold  overflow  DRC    std-cell area
-=====  =========  ================  ==============  ==============  ====  ========  =====  ==================
-1      working    global placement  -825.9 flow     -5,071,191      \-    \-        \-     8,862 um2
-2      working    detailed place    -145.3 flow     -7,683          \-    \-        \-     8,901 um2
-3      8b672cc    detailed place    -64.8 flow,     -29,403 flow,   \-    \-        \-     8,914 um2
+=====  =========  ================  ==============  ==============  ======  ========  =====  ==================
+run    commit     stage reached     WNS (ps)        TNS (ps)        hold    overflow  DRC    std-cell area
+=====  =========  ================  ==============  ==============  ======  ========  =====  ==================
+1      working    global placement  -825.9 flow     -5,071,191      \-      \-        \-     8,862 um2
+2      working    detailed place    -145.3 flow     -7,683          \-      \-        \-     8,901 um2
+3      8b672cc    detailed place    -64.8 flow,     -29,403 flow,   \-      \-        \-     8,914 um2
                                     -58.1 func      -2,304 func
-4      02cfe3a    detailed place    -28.8 flow,     -3,467 flow,    \-    \-        \-     8,925 um2
+4      02cfe3a    detailed place    -28.8 flow,     -3,467 flow,    \-      \-        \-     8,925 um2
                                     -28.8 func      -3,442 func
-5      572d2d6    GDS, whole        -12.9 func      -17.5 func      -8.9  0         8      9,559 um2
+5      572d2d6    GDS, whole        -12.9 func      -17.5 func      -8.9    0         8      9,559 um2
                   sign-off
-6      87d39b0    GDS, whole        -29.4 func      -883.8 func     +8.9  0         0      9,534 um2
+6      87d39b0    GDS, whole        -29.4 func      -883.8 func     +8.9    0         0      9,534 um2
                   sign-off, clean
                   clone
-7      311dc41    GDS, whole        -16.6 func      -29.5 func      -12.0 0         0      9,525 um2
+7      311dc41    GDS, whole        -16.6 func      -29.5 func      -12.0   0         0      9,525 um2
                   sign-off before
                   the ECO
-7n     311dc41    global route,     -97.6 flow      \-              \-    0         \-     \-
+7n     311dc41    global route,     -97.6 flow      \-              \-      0         \-     \-
                   narrowed
-=====  =========  ================  ==============  ==============  ====  ========  =====  ==================
+7e     2a4831e    run 7 and its     -18.2 func      -127.2 func     +4.7    0         0      9,527 um2
+                  ECO, whole
+                  sign-off
+8      19243f2    GDS, whole        +1.6 func       0               +1.9    0         0      9,316 um2
+                  sign-off, clean
+                  clone
+8n     19243f2    global route,     +0.03 flow      0 flow          \-      0         \-     \-
+                  narrowed
+=====  =========  ================  ==============  ==============  ======  ========  =====  ==================
 
 Runs 1 and 2 were made from the working tree before the flow was committed,
 with the RTL of commit 6f667fa. Run 3 is the CI path of commit 8b672cc, run in
@@ -40,6 +48,11 @@ a fresh clone. Records: ``place_rounds.rst`` (runs 1 to 4) and
 first clock tree, routing and whole sign-off run) and ``release_base.rst``
 (run 6, ``make signoff`` in a fresh clone) and ``closure_base.rst`` (run 7, the
 closure of run 6's misses, and run 7n, the narrowed revision through global
-routing). Run 7 is the flow in the working checkout with an empty build
-folder; its sign-off ran on a copy of the routed database taken before the
-ECO stage.
+routing, and runs 7e, 8 and 8n). Run 7 is the flow in the working checkout
+with an empty build folder; its sign-off ran on a copy of the routed
+database taken before the ECO stage, and run 7e is that database after the
+ECO stage of the time. Run 8 is ``make signoff`` of commit 19243f2 in a fresh
+clone with an empty build folder, on 12 threads, and its verdict the
+sign-off of the same database at the commit named in ``closure_base.rst``.
+Run 8n is the narrowed revision of commit 19243f2 in a clone of its own,
+beside run 8.
