@@ -9,24 +9,28 @@ and ``shift``). These notes give what the top needs to hook it up. The ports
 and word formats are in *csi_engine interface*, the function and the plan in
 *csi_engine: Type II CSI reconstructor and correlator*.
 
-Every figure below comes from run 6, ``make signoff`` of commit 87d39b0 on the
-base outline (record ``runs/release_base.rst``), unless it says otherwise.
-The block is not signed off: run 6 misses setup on the ``result_ready``
-input at SS and slew at FF on two internal nets (see Known weaknesses). The
-narrowed revision is not yet routed, so none of its figures exist yet.
+Every figure below comes from run 8, ``make signoff`` of commit 19243f2 on
+the base outline, whose final database the sign-off passes (record
+``runs/closure_base.rst``), unless it says otherwise. The narrowed revision
+(212.220 x 144.180 um) is built from the same netlist by the same flow and
+is not yet signed off.
 
 Hand-off views
 ==============
 
 ``make views VARIANT=base`` (or ``narrow``) builds the views from the
 outline's final database into ``build/views/OUTLINE/``, and runs the flow
-first where that database is missing. None of them is committed.
+first where that database is missing. None of them is committed, except the
+abstract and the pin order of each revision, which are kept in ``views/`` as
+the hand-off contract and held equal to the rebuilt ones by the sign-off.
 
 =============================  ============================================================
 file                           contents and origin
 =============================  ============================================================
 ``csi_engine.gds``             copy of the flow's ``6_final.gds``. The 20 SRAM cells in it
                                are empty, because the kit's SRAM macros have no layout
+``csi_engine.pins``            pin order: every pin with its edge, layer and box, in order
+                               along each edge (``scripts/pin_order.tcl``)
 ``csi_engine.lef``             abstract from ``write_abstract_lef -bloat_occupied_layers``:
                                the signal pins, VDD and VSS on M9, and M1 to M9 blocked over
                                the whole outline
@@ -90,9 +94,9 @@ insertion delay:
 ======  ============================  ==========================  ===========
 corner  core_clk mean (tree min/max)  hclk mean (tree min/max)    from
 ======  ============================  ==========================  ===========
-SS      317.9 ps (199.0 / 375.7)      64.0 ps (60.7 / 66.8)       run 6 views
-TT      240.6 ps (155.1 / 285.8)      48.3 ps (46.1 / 50.3)       run 6 views
-FF      197.5 ps (130.1 / 235.8)      39.8 ps (38.1 / 41.4)       run 6 views
+SS      309.0 ps (161.7 / 356.2)      124.9 ps (112.9 / 173.9)    run 8 views
+TT      233.0 ps (124.7 / 269.6)      95.8 ps (87.3 / 133.1)      run 8 views
+FF      190.5 ps (104.0 / 221.0)      79.6 ps (73.0 / 110.4)      run 8 views
 ======  ============================  ==========================  ===========
 
 The means are those of the ``.latency`` files and the ranges the views'
@@ -148,33 +152,30 @@ one instance of the block, clocks propagated and the clock pins fed ahead by
 the mean arrival. For an input the setup arc plus the mean arrival is the time
 used, for an output the clock-to-output at 10 fF less the mean arrival. The
 slack is the inside budget less the time used, the 27 ps and, for an input,
-the BUFx2 driver. Worst port of each group in the run 6 views (time used,
-slack), all in ps. The worst north output is ``result_data[2]`` at SS and TT
-and ``result_data[23]`` at FF, the worst scan input ``scan_in[1]`` at SS and
-``scan_in[0]`` at TT and FF.
+the BUFx2 driver. Worst port of each group in the run 8 views (time used,
+slack), all in ps.
 
 ================  =============  ==============  ===============  ==============
 group             worst port     SS              TT               FF
 ================  =============  ==============  ===============  ==============
-north in, setup   result_ready   235.9, +30.4    192.3, +79.0     171.8, +102.0
-north out         result_data    215.1, +66.8    163.7, +118.2    136.0, +145.8
-west in, setup    report_valid   367.5, +72.9    269.1, +178.4    214.1, +237.2
-west out          report_ready   218.8, +243.1   154.5, +307.4    118.6, +343.3
-east in, setup    weight_ready   163.2, +327.7   110.9, +385.3    83.6, +415.3
-east out          weight_valid   216.2, +290.2   147.1, +359.2    107.7, +398.7
-south in, setup   hsize[2]       302.0, +918.3   212.4, +1008.7   166.3, +1055.3
-south out         hreadyout      159.0, +1064.0  108.9, +1114.1   80.5, +1142.5
-scan in, setup    scan_in        211.9, +202.4   134.5, +280.1    93.2, +322.1
-scan out          scan_out[6]    240.4, +177.1   166.7, +250.8    127.2, +290.2
+north in, setup   result_ready   187.7, +88.4    135.2, +142.9    109.3, +170.0
+north out         query_ready    266.2, +15.7    176.7, +105.2    125.1, +156.8
+west in, setup    report_valid   381.3, +76.0    274.5, +184.3    212.9, +247.0
+west out          report_ready   186.7, +275.2   129.5, +332.4    97.3, +364.6
+east in, setup    weight_ready   137.4, +332.0   93.5, +389.6     74.3, +417.5
+east out          weight_valid   244.2, +262.1   164.3, +342.0    119.6, +386.7
+south in, setup   hsize[1]       324.4, +895.7   235.1, +985.9    185.5, +1036.1
+south out         hreadyout      190.3, +1032.7  129.9, +1093.1   96.1, +1126.9
+scan in, setup    scan_in[2]     180.6, +233.6   120.9, +294.4    88.9, +327.0
+scan out          scan_out[6]    198.7, +218.8   140.2, +277.2    105.8, +311.6
 ================  =============  ==============  ===============  ==============
 
-Input hold is met in every group at every corner, worst +28.6 ps (``hready``,
-FF). Note that the views are more lenient than the block's sign-off, because
-they carry no OCV and count from the mean rather than from the reference
-register. On ``result_ready`` at SS the views leave +30.4 ps, the sign-off
-with 5% derates -29.4 ps, and the same path read flat from the run 6 database
-with the sign-off SDC and its derates removed +11.7 ps. Until that miss is
-mended, ``result_ready`` needs 29.4 ps more than the views show.
+Input hold is met in every group at every corner, worst +22.6 ps
+(``haddr[8]``, FF). Note that the views are more lenient than the block's
+sign-off, because they carry no OCV and count from the mean rather than from
+the reference register. The north outputs are the tightest group: at SS
+``query_ready`` keeps +15.7 ps in the view and +7.7 ps at the block's
+sign-off with its derates.
 
 Pin order
 =========
@@ -182,7 +183,7 @@ Pin order
 Pins sit on the die edge at a pitch of 0.192 um, each 0.2 um deep, on M4 on
 the west and east edges and on M5 on the north and south edges. Each edge
 keeps the order below, buses from bit 0 upwards. The spans are pin centers in
-the base outline of run 6, read from its abstract.
+the base outline of run 8, read from its pin order file.
 
 =====  =====  ====  =============================================================  ===========================
 edge   layer  pins  order                                                          span (um)
@@ -198,14 +199,18 @@ south  M5     88    west to east: hclk, hresetn, hsel, htrans, hwrite, hsize,   
                     haddr, hready, hwdata, hrdata, hreadyout, hresp
 =====  =====  ====  =============================================================  ===========================
 
-Each revision gets a pin order file written from its routed database by the
-pin order script (``scripts/pin_order.*``), which is not yet in the
-repository. Until then ``flow/pins.tcl`` and the abstract define the pins.
-The narrowed revision removes the east 8% of the die (212.220 x 144.180 um
-at the floorplan of commit 02cfe3a). Its east pins move with the east edge in
-the same order and at the same heights. The north, south and west pins keep
-their coordinates, since none lies in the removed strip (the south span ends
-at x = 205.260 um). The narrowed coordinates are not yet routed.
+Each revision's pin order file (``views/base/csi_engine.pins``,
+``views/narrow/csi_engine.pins``) lists every pin with its edge, layer and
+box, in order along each edge, as ``scripts/pin_order.tcl`` writes it from
+the routed database. The files are the hand-off contract, and the sign-off
+holds each equal to the one rebuilt from the final database.
+
+The narrowed revision removes the east 8% of the die (212.220 x 144.180 um).
+Its 50 east pins move with the east edge, by 18.468 um, in the same order
+and at the same heights. The north, south and west pins keep their
+coordinates, since none lies in the removed strip (the south span ends at
+x = 205.260 um). ``make pin-compare`` checks both rules on the two routed
+databases.
 
 Power
 =====
@@ -223,13 +228,15 @@ of its net within a 16 um pad footprint (``scripts/bump_sources.tcl``,
 ``signoff/csi_engine.bumps-base.toml``, grid in ``flow/pdn.tcl``). In the
 base outline that is 24 VDD bumps at (15.344 + 40 i, 12.09 + 40 j) um and
 15 VSS bumps at (35.344 + 40 i, 32.09 + 40 j) um, in block coordinates. With
-these feeds run 6 reads a static drop of 2.18% on VSS and 1.98% on VDD at
-143.8 mW (TT, sustained workload). The figure is pessimistic, because the
+these feeds run 8 reads a static drop of 2.35% on VSS and 1.75% on VDD at
+144.4 mW (TT, sustained workload). The figure is pessimistic, because the
 check adds the specification's macro powers to each macro's own Liberty
 power. The drop from the bumps outward belongs to the chip and adds to the
 block's, so the 3% limit per rail is divided between the levels. A chip bump
 map that differs from this lattice needs the IR check run again with its own
-feed points. The narrowed revision's bump file is not yet generated.
+feed points. The narrowed revision keeps the lattice on its narrower grid
+(``signoff/csi_engine.bumps-narrow.toml``, written by the same script from
+its floorplan).
 
 SRAM macros
 ===========
@@ -258,13 +265,12 @@ held state left by power-up is cleared before the reset ends and no transfer
 is served that was never made. The fabric must keep its masters idle while
 ``hresetn`` is low.
 
-That rule came into ``rtl/ahb_slave.sv`` with commit 80e366a, after run 6.
-The power-up bench (``make ahb-powerup``) ties ``hready`` to ``hreadyout``,
-and ``make ahb-powerup-bad`` requires it to find a transfer that was never
-made on the slave of commit 87d39b0. The netlist of run 6 has that older
-slave, which keeps a held transfer through the whole reset, so about one
-power-up in 500 can serve such a transfer. With that netlist, drive
-``hready`` from a fabric signal that is reset.
+That rule came into ``rtl/ahb_slave.sv`` with commit 80e366a, and runs 7
+and 8 route it. The power-up bench (``make ahb-powerup``) ties ``hready`` to
+``hreadyout`` and passes 12,000 seeds on run 8's RTL, and
+``make ahb-powerup-bad`` requires it to find a transfer that was never made
+on the slave of commit 87d39b0, which kept a held transfer through the whole
+reset.
 
 Scan and test controls
 ======================
@@ -277,11 +283,12 @@ shift    1            1              both 10 ns
 =======  ===========  =============  ================================
 
 * There are eight chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6
-  shift on ``core_clk`` (968 flops each in run 6) and chain 7 on ``hclk``
-  (73 flops). The order is in ``scan_chains.txt``.
-* The scan flops (SDFH) have only an inverted output, so a chain may invert.
-  The shift simulation (``make scan-shift``) accounts for it and passed on the
-  final netlist of run 6.
+  shift on ``core_clk`` (968 flops each in run 8) and chain 7 on ``hclk``
+  (75 flops). The order is in ``scan_chains.txt``. Each scan input drives
+  one BUFx2 at its pin.
+* The scan flops (SDFH) have only an inverted output, so a chain may invert
+  (in run 8 chain 7 does). The shift simulation (``make scan-shift``)
+  accounts for it and passed on the final netlist of run 8.
 * ``scan_en`` is also the test enable of the clock gates. ``test_mode``
   bypasses the reset synchronizers, so in ``shift`` the resets drive the logic
   directly.
@@ -292,25 +299,13 @@ shift    1            1              both 10 ns
 Known weaknesses
 ================
 
-The flow changes of commit 2a4831e (the north port fence, a fanout limit,
-chains grouped by clock gate and the ECO stage) answer the first items below.
-They came after run 6, and no run of them is recorded yet.
-
-* Not signed off (run 6): setup -29.4 ps at SS on 45 endpoints, all inputs
-  from ``result_ready`` into the result port's skid registers, which are
-  clocked about 40 ps before the mean of the port registers. TT and FF meet
-  setup.
-* Slew at FF of 334.2 ps against the Liberty's 320 ps on 98 loads of two lane
-  combiner nets (run 6).
-* Run 6 has 8,210 hold buffers, most of them on scan paths, since its chains
-  are ordered by place across clock-gate branches.
-* The AHB address capture, with ``hready`` tied to ``hreadyout``, in the
-  netlist of run 6 (see AHB-Lite hookup).
-* The clock gates sit about 220 ps ahead of their flops in the tree, so every
-  enable path loses that time.
-* The SRAM clock lead is 1.7 to 73.1 ps at FF in run 6, and the
+* The base outline's sign-off margins are thin (run 8): setup +1.6 ps at SS,
+  hold +1.9 ps at FF, and slew 313.1 ps at SS against the Liberty's 320 ps.
+* The clock gates sit 50 to 150 ps ahead of the register mean at SS, so every
+  enable path loses that time. The tightest keeps +25.7 ps in run 8.
+* The SRAM clock lead is 10.8 to 82.9 ps at FF in run 8, and the
   specification holds it only to be positive. Hold on every SRAM input is met
-  by hold buffers.
+  (worst +9.4 ps at FF) with hold buffers.
 * The IR figure is pessimistic, as said under Power.
 * The scan shift and reset simulations have no cell delays.
 * The views carry no OCV and one clock-to-output per output (the late one),
@@ -338,9 +333,9 @@ abstract's size equal to the layout's die. Inputs that the netlist never reads
 (``query_data[23:18]``, ``hwdata[31:7]``, ``htrans[0]``) have no arc and are
 listed as such.
 
-On run 6 every check passed at SS, TT and FF. ``make views-check-bad``
+On run 8 every check passed at SS, TT and FF. ``make views-check-bad``
 requires the check to fail on a view whose ``query_valid`` setup arcs were
-made 400 ps slower (it fails on that pin alone, slack -288.4 ps at SS), on a
-view cut short, and on an abstract without the pin ``weight_ready``. With
-other jobs on the machine, ``make views`` took 9 minutes on 2 threads,
-``make views-check`` 14 s and ``make views-check-bad`` 5 s.
+made 400 ps slower (it fails on that pin alone, slack -288.2 ps at SS in
+run 8), on a view cut short, and on an abstract without the pin
+``weight_ready``. With a detailed route beside it, ``make views`` took
+7 minutes on 4 threads in run 8.

@@ -5,7 +5,8 @@ Closure of the base outline after run 6
 Run 6 (``release_base.rst``, commit 87d39b0) ended in SIGNOFF FAIL on setup
 from ``result_ready`` and on slew at FF on two lane-combiner nets, and it
 needed 8,210 hold buffers. We took each class to its cause on run 6's
-databases and put every fix that we could justify into run 7. Run 7 is the
+databases and put every fix that we could justify into run 7, and the
+fixes from run 7's misses into run 8, which passes (last section). Run 7 is the
 flow from synthesis in the working checkout with an empty build folder, on 8
 threads, with the base flow of commit 311dc41. Its routed database was signed
 off before the ECO stage, in a copy (``signoff run`` and every own check).
@@ -290,3 +291,113 @@ port's own select gates. Fencing the port's select gates with its registers
 was begun in a trial from run 7's floorplan and stopped at global placement
 to leave the machine to run 7, so it has no result. The narrowed revision has
 not been detail-routed, and none of its sign-off has run.
+
+Run 8
+=====
+
+Run 8 is ``make signoff`` of commit 19243f2 in a fresh clone with an empty
+build folder, on 12 threads. Against run 7 it has the whole result port in
+the north fence, a buffer at each scan input, the 20% slew margin, and the
+ECO inside the detailed-route stage with setup repeaters on one load pin.
+
+=======================  ==================  ==================
+step                     run 7               run 8
+=======================  ==================  ==================
+placement, flow SDC      -75.2 ps (result    -91.9 ps (lanes and
+                         port, 28 under      report store; no
+                         -50 ps)             result port path)
+tree, before repair      -107.1 ps (722)     -132.0 ps (671)
+tree, after repair       -18.2 ps (33)       -9.7 ps (2)
+global route, repaired   -10.6 ps (12)       -7.1 ps (1), no overflow
+routed, ECO plan (func)  \-                  -15.6 ps (12)
+flow's final report      -15.6 ps            +1.6 ps
+sign-off setup func SS   -16.6 ps (6)        +1.6 ps
+sign-off hold            -12.0 ps            +1.9 ps (FF)
+sign-off slew at SS      6 pins, 359.8 ps    none over, 313.1 ps
+=======================  ==================  ==================
+
+The ECO stage planned in 217 s: twelve setup misses in func (worst
+-15.6 ps, from the plan's own extraction), which ran through two load pins,
+so two repeaters (a lane's ``term_ri`` wire of 76.6 ps and a query front-end
+net into the report store and beam table); no hold miss and no slew miss.
+The router's second pass took 1,776 s, and the whole route stage 86 minutes
+at a peak of 27.4 GB. The second pass started over on every net, as the
+probe on gcd had shown.
+
+The sign-off of run 8 passed every item, and failed only because the
+pending rows of the base named nothing that still failed. With those rows
+removed, and with ``runs/signoff.csv`` and the hand-off contract
+(``views/base``) from run 8, ``make signoff-revision VARIANT=base`` ran at
+commit fde2380 in the same clone. The flow's stages were up to date, since
+no file that builds them had changed, and the views, the whole
+``signoff run`` and every own check ran again on run 8's final database::
+
+  SIGNOFF PASS csi_engine-base: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The lock check is not applicable in a clone outside the project's folder,
+which has no locked limits beside it; in the working checkout it passes.
+Every own check passed, and each ``-bad`` case failed as it must: clock
+report in both modes at SS, FF and TT (clock-pin slew 51.8 ps worst at SS,
+SRAM clock advance 10.8 to 82.9 ps and SRAM input hold +9.4 ps at FF), cell
+mix (SLVT 21.74%, utilization 46.19% at the floorplan and 49.06% routed),
+scan shift through all eight chains, the four-state reset run on RTL and
+netlist, the AHB power-up runs, and the view checks.
+
+=========================  ==============  ==============
+figure                     run 7           run 8
+=========================  ==============  ==============
+cell area                  9,525 um2       9,316 um2
+wire length                462,134 um      478,435 um
+port skew, core_clk, SS    20.3 ps         27.5 ps
+clock-pin slew (TT)        49.1 ps         43.4 ps
+IR drop VSS / VDD          2.04 / 2.58%    2.35 / 1.75%
+power                      144.6 mW        144.4 mW
+setup at TT / FF           +42.8 / +79.1   +101.9 / +139.6
+=========================  ==============  ==============
+
+=========================  ======  ======  ======
+hold buffers               run 6   run 7   run 8
+=========================  ======  ======  ======
+after the tree             7,944   1,649   1,602
+final: scan inputs         7,228   857     778
+final: functional inputs   838     976     991
+final: SRAM inputs         144     32      38
+final: total               8,210   1,866   1,808
+=========================  ======  ======  ======
+
+Run 8's counts are ``scripts/hold_buffers.tcl`` on its databases (the
+repair's own log lines give 282 and 154, which count its insertions, not
+the cells). One more buffer sits on a scan enable in runs 7 and 8.
+
+The setup and hold slacks at sign-off are thin (+1.6 ps and +1.9 ps), and
+so is the worst slew at SS (313.1 ps against 320 ps). The ECO margin of 5 ps
+in the plan's own timing left +1.6 ps at sign-off.
+
+The clock gates' enable paths in run 8, func at SS with the final SPEF: the
+tightest is +25.7 ps (the synthesizer's control gate, clocked at 215.5 ps
+against the register mean of 327 ps), then +30.0 ps (the unpacker's),
++35.1 ps and +36.7 ps (two more of the synthesizer's), and every other gate
++54.6 ps or more. The lead limits nothing, so nothing was changed.
+
+Run 8n
+======
+
+Run 8n is the narrowed outline of commit 19243f2 in a clone of its own,
+started beside run 8 at a lower priority, with its detailed route held until
+run 8's had ended. Its base synthesis gave a ``1_synth.odb`` byte for byte
+equal to run 8's, and ``1_2_yosys.v`` equal but for the source paths of the
+clone; the narrowed variant copies both from the base.
+
+=======================  ==================  ==================
+step                     run 7n              run 8n
+=======================  ==================  ==================
+tree, before repair      \-                  -161.9 ps (625)
+tree, after repair       -133.6 ps (38)      +0.02 ps (0)
+global route, before     \-                  -44.4 ps (526)
+global route, repaired   -97.6 ps (38)       +0.03 ps (0), no overflow
+hold buffers (GRT)       1,597               1,838
+=======================  ==================  ==================
+
+With the whole result port fenced under the north pins, no ``result_ready``
+path is among the misses. Its detailed route had not ended when this record
+was written, so run 8n has no routed or signed-off result yet.

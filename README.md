@@ -8,53 +8,54 @@ reconstructed precoders, and streams each user's port weights to the precoder
 weight generator. It is one flat hardened level in ASAP7 at 1.125 GHz, with 20
 SRAM macros.
 
-![routed layout of the base outline: the report-store array along the south edge, the north band and the east column](runs/closure_base.png)
+| base outline, run 8 | narrowed outline |
+|---|---|
+| ![routed layout of the base outline: the report-store array along the south edge, the north band and the east column](runs/layout_base.png) | not yet routed |
 
-The picture is the base outline as run 7 routed it, before the ECO stage. The narrowed revision has been
-placed and globally routed (run 7n) but not detail-routed, so it has no
-routed picture yet.
+The base outline (230.688 x 144.180 um) is **signed off**: the whole
+`signoff run` of run 8's final database gives SIGNOFF PASS at commit
+fde2380, and every own check passes on it. The narrowed outline
+(212.220 x 144.180 um) is **not signed off**: run 8n, from the same synthesis, met setup at global route (+0.03 ps in the flow's estimate, no overflow), and its detailed route had not ended when these figures were taken, so none of its sign-off has run.
 
 ## Targets and results
 
 Every figure names the run that gave it (records in `runs/`, table in
-`runs/runs.rst`). Run 7 is the flow of commit 311dc41 from synthesis to GDS
-in the working checkout with an empty build folder, on 8 threads, with the
-whole `signoff run` on its routed database; `runs/closure_base.rst` is its
-record. Run 7n is the narrowed revision from run 7's synthesis, through
-global routing. Neither revision is **signed off**. Run 7's sign-off fails on
-setup at SS on 6 input endpoints (-16.6 ps), hold on one scan input
-(-12.0 ps), slew at SS on six pins of one report-store net, and one scan
-input port without a buffer; each is listed with its figure in
-`signoff/pending`. Run 6 (commit 87d39b0, `runs/release_base.rst`) remains
-the last `make signoff` from a clean clone, and `runs/signoff.csv` holds its
-figures.
+`runs/runs.rst`). Run 8 is `make signoff` of commit 19243f2 in a fresh clone
+with an empty build folder, on 12 threads, for the base outline; it passed
+every sign-off item and failed only on pending rows that named nothing that
+still failed. Those rows were removed and run 8's figures recorded in
+`runs/signoff.csv`, and the sign-off of the same database at commit fde2380
+passed (`runs/closure_base.rst`). The flow files that build the database did
+not change between the two commits. Run 8n is the narrowed outline of
+commit 19243f2 from the same synthesis, in a clone of its own.
 
 | target | requirement | base: measured | run | narrowed: measured | run |
 |---|---|---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps uncertainty | 888.888 ps, no negative slack | worst setup -16.6 ps on 6 of 15,112 endpoints (func, SS, all from `result_ready`), total -29.5 ps; +42.8 ps at TT and +79.1 ps at FF | run 7, sign-off | -97.6 ps at global route (flow estimate, 38 endpoints, the result port) | run 7n |
-| hold at SS and FF, both modes | no negative slack | -12.0 ps at SS, -4.2 ps at FF on one path (`scan_in[6]` to its first flop), every other endpoint met | run 7, sign-off | not routed | |
+| core clock at SS, 5% OCV, 27 ps uncertainty | 888.888 ps, no negative slack | worst setup +1.6 ps (func, SS, a lane's `term_ii` path); +101.9 ps at TT and +139.6 ps at FF; outputs +7.7 ps at SS | run 8, sign-off | +0.03 ps at global route (flow estimate, func SDC) | run 8n |
+| hold at SS and FF, both modes | no negative slack | +1.9 ps worst (FF), +17.4 ps at SS | run 8, sign-off | not routed | |
 | query to result without contention | at most 30 cycles | 29 cycles | bench `test=latency` | same netlist | |
 | pair interval x lanes | at most 33 | 11 x 3 = 33 | bench `test=workload` | same netlist | |
-| cells | about 50,000 placed | 75,316 placed cells (sign-off count), 68,846 at synthesis (LANES = 3) | run 7 | 74,420 at global route | run 7n |
-| SRAM macros | 20 | 20 | run 7 | 20 | run 7n |
-| starting utilization, outline 1.6:1 | 46% | 46.19% at the floorplan, 50.14% routed (die 230.688 x 144.180 um) | run 7, `scripts/cell_mix.tcl` | | |
-| narrowed revision, east 8% removed | about 56% | | | 53.3% at the floorplan (die 212.220 x 144.180 um) | run 7n, `flow/outline.tcl` |
-| SLVT share | at most 28% of cells | 20.93% | run 7, `scripts/cell_mix.tcl` | not routed | |
-| signal routing M1 to M7, M8 and M9 power | | signal nets on M2 to M7 with no overflow, no router marker, no open or short | run 7, sign-off | no global-route overflow | run 7n |
-| static IR drop | within 3% per rail | VSS 2.04%, VDD 2.58% at 144.6 mW, feed points modelling bumps on M9 | run 7, sign-off | not routed | |
-| clock-pin slew | 60 ps (the SDC's limit, and the kit's at TT) | 49.1 ps worst at TT (sign-off); at SS 55.8 ps worst (`make own-checks`) | run 7 | not routed | |
-| hold buffers | | 1,866 (857 scan, 976 functional, 32 SRAM, 1 scan enable) against 8,210 in run 6 | run 7, `scripts/hold_buffers.tcl` | 1,597 at global route | run 7n |
+| cells | about 50,000 placed | 72,581 placed standard cells (taps, fill and decap left out), 68,846 at synthesis (LANES = 3) | run 8 | 71,586 standard cells at global route (taps, fill and decap left out) | run 8n |
+| SRAM macros | 20 | 20 | run 8 | 20 | run 8n |
+| starting utilization, outline 1.6:1 | 46% | 46.2% at the floorplan (die 230.688 x 144.180 um), 49.06% routed | run 8, `flow/outline.tcl`, `scripts/cell_mix.tcl` | | |
+| narrowed revision, east 8% removed | about 56% | | | 53.3% at the floorplan (die 212.220 x 144.180 um) | run 8n, `flow/outline.tcl` |
+| SLVT share | at most 28% of cells | 21.74% | run 8, `scripts/cell_mix.tcl` | not routed | |
+| signal routing M1 to M7, M8 and M9 power | | signal nets on M2 to M7, no global-route overflow, no router marker, no open or short | run 8, sign-off | no global-route overflow (24.9% used) | run 8n |
+| static IR drop | within 3% per rail | VSS 2.35%, VDD 1.75% at 144.4 mW, feed points modelling bumps on M9 | run 8, sign-off | not routed | |
+| clock-pin slew | 60 ps (the SDC's limit, and the kit's at TT) | 43.4 ps worst at TT (sign-off); 51.8 ps worst at SS (`make own-checks`) | run 8 | not routed | |
+| hold buffers | | 1,808 (778 scan, 991 functional, 38 SRAM, 1 scan enable) against 8,210 in run 6 | run 8, `scripts/hold_buffers.tcl` | not routed_BUFFERS | run 8n |
 
 The narrowed utilization is derived from the measured netlist, as the
 specification says, and lies below the requirements' "about 56%" because the
 removed strip was free area of 2,100 um2 or so.
 
 The testbench passes its runs on the RTL and, in the sign-off gatesim check,
-on the synthesized and the final netlist of run 7. Coverage (100% of lines
-and branches) and the mutant draw pass in the same run. On run 7's routed
+on the synthesized and the final netlist of run 8. Coverage (100% of lines
+and branches) and the mutant draw pass in the same run. On run 8's routed
 database the scan shift simulation passes all eight chains, no control
-output is unknown after reset in the four-state run, and the AHB power-up
-runs pass 12,000 seeds with `hready` tied to `hreadyout`.
+output is unknown after reset in the four-state run, the AHB power-up runs
+pass 12,000 seeds with `hready` tied to `hreadyout`, and the hand-off views
+build and pass their checks.
 
 ## RTL freeze
 
@@ -68,40 +69,33 @@ slave that powered up in its held state with `hready` tied to `hreadyout`
 stalled itself through the reset and then served a transfer that was never
 made. The new power-up bench failed 477 of 12,000 seeds on the old slave (8
 of them reached the core register file) and passes 40,000 on the new one.
-Run 7 routes the netlist of commit 80e366a.
+Runs 7 and 8 route the netlist of commit 80e366a.
 
-| frozen netlist, base outline | run 7 |
+| frozen netlist, base outline | run 8 |
 |---|---|
-| standard cells at synthesis | 8,191 um2 (68,866 cells; 20,852 um2 with the 12,660 um2 of macros) |
+| standard cells at synthesis | 8,191 um2 (68,866 cells in the synthesis report, 68,846 in the sign-off count; 20,852 um2 with the 12,660 um2 of macros) |
 | standard cells at the floorplan, scan flops swapped, taps included | 8,918 um2 (8,760 um2 of cells and 158 um2 of taps, the outline script's count) |
 | die for 46% at 1.6:1 | 230.688 x 144.180 um, core 228.528 x 139.860 um (46.19%) |
 
 ## Known weaknesses
 
-- Run 7 misses setup at SS from `result_ready` into the result port by
-  16.6 ps. The port's registers now sit under their pins, but its select
-  gates do not, and the repair's buffer tree for `result_ready` runs through
-  the result buffer's loads in the east column first. The narrowed revision
-  misses the same paths by 97.6 ps at global route.
-- One scan input (`scan_in[6]`) drives its first flop with no buffer, and that
-  path misses hold by 12.0 ps at SS. A report-store net of 135 um driven by a
-  flop reaches 360 ps of slew at SS. Both came after the estimate had passed
-  them. The flow now repairs slew to 20% under each limit, and the ECO stage
-  plans a repeater on each slew miss; neither change has been run yet.
-- The ECO stage's incremental detailed route reroutes the whole block. On
-  run 6's database its pin access took 19 minutes and its first pass 63
-  minutes and 22 GB on 3 threads. On run 7's database (one delay cell and four
-  repeaters) pin access took 18 minutes and the first pass 33 minutes and
-  23 GB on 8 threads, ending with 145 markers; the session ended before its
-  later passes, so the stage has not yet given a routed, signed-off result.
-- The ECO plan of run 7 gave the one scan-input hold miss two delay cells,
-  one from each mode's plan. The plan now skips a pin that an earlier mode
-  has planned.
+- The base outline's margins at sign-off are thin: setup +1.6 ps at SS, hold
+  +1.9 ps at FF, and slew 313.1 ps at SS against the Liberty's 320 ps (run 8).
+  The ECO plan aims 5 ps past zero in its own timing of the routed database,
+  which left +1.6 ps at sign-off.
+- The ECO's second routing pass, in the router's own session, reroutes the
+  whole block: 30 minutes on 12 threads for two repeaters in run 8, at a peak
+  of 27.4 GB. Two detailed routes at once need more memory than the machine
+  has, so `make signoff` routes the two revisions one after the other.
+- A setup repeater of the ECO helps only the paths through its one load pin,
+  and the plan has no second round: a routed database whose misses it cannot
+  mend in one round fails sign-off.
 - The IR check counts each macro's Liberty power (about 3.2 mW at the workload)
   and adds the specification's 3 mW or 2 mW to it, so its drop is pessimistic.
-- The clock gates' clock pins sit 150 to 200 ps ahead of their registers, so
-  every enable path loses that time; in run 7 the tightest enable paths keep
-  21.2 ps of setup slack (the synthesizer's multiply gate) and 31.6 ps.
+- The clock gates' clock pins sit 50 to 150 ps ahead of the register mean at
+  SS, so every enable path loses that time. In run 8 the tightest enable
+  paths keep +25.7 ps (the synthesizer's control gate) and +30.0 ps (the
+  unpacker's), so the lead limits nothing.
 - At power-up the core register file can act on random request and
   synchronizer state in its first core edges, before its reset has taken
   effect (about 12% of the power-up seeds). The reset that follows restores
@@ -113,6 +107,9 @@ Run 7 routes the netlist of commit 80e366a.
   (`doc/integration.rst`).
 - The scan shift and reset simulations have no cell delays (20 ps on flop
   outputs only).
+- Sign-off in a fresh clone outside the project's folder finds no locked
+  limits to compare, and gives the lock check as not applicable; in the
+  working checkout it passes.
 
 ## Using it
 
