@@ -14,14 +14,17 @@ proc eco_note {text} {
 }
 
 # ROUTED DATABASE AND ITS PARASITICS
-# The routed database is kept, so that a failed ECO can be studied and the
-# flow resumed from it.
+# Extraction runs in a session of its own, because extract_parasitics drops
+# the router's patch wires from the database it runs on: run 8n kept its
+# routed database after an empty plan and wrote it without them.
 set eco_start [clock seconds]
 write_db $::eco_dir/5_2_route_before_eco.odb
-source $::env(FLOW_DIR)/layer_rc.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::eco_dir/5_2_route_before_eco.spef
+set ::env(ECO_SOURCE_ODB) $::eco_dir/5_2_route_before_eco.odb
+set ::env(ECO_SOURCE_SPEF) $::eco_dir/5_2_route_before_eco.spef
+if {[catch {exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) \
+    $::env(FLOW_DIR)/eco_extract.tcl > $::eco_dir/extract.log 2>@1} message]} {
+  error "ECO extraction failed, see $::eco_dir/extract.log: $message"
+}
 
 # PLANS
 # One mode a session, since a second SDC read on top keeps the first one's
@@ -29,8 +32,6 @@ write_spef $::eco_dir/5_2_route_before_eco.spef
 set plans {}
 foreach mode $::env(ECO_MODES) {
   set plan $::eco_dir/plan_$mode.tcl
-  set ::env(ECO_SOURCE_ODB) $::eco_dir/5_2_route_before_eco.odb
-  set ::env(ECO_SOURCE_SPEF) $::eco_dir/5_2_route_before_eco.spef
   set ::env(ECO_MODE_SDC) $::env(PROJECT_DIR)/constraints/csi_engine_$mode.sdc
   set ::env(ECO_PLANS_IN) $plans
   set ::env(ECO_PLAN_OUT) $plan
