@@ -12,8 +12,9 @@ and word formats are in *csi_engine interface*, the function and the plan in
 Every figure below comes from run 8, ``make signoff`` of commit 19243f2 on
 the base outline, whose final database the sign-off passes (record
 ``runs/closure_base.rst``), unless it says otherwise. The narrowed revision
-(212.220 x 144.180 um) is built from the same netlist by the same flow and
-is not yet signed off.
+(212.220 x 144.180 um) is built from the same netlist by the same flow (run
+8n), and the sign-off passes it too, but its SRAM clock advance misses on
+one macro (see Known weaknesses); its figures are given where they differ.
 
 Hand-off views
 ==============
@@ -177,6 +178,29 @@ the reference register. The north outputs are the tightest group: at SS
 ``query_ready`` keeps +15.7 ps in the view and +7.7 ps at the block's
 sign-off with its derates.
 
+The narrowed revision's views (run 8n) give a mean clock arrival of
+315.7 ps for ``core_clk`` and 132.4 ps for ``hclk`` at SS (238.0 and 101.3 ps
+at TT, 194.6 and 84.1 ps at FF), and pass the same checks. Its worst ports
+at SS (time used, slack, in ps):
+
+================  =============  ==============
+group             worst port     SS
+================  =============  ==============
+north in, setup   result_ready   206.3, +68.0
+north out         query_ready    268.8, +13.1
+west in, setup    report_valid   407.4, +50.4
+west out          report_ready   186.4, +275.5
+east in, setup    weight_ready   155.0, +334.9
+east out          weight_valid   307.4, +199.0
+south in, setup   hready         323.5, +896.4
+south out         hrdata[17]     163.0, +1060.0
+scan in, setup    scan_in[2]     169.9, +244.7
+scan out          scan_out[0]    183.2, +234.2
+================  =============  ==============
+
+The top's tree must feed each revision's clock pins by that revision's own
+mean arrival.
+
 Pin order
 =========
 
@@ -299,6 +323,9 @@ shift    1            1              both 10 ns
 Known weaknesses
 ================
 
+* The narrowed revision clocks one SRAM (``u_report_store/g_bank[5].u_copy1``)
+  5.8 ps after the mean of its input registers at SS (run 8n), against the
+  specification's lead of zero or more. Hold at its inputs is met.
 * The base outline's sign-off margins are thin (run 8): setup +1.6 ps at SS,
   hold +1.9 ps at FF, and slew 313.1 ps at SS against the Liberty's 320 ps.
 * The clock gates sit 50 to 150 ps ahead of the register mean at SS, so every

@@ -399,5 +399,38 @@ hold buffers (GRT)       1,597               1,838
 =======================  ==================  ==================
 
 With the whole result port fenced under the north pins, no ``result_ready``
-path is among the misses. Its detailed route had not ended when this record
-was written, so run 8n has no routed or signed-off result yet.
+path is among the misses. Detailed routing took 80 minutes on 12 threads
+(beside run 8's sign-off) to no marker, and the ECO stage's plans found
+nothing to mend in either mode (252 s), so the routed database was kept.
+The flow's final report read +3.45 ps of setup and no negative slack.
+
+The first sign-off of run 8n then failed on routing (16,037 M2 min-area
+markers and thousands of corner-spacing markers, with the note that no wire
+had a patch), on drc (20,832 V1 enclosure markers and more, in rules that
+stock blocks do not break) and on lvs (six router shapes missing from the
+GDS). Slack, electrical and every other check passed. The cause was the ECO
+stage: it ran ``extract_parasitics`` in the router's session, which drops the
+router's patch wires from the database, and with no edit to route again the
+stage kept that database. Run 8 was not touched, because its edits made the
+router run again and draw its patches anew. Commit 00a4eca moves the
+extraction into a session of its own on the saved routed database. For run
+8n the routed database that the stage had saved before extracting
+(``eco/5_2_route_before_eco.odb``) was put back as ``5_2_route.odb``, which is
+the database that the mended stage keeps after an empty plan, and the fill,
+final report, GDS, views, sign-off and own checks ran again from it.
+
+At commit a91aa7f, in the same clone::
+
+  SIGNOFF PASS csi_engine-narrow: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+Setup +3.5 ps at SS (+95.2 ps at TT, +143.2 ps at FF), hold +5.7 ps at FF,
+slew 282.7 ps worst at SS, IR drop 2.10% on VSS and 1.97% on VDD at
+144.4 mW, utilization 53.31% at the floorplan and 56.09% routed, SLVT
+22.02%, 1,838 hold buffers (837 scan, 924 functional, 77 SRAM). The record
+check is not applicable, because this run wrote the narrowed revision's
+first figures to ``runs/signoff.csv``. The pin comparison of the two routed
+databases passed (``runs/pin_compare.txt``), as did every own check but one:
+the SRAM clock advance, which holds each macro's clock at or before the mean
+of its input registers, fails on ``u_report_store/g_bank[5].u_copy1``
+(clocked 5.8 ps after at SS, 4.1 ps at TT and 3.0 ps at FF). Hold at that
+macro's inputs is met. That miss is open.

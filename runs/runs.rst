@@ -37,8 +37,8 @@ run    commit     stage reached     WNS (ps)        TNS (ps)        hold    over
 8      19243f2    GDS, whole        +1.6 func       0               +1.9    0         0      9,316 um2
                   sign-off, clean
                   clone
-8n     19243f2    global route,     +0.03 flow      0 flow          \-      0         \-     \-
-                  narrowed
+8n     19243f2    GDS, narrowed,    +3.5 func       0               +5.7    0         0      9,228 um2
+                  whole sign-off
 =====  =========  ================  ==============  ==============  ======  ========  =====  ==================
 
 Runs 1 and 2 were made from the working tree before the flow was committed,
@@ -55,4 +55,5 @@ ECO stage of the time. Run 8 is ``make signoff`` of commit 19243f2 in a fresh
 clone with an empty build folder, on 12 threads, and its verdict the
 sign-off of the same database at the commit named in ``closure_base.rst``.
 Run 8n is the narrowed revision of commit 19243f2 in a clone of its own,
-beside run 8.
+beside run 8, signed off at commit a91aa7f from the routed database that
+its ECO stage had saved before extracting (``closure_base.rst``).

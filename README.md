@@ -10,12 +10,17 @@ SRAM macros.
 
 | base outline, run 8 | narrowed outline |
 |---|---|
-| ![routed layout of the base outline: the report-store array along the south edge, the north band and the east column](runs/layout_base.png) | not yet routed |
+| ![routed layout of the base outline: the report-store array along the south edge, the north band and the east column](runs/layout_base.png) | ![routed layout of the narrowed outline, the east column narrowed](runs/layout_narrow.png) |
 
 The base outline (230.688 x 144.180 um) is **signed off**: the whole
 `signoff run` of run 8's final database gives SIGNOFF PASS at commit
 fde2380, and every own check passes on it. The narrowed outline
-(212.220 x 144.180 um) is **not signed off**: run 8n, from the same synthesis, met setup at global route (+0.03 ps in the flow's estimate, no overflow), and its detailed route had not ended when these figures were taken, so none of its sign-off has run.
+(212.220 x 144.180 um), run 8n from the same synthesis, gives SIGNOFF PASS
+at commit a91aa7f, but one own check fails on it: the clock of one SRAM
+(`u_report_store/g_bank[5].u_copy1`) arrives 5.8 ps after the mean of its
+input registers at SS, where the specification holds the lead at zero or
+more. So the narrowed outline is not released, and neither revision is yet
+in a release.
 
 ## Targets and results
 
@@ -27,23 +32,27 @@ still failed. Those rows were removed and run 8's figures recorded in
 `runs/signoff.csv`, and the sign-off of the same database at commit fde2380
 passed (`runs/closure_base.rst`). The flow files that build the database did
 not change between the two commits. Run 8n is the narrowed outline of
-commit 19243f2 from the same synthesis, in a clone of its own.
+commit 19243f2 from the same synthesis, in a clone of its own; its routed
+database lost the router's patch wires in the ECO stage, which commit
+00a4eca mends, and it was signed off from the database saved before that
+loss (`runs/closure_base.rst`). The pin comparison of the two routed
+databases passes (`runs/pin_compare.txt`).
 
 | target | requirement | base: measured | run | narrowed: measured | run |
 |---|---|---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps uncertainty | 888.888 ps, no negative slack | worst setup +1.6 ps (func, SS, a lane's `term_ii` path); +101.9 ps at TT and +139.6 ps at FF; outputs +7.7 ps at SS | run 8, sign-off | +0.03 ps at global route (flow estimate, func SDC) | run 8n |
-| hold at SS and FF, both modes | no negative slack | +1.9 ps worst (FF), +17.4 ps at SS | run 8, sign-off | not routed | |
+| core clock at SS, 5% OCV, 27 ps uncertainty | 888.888 ps, no negative slack | worst setup +1.6 ps (func, SS, a lane's `term_ii` path); +101.9 ps at TT and +139.6 ps at FF; outputs +7.7 ps at SS | run 8, sign-off | +3.5 ps (func, SS); +95.2 ps at TT and +143.2 ps at FF; outputs +5.6 ps at SS | run 8n, sign-off |
+| hold at SS and FF, both modes | no negative slack | +1.9 ps worst (FF), +17.4 ps at SS | run 8, sign-off | +5.7 ps worst (FF), +19.4 ps at SS | run 8n, sign-off |
 | query to result without contention | at most 30 cycles | 29 cycles | bench `test=latency` | same netlist | |
 | pair interval x lanes | at most 33 | 11 x 3 = 33 | bench `test=workload` | same netlist | |
-| cells | about 50,000 placed | 72,581 placed standard cells (taps, fill and decap left out), 68,846 at synthesis (LANES = 3) | run 8 | 71,586 standard cells at global route (taps, fill and decap left out) | run 8n |
+| cells | about 50,000 placed | 72,581 placed standard cells (taps, fill and decap left out), 68,846 at synthesis (LANES = 3) | run 8 | 71,586 placed standard cells (taps, fill and decap left out) | run 8n |
 | SRAM macros | 20 | 20 | run 8 | 20 | run 8n |
 | starting utilization, outline 1.6:1 | 46% | 46.2% at the floorplan (die 230.688 x 144.180 um), 49.06% routed | run 8, `flow/outline.tcl`, `scripts/cell_mix.tcl` | | |
-| narrowed revision, east 8% removed | about 56% | | | 53.3% at the floorplan (die 212.220 x 144.180 um) | run 8n, `flow/outline.tcl` |
-| SLVT share | at most 28% of cells | 21.74% | run 8, `scripts/cell_mix.tcl` | not routed | |
-| signal routing M1 to M7, M8 and M9 power | | signal nets on M2 to M7, no global-route overflow, no router marker, no open or short | run 8, sign-off | no global-route overflow (24.9% used) | run 8n |
-| static IR drop | within 3% per rail | VSS 2.35%, VDD 1.75% at 144.4 mW, feed points modelling bumps on M9 | run 8, sign-off | not routed | |
-| clock-pin slew | 60 ps (the SDC's limit, and the kit's at TT) | 43.4 ps worst at TT (sign-off); 51.8 ps worst at SS (`make own-checks`) | run 8 | not routed | |
-| hold buffers | | 1,808 (778 scan, 991 functional, 38 SRAM, 1 scan enable) against 8,210 in run 6 | run 8, `scripts/hold_buffers.tcl` | not routed_BUFFERS | run 8n |
+| narrowed revision, east 8% removed | about 56% | | | 53.3% at the floorplan (die 212.220 x 144.180 um) | run 8n, `flow/outline.tcl`; 56.09% routed (`scripts/cell_mix.tcl`) |
+| SLVT share | at most 28% of cells | 21.74% | run 8, `scripts/cell_mix.tcl` | 22.02% | run 8n |
+| signal routing M1 to M7, M8 and M9 power | | signal nets on M2 to M7, no global-route overflow, no router marker, no open or short | run 8, sign-off | no global-route overflow, no router marker, no open or short | run 8n, sign-off |
+| static IR drop | within 3% per rail | VSS 2.35%, VDD 1.75% at 144.4 mW, feed points modelling bumps on M9 | run 8, sign-off | VSS 2.10%, VDD 1.97% at 144.4 mW | run 8n, sign-off |
+| clock-pin slew | 60 ps (the SDC's limit, and the kit's at TT) | 43.4 ps worst at TT (sign-off); 51.8 ps worst at SS (`make own-checks`) | run 8 | 52.8 ps at TT (sign-off); 58.5 ps at SS (`make own-checks`) | run 8n |
+| hold buffers | | 1,808 (778 scan, 991 functional, 38 SRAM, 1 scan enable) against 8,210 in run 6 | run 8, `scripts/hold_buffers.tcl` | 1,838 (837 scan, 924 functional, 77 SRAM) | run 8n, `scripts/hold_buffers.tcl` |
 
 The narrowed utilization is derived from the measured netlist, as the
 specification says, and lies below the requirements' "about 56%" because the
@@ -56,6 +65,14 @@ database the scan shift simulation passes all eight chains, no control
 output is unknown after reset in the four-state run, the AHB power-up runs
 pass 12,000 seeds with `hready` tied to `hreadyout`, and the hand-off views
 build and pass their checks.
+
+## Release
+
+Release 1.0 is not yet marked. It needs one `make signoff` of both
+revisions from a clean checkout at the release commit, and
+`signoff run ... --release` on each. `make signoff` in its present form,
+with both revisions side by side, has not yet been run as a whole: run 8
+and run 8n each ran their revision's part of it in a clone of their own.
 
 ## RTL freeze
 
@@ -79,6 +96,11 @@ Runs 7 and 8 route the netlist of commit 80e366a.
 
 ## Known weaknesses
 
+- The narrowed outline fails the own SRAM clock advance check on one macro
+  (`u_report_store/g_bank[5].u_copy1` clocked 5.8 ps after the mean of its
+  input registers at SS, 3.0 ps at FF); hold at its inputs is met (+7.4 ps
+  worst SRAM input at FF). Its margins at sign-off are thin too: setup
+  +3.5 ps, hold +5.7 ps.
 - The base outline's margins at sign-off are thin: setup +1.6 ps at SS, hold
   +1.9 ps at FF, and slew 313.1 ps at SS against the Liberty's 320 ps (run 8).
   The ECO plan aims 5 ps past zero in its own timing of the routed database,
