@@ -32,9 +32,11 @@ still failed. Those rows were removed and run 8's figures recorded in
 `runs/signoff.csv`, and the sign-off of the same database at commit fde2380
 passed (`runs/closure_base.rst`). Between the two commits the flow changed
 only in comments, make targets and the ECO plan's rule for sharing a
-repeater, which gives run 8's routed database the same plan; the later move
-of the ECO's extraction into a session of its own (commit 00a4eca) leaves
-an ECO with edits, such as run 8's, as it was. Run 8n is the narrowed outline of
+repeater, which gives run 8's routed database the same plan. The later move
+of the ECO's extraction into a session of its own (commit 00a4eca) should
+leave an ECO with edits, such as run 8's, as it was, since the SPEF is the
+same and the router's second pass draws its patches anew; no run has
+checked that yet. Run 8n is the narrowed outline of
 commit 19243f2 from the same synthesis, in a clone of its own; its routed
 database lost the router's patch wires in the ECO stage, which commit
 00a4eca mends, and it was signed off from the database saved before that
