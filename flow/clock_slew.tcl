@@ -10,7 +10,10 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set slew_target $::env(CLOCK_SLEW_TARGET)
 set ::repair_master [[ord::get_db] findMaster $::env(CLOCK_PORT_BUFFER)]
-set ::clock_repair_count 0
+# Sourced again after an SRAM clock move, the names go on from the first pass
+if {![info exists ::clock_repair_count]} {
+  set ::clock_repair_count 0
+}
 
 proc clock_net_loads {net} {
   set loads {}

@@ -86,6 +86,12 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export MACRO_CLOCK_HEIGHT = 3
 export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+# At the end of the tree stage of runs 8 and 8n, the placement estimate of
+# each macro's clock lead stood up to 6.9 ps above sign-off's figure where
+# the lead was under 100 ps (flow/macro_clock_lead.tcl). A macro estimated
+# under 10 ps of lead there is moved to another tap.
+export MACRO_CLOCK_MIN_LEAD = 10
+export MACRO_CLOCK_TRIES = 4
 export CLOCK_PORT_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_SLEW_TARGET = 50
 export SKIP_CTS_REPAIR_TIMING = 1

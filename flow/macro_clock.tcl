@@ -54,6 +54,7 @@ proc buffer_heights {net} {
 set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
 set dbu [$block getDbUnitsPerMicron]
 set index 0
+set ::macro_hookups {}
 foreach entry $::macro_clock_pins {
   lassign $entry pin net_name
   set root [$block findNet $net_name]
@@ -62,17 +63,16 @@ foreach entry $::macro_clock_pins {
 
   set macro [$pin getInst]
   lassign [$pin getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 1e12
+  # Taps of the allowed heights, nearest first (by name where two are as near)
+  set taps {}
   foreach inst [array names ::heights] {
     if {$::heights($inst) < $branch_height || $::heights($inst) > $branch_height + 1} continue
     lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
+    lappend taps [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] [$inst getName] $inst]
   }
+  set taps [lsort -real -index 0 [lsort -index 1 $taps]]
+  set best [lindex $taps 0 2]
+  set best_distance [lindex $taps 0 0]
   if {$best eq ""} {
     error "no tree buffer of height $branch_height or [expr {$branch_height + 1}] under $net_name for [$macro getName]"
   }
@@ -87,5 +87,7 @@ foreach entry $::macro_clock_pins {
   $buffer setPlacementStatus PLACED
   puts [format "Macro clock: %s from %s (height %d, %.1f um away)" [$macro getName] [$best getName] \
     $::heights($best) [expr {double($best_distance) / $dbu}]]
+  lappend ::macro_hookups [list [$macro getName] $buffer [lmap tap $taps {lindex $tap 1}]]
   incr index
 }
+

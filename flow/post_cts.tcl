@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 read_sdc $::env(CSI_SDC)
 estimate_parasitics -placement
 repair_clock_nets
+source $::env(FLOW_DIR)/macro_clock_lead.tcl
 
 # TEST MODE NET
 # Repair skips nets under case analysis, and test_mode reached the far reset
