@@ -12,9 +12,12 @@ and word formats are in *csi_engine interface*, the function and the plan in
 Every figure below comes from run 8, ``make signoff`` of commit 19243f2 on
 the base outline, whose final database the sign-off passes (record
 ``runs/closure_base.rst``), unless it says otherwise. The narrowed revision
-(212.220 x 144.180 um) is built from the same netlist by the same flow (run
-8n), and the sign-off passes it too, but its SRAM clock advance misses on
-one macro (see Known weaknesses); its figures are given where they differ.
+(212.220 x 144.180 um) is built from the same netlist by the same flow; its
+figures, where they differ, come from run 9n, ``make signoff`` of commit
+bc49470, whose final database the sign-off and every own check pass. In the
+same ``make signoff`` (run 9) the base outline failed sign-off, on setup and
+on the result port's clock skew (see Known weaknesses), so at the present
+flow the base outline is not signed off and neither revision is released.
 
 Hand-off views
 ==============
@@ -178,24 +181,24 @@ the reference register. The north outputs are the tightest group: at SS
 ``query_ready`` keeps +15.7 ps in the view and +7.7 ps at the block's
 sign-off with its derates.
 
-The narrowed revision's views (run 8n) give a mean clock arrival of
-315.7 ps for ``core_clk`` and 132.4 ps for ``hclk`` at SS (238.0 and 101.3 ps
-at TT, 194.6 and 84.1 ps at FF), and pass the same checks. Its worst ports
+The narrowed revision's views (run 9n) give a mean clock arrival of
+308.2 ps for ``core_clk`` and 118.5 ps for ``hclk`` at SS (231.9 and 90.0 ps
+at TT, 189.4 and 74.2 ps at FF), and pass the same checks. Its worst ports
 at SS (time used, slack, in ps):
 
 ================  =============  ==============
 group             worst port     SS
 ================  =============  ==============
-north in, setup   result_ready   206.3, +68.0
-north out         query_ready    268.8, +13.1
-west in, setup    report_valid   407.4, +50.4
-west out          report_ready   186.4, +275.5
-east in, setup    weight_ready   155.0, +334.9
-east out          weight_valid   307.4, +199.0
-south in, setup   hready         323.5, +896.4
-south out         hrdata[17]     163.0, +1060.0
-scan in, setup    scan_in[2]     169.9, +244.7
-scan out          scan_out[0]    183.2, +234.2
+north in, setup   result_ready   200.2, +76.3
+north out         query_ready    261.3, +20.6
+west in, setup    report_valid   385.7, +71.0
+west out          report_ready   196.7, +265.2
+east in, setup    weight_ready   146.9, +344.0
+east out          weight_valid   307.6, +198.7
+south in, setup   haddr[9]       390.0, +829.9
+south out         hrdata[22]     182.5, +1040.5
+scan in, setup    scan_in[1]     170.6, +244.3
+scan out          scan_out[6]    184.6, +232.8
 ================  =============  ==============
 
 The top's tree must feed each revision's clock pins by that revision's own
@@ -323,13 +326,25 @@ shift    1            1              both 10 ns
 Known weaknesses
 ================
 
-* The narrowed revision clocks one SRAM (``u_report_store/g_bank[5].u_copy1``)
-  5.8 ps after the mean of its input registers at SS (run 8n), against the
-  specification's lead of zero or more. Hold at its inputs is met.
-* The base outline's sign-off margins are thin (run 8): setup +1.6 ps at SS,
-  hold +1.9 ps at FF, and slew 313.1 ps at SS against the Liberty's 320 ps.
+* At the present flow the base outline is not signed off. Run 9 (commit
+  bc49470) missed setup by 34.7 ps at SS on 28 endpoints of lane 0, and its
+  result port's registers were clocked 52.4 ps after the port registers'
+  mean at SS, against 44.4 ps. The base views of run 8 come from a database
+  that passed; run 9's base views are not a hand-off.
+* The sign-off margins are thin: setup +1.6 ps at SS, hold +1.9 ps at FF and
+  slew 313.1 ps at SS against the Liberty's 320 ps in the base (run 8);
+  setup +2.2 ps at SS and hold +5.4 ps at FF in the narrowed revision
+  (run 9n).
+* The sign-off command's notes on closing (``signoff help closing``) report
+  that, timed flat inside a top, hold inside a block read 4 to 6 ps worse than
+  for the block alone. Both revisions keep about that or less at FF, so the top's
+  hold check should time the block flat, from its netlist and SPEF, and not
+  from the views alone.
 * The clock gates sit 50 to 150 ps ahead of the register mean at SS, so every
-  enable path loses that time. The tightest keeps +25.7 ps in run 8.
+  enable path loses that time. The tightest keeps +25.7 ps in run 8; in
+  run 9 the unpacker's gate enable from ``report_valid`` was the worst path
+  at global route (-21.9 ps in the flow's estimate), though not among the
+  misses after routing.
 * The SRAM clock lead is 10.8 to 82.9 ps at FF in run 8, and the
   specification holds it only to be positive. Hold on every SRAM input is met
   (worst +9.4 ps at FF) with hold buffers.

@@ -434,3 +434,222 @@ the SRAM clock advance, which holds each macro's clock at or before the mean
 of its input registers, fails on ``u_report_store/g_bank[5].u_copy1``
 (clocked 5.8 ps after at SS, 4.1 ps at TT and 3.0 ps at FF). Hold at that
 macro's inputs is met. That miss is open.
+
+The narrowed outline's SRAM clock lead
+======================================
+
+The macros' clock pins are taken off the tree before it is built and each
+is hung, through a buffer of its own, on the nearest tree buffer of the
+heights that the hookup allows (``flow/macro_clock.tcl``). In run 8n the
+nearest tap of ``u_report_store/g_bank[5].u_copy1`` was ``clkbuf_2_2_0``,
+46.1 um away. The flow's slew splits (``flow/clock_slew.tcl``) then put a
+chain of four repair buffers above that tap, and so made its branch late.
+The macro's lead over the mean of its input registers, estimated on run 8n's
+databases as the own clock report measures it:
+
+==================================  ==========
+point                               lead
+==================================  ==========
+tree stage, right after the hookup  +52.4 ps
+tree stage, end (placement est.)    -6.1 ps
+global route (placement est.)       -6.5 ps
+sign-off, SS (extracted)            -5.8 ps
+==================================  ==========
+
+The lead had been judged only right after the hookup, before the splits.
+Over the 40 macros of runs 8 and 8n, the estimate at the end of the tree
+stage stood within 7 ps of the sign-off figure, and at most 6.9 ps above it
+where the lead was under 100 ps.
+
+A fresh clone of commit eeb77c8 (``make signoff``, 12 threads) was stopped
+by a restart of the machine before detailed routing, so it has no verdict.
+It showed that runs do not repeat across clones: its synthesis netlist
+differed from run 8's only in the source paths, and its floorplan database
+was equal byte for byte, but the database after macro placement differed
+(with equal logs) and the placements after it too. Its narrowed global-route
+database put the same macro's lead at -23.7 ps. The miss is therefore not
+an accident of one run.
+
+Fix (commit bc49470): ``flow/macro_clock_lead.tcl`` runs in the tree stage
+after the splits and the clock net repair. It estimates each macro's lead,
+and moves a macro under ``MACRO_CLOCK_MIN_LEAD`` (10 ps, a little above the
+6.9 ps that the estimate has stood above sign-off) to the next nearest tap of
+the hookup's heights, up to ``MACRO_CLOCK_TRIES`` (4) taps. After a move the
+splits and the clock net repair run again and the leads are reported once
+more. A trial from run 8n's placement database, on 4 threads, through the
+tree stage:
+
+=========================  =====================  =====================
+macro                      nearest tap            after the move
+=========================  =====================  =====================
+``g_bank[2].u_copy1``      +7.4 ps                +60.9 ps
+                                                  (``clkbuf_1_0_0``)
+``g_bank[5].u_copy1``      -4.7 ps                +24.4 ps
+                           (``clkbuf_2_2_0``)     (``clkbuf_1_1_0``,
+                           then +4.0 ps from      third tap tried)
+                           ``clkbuf_2_0_0``
+=========================  =====================  =====================
+
+Every lead after the moves lay between 19.7 and 107.3 ps, and the tree
+stage's repaired setup was +0.07 ps (run 8n: +0.02 ps). The trial's global
+route was stopped by the same restart, so it has no figure. On run 8's
+placement database every base lead was 11.7 ps or more at the same point,
+so no base macro would move; that was read at 4 threads, not at the flow's
+12.
+
+Runs 9 and 9n
+=============
+
+Runs 9 and 9n are one ``make signoff`` of commit bc49470 in a fresh clone
+with an empty build folder, on 12 threads, both revisions side by side. It
+started at 10:31 and ended at about 13:20. The narrowed revision's tree
+stage ended first, so its route stage took the route lock and the base's
+global route waited for it.
+
+The SRAM clock move at the end of the tree stage (the tree stage's log,
+placement estimate):
+
+=================  ===============================  ====================
+revision           macro                            lead before, after
+=================  ===============================  ====================
+narrowed (9n)      ``g_bank[2].u_copy1``            +8.1 -> +53.0 ps
+narrowed (9n)      ``g_bank[6].u_copy1``            +7.9 -> +49.0 ps
+base (9)           ``g_bank[5].u_copy0``            -26.0 -> +20.3 ps
+base (9)           ``g_bank[5].u_copy1``            -24.0 -> +15.3 ps
+base (9)           ``u_result_buffer/u_bank0``      -52.7 -> +84.5 ps
+=================  ===============================  ====================
+
+After the moves every lead stood at 17.1 ps or more in the narrowed revision
+and 12.8 ps or more in the base. In run 8 no base macro was under 11.7 ps at
+that point; in run 9 three were far under zero, so the nearest-tap hookup
+alone would have failed the base too. The own SRAM clock advance check
+passed on both final databases: 22.8 to 111.3 ps at SS and 13.8 to 65.1 ps
+at FF in run 9n, 21.0 to 160.3 ps at SS and 13.2 to 94.7 ps at FF in run 9.
+
+Run 9n, the narrowed revision, signed off::
+
+  SIGNOFF PASS csi_engine-narrow: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+and every own check passed, each ``-bad`` case failing as it must (clock
+report in both modes at SS, FF and TT, cell mix, scan shift through all
+eight chains, the reset run on RTL and netlist, the AHB power-up runs and
+the view checks). Run 9, the base, did not::
+
+  SIGNOFF FAIL csi_engine-base (not signed off): 26 passed; failed: slack, clocks, record; not applicable: lock, frozen, antenna, levels, faults
+
+Its own checks passed. The record check failed only because run 9's setup
+slack differs from run 8's, which ``runs/signoff.csv`` holds.
+
+=========================  ==================  ==================
+figure                     run 9 (base)        run 9n (narrowed)
+=========================  ==================  ==================
+setup func SS              -34.7 ps (28)       +2.2 ps
+setup TT / FF              +107.5 / +150.5     +99.7 / +141.2
+hold (worst, FF)           +2.4 ps             +5.4 ps
+port skew core_clk SS      52.4 ps (limit      34.2 ps
+                           44.4 ps)
+slew, worst at SS          301.8 ps            276.2 ps
+IR drop VSS / VDD          2.32 / 2.28%        2.10 / 2.21%
+power                      144.7 mW            144.3 mW
+placed cells               73,142              71,485
+cell area                  9,365 um2           9,218 um2
+wire length                480,456 um          457,328 um
+utilization, floorplan     46.19%              53.31%
+utilization, routed        49.31%              56.03%
+SLVT share                 21.67%              21.91%
+hold buffers after tree    2,085               1,628
+hold buffers, final        2,348 (1,071 scan,  1,758 (886 scan,
+                           1,237 functional,   852 functional,
+                           39 SRAM, 1 scan     20 SRAM)
+                           enable)
+=========================  ==================  ==================
+
+The narrowed revision's ECO stage planned one delay cell (hold in shift,
+-1.2 ps) and routed it in 882 s. The pin comparison of the two routed
+databases ran after both revisions (``runs/pin_compare.txt``).
+
+Run 9's setup miss
+------------------
+
+The ECO stage's plan on run 9's routed database found twelve setup misses
+in func, worst -13.7 ps on ``g_lane[0].u_lane/term_ri[19]``, and planned
+three setup repeaters and one delay cell. Sign-off after the ECO read
+-34.7 ps on the same endpoint. The path starts at
+``g_lane[0].u_lane/conjugate_re[8]`` at x 49 um, whose buffer
+``place15324`` (x 52 um) drives one net to five loads at x 189 to 191 um,
+140 um away. The plan hung two repeaters on that net, at x 122 um, each
+driving one load pin, because the rule takes only the missing path's load
+pin (run 7's ECO had made other paths worse with repeaters that took every
+load). The three other loads stayed on the long net, so the wire was not
+shortened, two BUFx12f inputs were added to it, and the stage from
+``place15324`` through the repeater took 102.8 ps against the 69.3 ps wire
+that the repeater was to halve. In run 8 the same rule gained 17 ps on a
+lane's ``term_ri`` wire, where the missing load was the far one alone. The
+plan does not time a repeater before it is kept. The rule should give the
+repeater every load that lies beyond it; that has not been written or run.
+
+The lane's ``conjugate_*`` registers stand at the west end of the lane's
+logic, 140 um from the terms that they feed, so those paths carry a long
+wire in every run; the placement puts them there.
+
+Run 9's port skew
+-----------------
+
+The result port's 38 registers were clocked at up to 402.7 ps against the
+port registers' mean of 350.4 ps at SS (52.4 ps against 44.4 ps; 40.9 ps at
+TT and 34.8 ps at FF pass). Their leaf buffer ``clkbuf_leaf_55`` hangs below
+``delaybuf_23`` through eight buffers that the tree's slew splits
+(``flow/clock_slew.tcl``) added in series, placed after the tree stage as::
+
+  delaybuf_23 (108, 88) -> clock_repair_117 (137, 72) -> _116 (140, 55)
+  -> _120 (137, 72) -> _110 (110, 88) -> _115 (81, 93) -> _87 (52, 99)
+  -> _89 (74, 103) -> _44 (100, 119) -> clkbuf_leaf_55 (92, 134)
+
+about 260 um of wire for 62 um from end to end. Each split moves the split
+buffer to the centroid of its first half and hangs a clone for the second
+half on the net above, which lengthens that net, and a net with one or two
+loads gets a buffer halfway to each far load; over eight passes this walked
+the branch back and forth. The tree builder had balanced the branch before
+the splits, and nothing balances it after them.
+
+The same structure set the tree stage's hold repair back: on run 9's tree
+database at FF, ``u_result_buffer/fifo_count[7]/SI`` read -85.9 ps before
+repair (launch clock 213 ps, capture clock 370 ps behind six split buffers),
+and repair left -36.1 ps there (RSZ-0064). Global routing's repair mended it
+with 269 more hold buffers (worst +12.0 ps in the flow's estimate), and run
+9 ended with 2,348 hold buffers against run 8's 1,808.
+
+The clock gates' lead
+---------------------
+
+At run 9's global route the flow's repair stopped at -21.9 ps on two
+endpoints, the worst the unpacker's clock gate enable from the input
+``report_valid`` (-22.7 ps in the global-route estimate of func: the gate
+clocked at 160.9 ps against the register mean of 421.7 ps from which the
+input delay counts; its branch below the gate holds four split buffers).
+After routing that path was no longer among the misses. So the gates'
+lead, which limited nothing in run 8, did limit run 9 at global route.
+Upsizing the last two gates of the path or a repeater on its 45 um wire
+gained at most 3 ps in a trial on the global-route database (placement
+estimate), so the cause is the gate's early clock, not the logic.
+
+What the runs show
+------------------
+
+Runs 8 and 9 ran the same netlist, and their flows differ in the SRAM clock
+move (which would have moved no base macro in run 8's placement), in the ECO
+stage's extraction, which now runs in a session of its own, and in the ECO
+plan's rule for sharing a repeater; none of these acts before the tree
+stage. The clone of commit eeb77c8 (above) showed that placements differ
+between clones from the database after macro placement on; run 8's
+databases were not kept, so run 9's were not compared with them. With the
+same netlist the base then passes with +1.6 ps (run 8) or fails with
+-34.7 ps (run 9). The flow closes setup and hold with a
+few ps of margin at sign-off, and its clock tree varies by tens of ps
+between runs. Still open, for the next run: the slew splits rebuilt so that
+they do not walk a branch and so that the branches they lengthen are
+balanced again, the setup repeater taking every load beyond it and timed
+before it is kept, and a setup margin in the flow's repair that covers the
+shift from global route to sign-off (run 8: -7.1 to +1.6 ps after the ECO;
+run 9: -21.9 ps at global route, -13.7 ps routed before the ECO). None of
+these has been written or run.

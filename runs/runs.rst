@@ -39,6 +39,16 @@ run    commit     stage reached     WNS (ps)        TNS (ps)        hold    over
                   clone
 8n     19243f2    GDS, narrowed,    +3.5 func       0               +5.7    0         0      9,228 um2
                   whole sign-off
+8t     bc49470    tree stage,       +0.07 flow      \-              \-      \-        \-     \-
+                  narrowed, from
+                  run 8n's
+                  placement
+9      bc49470    GDS, whole        -34.7 func      -261.5 func     +2.4    0         0      9,365 um2
+                  sign-off, clean
+                  clone
+9n     bc49470    GDS, narrowed,    +2.2 func       0               +5.4    0         0      9,218 um2
+                  whole sign-off,
+                  same clone
 =====  =========  ================  ==============  ==============  ======  ========  =====  ==================
 
 Runs 1 and 2 were made from the working tree before the flow was committed,
@@ -57,3 +67,11 @@ sign-off of the same database at the commit named in ``closure_base.rst``.
 Run 8n is the narrowed revision of commit 19243f2 in a clone of its own,
 beside run 8, signed off at commit a91aa7f from the routed database that
 its ECO stage had saved before extracting (``closure_base.rst``).
+Run 8t is a trial of the SRAM clock move of commit bc49470 (then not yet
+committed) through the tree stage on run 8n's placement database, on 4
+threads; its global route was stopped by a restart of the machine. Runs 9
+and 9n are one ``make signoff`` of commit bc49470 in a fresh clone with an
+empty build folder, on 12 threads, both revisions side by side; their
+figures are the sign-off's at that commit. An earlier ``make signoff`` of
+commit eeb77c8 was stopped by the same restart before its detailed routes
+ended and has no row (``closure_base.rst``).

@@ -8,76 +8,86 @@ reconstructed precoders, and streams each user's port weights to the precoder
 weight generator. It is one flat hardened level in ASAP7 at 1.125 GHz, with 20
 SRAM macros.
 
-| base outline, run 8 | narrowed outline |
+**Neither revision is in a release, and the base outline is not signed off
+at the present flow.** One `make signoff` of commit bc49470 from a fresh
+clone (runs 9 and 9n) gave SIGNOFF PASS for the narrowed outline, with every
+own check passing, and SIGNOFF FAIL for the base outline: setup -34.7 ps at
+SS on 28 endpoints and the result port's clock skew 52.4 ps against
+44.4 ps. Those misses stand in `signoff/pending`. The base passed at the
+flow of run 8 (commit 19243f2, signed off at commit fde2380), but runs of
+one flow do not repeat across clones, and its margins are a few ps.
+
+| base outline, run 9 (not signed off) | narrowed outline, run 9n (signed off) |
 |---|---|
 | ![routed layout of the base outline: the report-store array along the south edge, the north band and the east column](runs/layout_base.png) | ![routed layout of the narrowed outline, the east column narrowed](runs/layout_narrow.png) |
 
-The base outline (230.688 x 144.180 um) is **signed off**: the whole
-`signoff run` of run 8's final database gives SIGNOFF PASS at commit
-fde2380, and every own check passes on it. The narrowed outline
-(212.220 x 144.180 um), run 8n from the same synthesis, gives SIGNOFF PASS
-at commit a91aa7f, but one own check fails on it: the clock of one SRAM
-(`u_report_store/g_bank[5].u_copy1`) arrives 5.8 ps after the mean of its
-input registers at SS, where the specification holds the lead at zero or
-more. So the narrowed outline is not released, and neither revision is yet
-in a release.
+The base outline is 230.688 x 144.180 um, the narrowed outline
+212.220 x 144.180 um; both are built from one synthesis.
 
 ## Targets and results
 
 Every figure names the run that gave it (records in `runs/`, table in
-`runs/runs.rst`). Run 8 is `make signoff` of commit 19243f2 in a fresh clone
-with an empty build folder, on 12 threads, for the base outline; it passed
-every sign-off item and failed only on pending rows that named nothing that
-still failed. Those rows were removed and run 8's figures recorded in
-`runs/signoff.csv`, and the sign-off of the same database at commit fde2380
-passed (`runs/closure_base.rst`). Between the two commits the flow changed
-only in comments, make targets and the ECO plan's rule for sharing a
-repeater, which gives run 8's routed database the same plan. The later move
-of the ECO's extraction into a session of its own (commit 00a4eca) should
-leave an ECO with edits, such as run 8's, as it was, since the SPEF is the
-same and the router's second pass draws its patches anew; no run has
-checked that yet. Run 8n is the narrowed outline of
-commit 19243f2 from the same synthesis, in a clone of its own; its routed
-database lost the router's patch wires in the ECO stage, which commit
-00a4eca mends, and it was signed off from the database saved before that
-loss (`runs/closure_base.rst`). The pin comparison of the two routed
-databases passes (`runs/pin_compare.txt`).
+`runs/runs.rst`). Runs 9 and 9n are one `make signoff` of commit bc49470
+in a fresh clone with an empty build folder, on 12 threads, both revisions
+side by side (`runs/closure_base.rst`, section "Runs 9 and 9n"). The base
+column gives run 9, which failed, and beside it run 8 (commit 19243f2),
+the last base run that passed. `runs/signoff.csv` holds run 8's figures for
+the base and run 9n's for the narrowed outline. The pin comparison of the
+two routed databases of run 9 passes (`runs/pin_compare.txt`).
 
-| target | requirement | base: measured | run | narrowed: measured | run |
-|---|---|---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps uncertainty | 888.888 ps, no negative slack | worst setup +1.6 ps (func, SS, a lane's `term_ii` path); +101.9 ps at TT and +139.6 ps at FF; outputs +7.7 ps at SS | run 8, sign-off | +3.5 ps (func, SS); +95.2 ps at TT and +143.2 ps at FF; outputs +5.6 ps at SS | run 8n, sign-off |
-| hold at SS and FF, both modes | no negative slack | +1.9 ps worst (FF), +17.4 ps at SS | run 8, sign-off | +5.7 ps worst (FF), +19.4 ps at SS | run 8n, sign-off |
-| query to result without contention | at most 30 cycles | 29 cycles | bench `test=latency` | same netlist | |
-| pair interval x lanes | at most 33 | 11 x 3 = 33 | bench `test=workload` | same netlist | |
-| cells | about 50,000 placed | 72,581 placed standard cells (taps, fill and decap left out), 68,846 at synthesis (LANES = 3) | run 8 | 71,586 placed standard cells (taps, fill and decap left out) | run 8n |
-| SRAM macros | 20 | 20 | run 8 | 20 | run 8n |
-| starting utilization, outline 1.6:1 | 46% | 46.2% at the floorplan (die 230.688 x 144.180 um), 49.06% routed | run 8, `flow/outline.tcl`, `scripts/cell_mix.tcl` | | |
-| narrowed revision, east 8% removed | about 56% | | | 53.3% at the floorplan (die 212.220 x 144.180 um) | run 8n, `flow/outline.tcl`; 56.09% routed (`scripts/cell_mix.tcl`) |
-| SLVT share | at most 28% of cells | 21.74% | run 8, `scripts/cell_mix.tcl` | 22.02% | run 8n |
-| signal routing M1 to M7, M8 and M9 power | | signal nets on M2 to M7, no global-route overflow, no router marker, no open or short | run 8, sign-off | no global-route overflow, no router marker, no open or short | run 8n, sign-off |
-| static IR drop | within 3% per rail | VSS 2.35%, VDD 1.75% at 144.4 mW, feed points modelling bumps on M9 | run 8, sign-off | VSS 2.10%, VDD 1.97% at 144.4 mW | run 8n, sign-off |
-| clock-pin slew | 60 ps (the SDC's limit, and the kit's at TT) | 43.4 ps worst at TT (sign-off); 51.8 ps worst at SS (`make own-checks`) | run 8 | 52.8 ps at TT (sign-off); 58.5 ps at SS (`make own-checks`) | run 8n |
-| hold buffers | | 1,808 (778 scan, 991 functional, 38 SRAM, 1 scan enable) against 8,210 in run 6 | run 8, `scripts/hold_buffers.tcl` | 1,838 (837 scan, 924 functional, 77 SRAM) | run 8n, `scripts/hold_buffers.tcl` |
+| target | requirement | base: run 9 (bc49470) | base: run 8 (19243f2) | narrowed: run 9n (bc49470) |
+|---|---|---|---|---|
+| core clock at SS, 5% OCV, 27 ps uncertainty | 888.888 ps, no negative slack | **-34.7 ps** (func, SS, 28 endpoints, lane 0's `term_ri`/`term_rr`); +107.5 ps at TT and +150.5 ps at FF; outputs +4.6 ps at SS | +1.6 ps; +101.9 ps at TT, +139.6 ps at FF; outputs +7.7 ps | +2.2 ps (func, SS); +99.7 ps at TT and +141.2 ps at FF; outputs +12.8 ps at SS |
+| hold at SS and FF, both modes | no negative slack | +2.4 ps worst (FF), +23.9 ps at SS | +1.9 ps (FF), +17.4 ps at SS | +5.4 ps worst (FF), +25.3 ps at SS |
+| port skew at the port registers, core_clk | at most 44.4 ps at SS (the sign-off bar) | **52.4 ps** at SS (33 of 267 port registers over), 40.9 ps at TT, 34.8 ps at FF | 27.5 ps at SS | 34.2 ps at SS |
+| query to result without contention | at most 30 cycles | 29 cycles (bench `test=latency`) | same | same netlist |
+| pair interval x lanes | at most 33 | 11 x 3 = 33 (bench `test=workload`) | same | same netlist |
+| cells | about 50,000 placed | 73,142 placed standard cells (taps, fill and decap left out), 68,846 at synthesis (LANES = 3) | 72,581 placed | 71,485 placed |
+| SRAM macros | 20 | 20 | 20 | 20 |
+| starting utilization, outline 1.6:1 | 46% | 46.19% at the floorplan (die 230.688 x 144.180 um), 49.31% routed (`flow/outline.tcl`, `scripts/cell_mix.tcl`) | 46.19%, 49.06% routed | |
+| narrowed revision, east 8% removed | about 56% | | | 53.31% at the floorplan (die 212.220 x 144.180 um), 56.03% routed |
+| SLVT share | at most 28% of cells | 21.67% (`scripts/cell_mix.tcl`) | 21.74% | 21.91% |
+| signal routing M1 to M7, M8 and M9 power | | signal nets on M2 to M7, no global-route overflow, no router marker, no open or short | same | same |
+| static IR drop | within 3% per rail | VSS 2.32%, VDD 2.28% at 144.7 mW, feed points modelling bumps on M9 | VSS 2.35%, VDD 1.75% at 144.4 mW | VSS 2.10%, VDD 2.21% at 144.3 mW |
+| slew | the Liberty's 320 ps | 301.8 ps worst at SS | 313.1 ps | 276.2 ps |
+| clock-pin slew | 60 ps (the SDC's limit, and the kit's at TT) | 53.9 ps worst at SS (`make own-checks`) | 51.8 ps at SS | 54.8 ps at SS |
+| SRAM clock advance over its input registers | zero or more | 21.0 to 160.3 ps at SS, 13.2 to 94.7 ps at FF (`make own-checks`) | 17.3 ps min at SS | 22.8 to 111.3 ps at SS, 13.8 to 65.1 ps at FF |
+| hold buffers | | 2,348 (1,071 scan, 1,237 functional, 39 SRAM, 1 scan enable) (`scripts/hold_buffers.tcl`) | 1,808 | 1,758 (886 scan, 852 functional, 20 SRAM) |
 
 The narrowed utilization is derived from the measured netlist, as the
 specification says, and lies below the requirements' "about 56%" because the
 removed strip was free area of 2,100 um2 or so.
 
 The testbench passes its runs on the RTL and, in the sign-off gatesim check,
-on the synthesized and the final netlist of run 8. Coverage (100% of lines
-and branches) and the mutant draw pass in the same run. On run 8's routed
-database the scan shift simulation passes all eight chains, no control
-output is unknown after reset in the four-state run, the AHB power-up runs
-pass 12,000 seeds with `hready` tied to `hreadyout`, and the hand-off views
-build and pass their checks.
+on the synthesized and the final netlists of runs 9 and 9n. Coverage (100%
+of lines and branches) and the mutant draw pass in the same runs. On both
+routed databases of run 9 the scan shift simulation passes all eight
+chains, no control output is unknown after reset in the four-state run, the
+AHB power-up runs pass 12,000 seeds with `hready` tied to `hreadyout`, and
+the hand-off views build and pass their checks.
+
+## What is open
+
+- Base setup, -34.7 ps at SS (run 9): the ECO stage hung two setup
+  repeaters on a 140 um net of lane 0 that each took one load pin, so the
+  wire stayed long and the path lost 21 ps against the routed database
+  before the ECO (-13.7 ps).
+- Base port skew, 52.4 ps at SS against 44.4 ps (run 9): the result port's
+  leaf buffer hangs below eight buffers that the tree's slew splits added
+  in series, about 260 um of wire for 62 um.
+- The flow's margins: setup and hold close with a few ps at sign-off, and
+  runs of one flow do not repeat across clones, so a run of the same flow
+  can pass or fail.
+
+Each has its cause in `runs/closure_base.rst` (sections "Run 9's setup
+miss", "Run 9's port skew" and "What the runs show"), with the fixes that
+follow from it; none of them is written or run yet.
 
 ## Release
 
-Release 1.0 is not yet marked. It needs one `make signoff` of both
-revisions from a clean checkout at the release commit, and
-`signoff run ... --release` on each. `make signoff` in its present form,
-with both revisions side by side, has not yet been run as a whole: run 8
-and run 8n each ran their revision's part of it in a clone of their own.
+Release 1.0 is not marked. `make signoff` from a clean checkout at commit
+bc49470 built and judged both revisions, and the base failed, so
+`signoff run ... --release` was not run for a release.
 
 ## RTL freeze
 
@@ -91,7 +101,7 @@ slave that powered up in its held state with `hready` tied to `hreadyout`
 stalled itself through the reset and then served a transfer that was never
 made. The new power-up bench failed 477 of 12,000 seeds on the old slave (8
 of them reached the core register file) and passes 40,000 on the new one.
-Runs 7 and 8 route the netlist of commit 80e366a.
+Runs 7, 8 and 9 route the netlist of commit 80e366a.
 
 | frozen netlist, base outline | run 8 |
 |---|---|
@@ -101,28 +111,35 @@ Runs 7 and 8 route the netlist of commit 80e366a.
 
 ## Known weaknesses
 
-- The narrowed outline fails the own SRAM clock advance check on one macro
-  (`u_report_store/g_bank[5].u_copy1` clocked 5.8 ps after the mean of its
-  input registers at SS, 3.0 ps at FF); hold at its inputs is met (+7.4 ps
-  worst SRAM input at FF). Its margins at sign-off are thin too: setup
-  +3.5 ps, hold +5.7 ps.
-- The base outline's margins at sign-off are thin: setup +1.6 ps at SS, hold
-  +1.9 ps at FF, and slew 313.1 ps at SS against the Liberty's 320 ps (run 8).
-  The ECO plan aims 5 ps past zero in its own timing of the routed database,
-  which left +1.6 ps at sign-off.
+- The margins at sign-off are thin in both revisions: in run 9n setup
+  +2.2 ps at SS and hold +5.4 ps at FF; in run 8 (base) setup +1.6 ps, hold
+  +1.9 ps and slew 313.1 ps at SS against the Liberty's 320 ps. The ECO plan
+  aims 5 ps past zero in its own timing of the routed database. The
+  sign-off command's notes on closing report that a block's internal hold
+  read 4 to 6 ps worse in flat timing at a top than alone, which is more
+  than the base keeps (`doc/integration.rst`).
+- The tree's slew splits (`flow/clock_slew.tcl`) add buffers in series on
+  long branches and nothing balances those branches again, so the skew and
+  the hold buffers vary from run to run (run 9: 2,348 hold buffers against
+  run 8's 1,808, and the tree stage's hold repair stopped at -36.1 ps on a
+  scan input, which global routing's repair then mended).
 - The ECO's second routing pass, in the router's own session, reroutes the
   whole block: 30 minutes on 12 threads for two repeaters in run 8, at a peak
   of 27.4 GB. Two detailed routes at once need more memory than the machine
   has, so `make signoff` routes the two revisions one after the other.
-- A setup repeater of the ECO helps only the paths through its one load pin,
-  and the plan has no second round: a routed database whose misses it cannot
+- A setup repeater of the ECO takes only the missing path's load pin, and
+  the plan does not time it before keeping it: in run 9 two such repeaters
+  on a long net whose other loads stayed on it made the path 21 ps worse.
+  The plan has no second round: a routed database whose misses it cannot
   mend in one round fails sign-off.
 - The IR check counts each macro's Liberty power (about 3.2 mW at the workload)
   and adds the specification's 3 mW or 2 mW to it, so its drop is pessimistic.
 - The clock gates' clock pins sit 50 to 150 ps ahead of the register mean at
   SS, so every enable path loses that time. In run 8 the tightest enable
-  paths keep +25.7 ps (the synthesizer's control gate) and +30.0 ps (the
-  unpacker's), so the lead limits nothing.
+  paths kept +25.7 ps (the synthesizer's control gate) and +30.0 ps (the
+  unpacker's); in run 9 the unpacker's gate enable from `report_valid` was
+  the worst path at global route (-21.9 ps in the flow's estimate), though
+  not among the misses after routing.
 - At power-up the core register file can act on random request and
   synchronizer state in its first core edges, before its reset has taken
   effect (about 12% of the power-up seeds). The reset that follows restores
