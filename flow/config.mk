@@ -119,3 +119,7 @@ export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
 export ECO_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export ECO_REPEATER_CELL = BUFx12f_ASAP7_75t_SL
+# A setup repeater is planned on a wire of at least this many ps. On 69 and
+# 77 ps wires it gained 17 to 18 ps (the ECO trial on run 9's routed
+# database, run 8); on a 30 ps wire it cost 3 to 7 ps (runs 9 and 9e).
+export ECO_REPEATER_MIN_WIRE = 50

@@ -121,8 +121,28 @@ foreach inst_name [lsort -unique $::eco_removals] {
 }
 
 # REPEATERS HALFWAY ALONG SLOW WIRES
-# A setup repeater drives the one load pin of the missing path, a slew
-# repeater every load of the net.
+# A slew repeater drives every load of the net. A setup repeater drives the
+# loads that lie nearer to it than to the driver, the missing path's load
+# among them: one that took every load delayed the near ones (run 7: 6 setup
+# misses became 16), and one that took only the missing load left the long
+# wire to the other far loads on the driver (run 9: a lane's term path went
+# from -13.7 to -34.7 ps through two such repeaters on one 140 um net).
+proc loads_beyond {net driver x y} {
+  set driver_box [[[sta::sta_to_db_pin [get_pins $driver]] getInst] getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2.0 / $dbu}]
+  set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2.0 / $dbu}]
+  set beyond {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    set load_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set load_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {abs($load_x - $x) + abs($load_y - $y) < abs($load_x - $driver_x) + abs($load_y - $driver_y)} {
+      lappend beyond $pin
+    }
+  }
+  return $beyond
+}
 set repeater_cell $::env(ECO_REPEATER_CELL)
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach edit $::eco_repeaters {
@@ -135,7 +155,13 @@ foreach edit $::eco_repeaters {
   set index [llength $new_cells]
   lappend touched_nets [db_net_name $net]
   if {$kind eq "setup"} {
-    insert_buffer -buffer_cell $repeater_cell -load_pins [get_pins $load] -location [list $x $y] \
+    set beyond [loads_beyond $net $driver $x $y]
+    if {[lsearch -exact [lmap pin $beyond {get_full_name $pin}] $load] < 0} {
+      error "ECO setup repeater from $driver: the missing load $load is not beyond it"
+    }
+    eco_note "setup repeater from $driver takes [llength $beyond] of\
+      [llength [get_pins -of_objects $net -filter {direction == input}]] loads"
+    insert_buffer -buffer_cell $repeater_cell -load_pins $beyond -location [list $x $y] \
       -buffer_name eco_repeater_$index -net_name eco_repeater_net_$index
   } elseif {$kind eq "slew"} {
     insert_buffer -buffer_cell $repeater_cell -net $net -location [list $x $y] \

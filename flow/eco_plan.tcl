@@ -139,7 +139,12 @@ foreach path_end [find_timing_paths -path_delay max -scenes $slow_corner -group_
 # wire.
 set removals {}
 set repeaters {}
-set setup_wires {}
+# One setup repeater a net: it takes every load beyond it (flow/eco.tcl), so
+# a later miss through another load of the same net shares it.
+set setup_drivers {}
+foreach edit $::eco_repeaters {
+  if {[lindex $edit 2] eq "setup"} { lappend setup_drivers [lindex $edit 0] }
+}
 foreach miss $setup_misses {
   lassign $miss endpoint slack points
   set needed [expr {$setup_margin - $slack}]
@@ -204,13 +209,12 @@ foreach miss $setup_misses {
     continue
   }
   foreach inst_name $chosen { dict unset removals $inst_name }
-  if {$longest_wire < 15} {
+  if {$longest_wire < $::env(ECO_REPEATER_MIN_WIRE)} {
     puts "ECO $mode setup $endpoint [format %.2f $slack] ps: no edit found"
-  } elseif {$wire_pins in $setup_wires} {
-    puts "ECO $mode setup $endpoint [format %.2f $slack] ps: shares the repeater from [lindex $wire_pins 0]\
-      to [lindex $wire_pins 1]"
+  } elseif {[lindex $wire_pins 0] in $setup_drivers} {
+    puts "ECO $mode setup $endpoint [format %.2f $slack] ps: shares the repeater from [lindex $wire_pins 0]"
   } else {
-    lappend setup_wires $wire_pins
+    lappend setup_drivers [lindex $wire_pins 0]
     dict set repeaters {*}$wire_pins
     puts "ECO $mode setup $endpoint [format %.2f $slack] ps: repeater from [lindex $wire_pins 0]\
       to [lindex $wire_pins 1], wire [format %.1f $longest_wire] ps"

@@ -502,7 +502,7 @@ Runs 9 and 9n
 
 Runs 9 and 9n are one ``make signoff`` of commit bc49470 in a fresh clone
 with an empty build folder, on 12 threads, both revisions side by side. It
-started at 10:31 and ended at about 13:20. The narrowed revision's tree
+started at 10:31 and ended at 13:19. The narrowed revision's tree
 stage ended first, so its route stage took the route lock and the base's
 global route waited for it.
 
@@ -585,8 +585,9 @@ shortened, two BUFx12f inputs were added to it, and the stage from
 ``place15324`` through the repeater took 102.8 ps against the 69.3 ps wire
 that the repeater was to halve. In run 8 the same rule gained 17 ps on a
 lane's ``term_ri`` wire, where the missing load was the far one alone. The
-plan does not time a repeater before it is kept. The rule should give the
-repeater every load that lies beyond it; that has not been written or run.
+plan does not time a repeater before it is kept. The rule has since been
+changed so that the repeater takes every load that lies beyond it (run 9e,
+below).
 
 The lane's ``conjugate_*`` registers stand at the west end of the lane's
 logic, 140 um from the terms that they feed, so those paths carry a long
@@ -648,8 +649,46 @@ same netlist the base then passes with +1.6 ps (run 8) or fails with
 few ps of margin at sign-off, and its clock tree varies by tens of ps
 between runs. Still open, for the next run: the slew splits rebuilt so that
 they do not walk a branch and so that the branches they lengthen are
-balanced again, the setup repeater taking every load beyond it and timed
-before it is kept, and a setup margin in the flow's repair that covers the
+balanced again, and a setup margin in the flow's repair that covers the
 shift from global route to sign-off (run 8: -7.1 to +1.6 ps after the ECO;
-run 9: -21.9 ps at global route, -13.7 ps routed before the ECO). None of
-these has been written or run.
+run 9: -21.9 ps at global route, -13.7 ps routed before the ECO). Neither
+has been written or run. The setup repeater's loads were changed and tried
+on run 9's database (run 9e, below).
+
+Run 9e, the setup repeater's loads
+----------------------------------
+
+The setup repeater now takes every load of its net that lies nearer to it
+than to the driver (the missing path's load among them), and a later miss
+through another load of the same net shares it (``flow/eco.tcl``,
+``flow/eco_plan.tcl``). Run 9e is run 9's route stage again, from run 9's
+global-route database in a copy of its build folder, with that rule, on 12
+threads, followed by the fill and final report; only the sign-off's
+parasitics, slack, electrical and clocks checks ran on it.
+
+The plan read the same misses with the same slacks as in run 9, so the
+router's first pass gave the same timing, and it planned the same edits but
+for the sharing: two setup repeaters and one delay cell.
+The lane's repeater took all five loads of the 140 um net, the report
+store's three of five.
+
+==================================  ============  ============  ============
+endpoint (setup, func, SS)          before ECO    run 9         run 9e
+==================================  ============  ============  ============
+``g_lane[0]`` ``term_ri[19]``       -13.7 ps      -34.7 ps      +4.6 ps
+``g_bank[6].address0[5]``           -9.1 ps       -13.2 ps      -16.0 ps
+worst, endpoints missing            -13.7 (12)    -34.7 (28)    -16.0 (14)
+==================================  ============  ============  ============
+
+"Before ECO" is the plan's timing of the routed database. The lane's path
+gained 18 ps from a repeater on its 69.3 ps wire, as run 8's had gained
+17 ps on a 76.6 ps wire. The report store's repeater, on a 30.0 ps wire,
+cost 4 ps in run 9 (one load) and 7 ps in run 9e (three loads): its own
+delay is more than the half wire saves. The plan now asks for a wire of at
+least ``ECO_REPEATER_MIN_WIRE`` (50 ps) before it plans a setup repeater;
+that figure lies between the wires that gained and the one that lost. The
+plan of mode func alone, run again with it on run 9's routed database (8
+threads), kept the lane's repeater and found no edit for the report store's
+seven misses; no route or sign-off has run with it. Without the repeater the report store's paths stay at
+about -9 ps, for which the ECO has no edit, and the port skew (52.4 ps) is
+untouched, so the base would still fail on run 9's placement.

@@ -49,6 +49,12 @@ run    commit     stage reached     WNS (ps)        TNS (ps)        hold    over
 9n     bc49470    GDS, narrowed,    +2.2 func       0               +5.4    0         0      9,218 um2
                   whole sign-off,
                   same clone
+9e     working    run 9's route     -16.0 func      -102.1 func     +2.4    0         \-     \-
+                  stage again with
+                  the new setup
+                  repeater rule;
+                  slack and clocks
+                  checks only
 =====  =========  ================  ==============  ==============  ======  ========  =====  ==================
 
 Runs 1 and 2 were made from the working tree before the flow was committed,
@@ -75,3 +81,8 @@ empty build folder, on 12 threads, both revisions side by side; their
 figures are the sign-off's at that commit. An earlier ``make signoff`` of
 commit eeb77c8 was stopped by the same restart before its detailed routes
 ended and has no row (``closure_base.rst``).
+Run 9e is run 9's route stage run again from its global-route database in a
+copy of its build folder, with the ECO's setup repeater taking the loads
+beyond it (the working tree after commit 1f15dd9, committed with its record),
+then the fill and final report; only the sign-off's parasitics, slack,
+electrical and clocks checks ran on it.

@@ -71,7 +71,11 @@ the hand-off views build and pass their checks.
 - Base setup, -34.7 ps at SS (run 9): the ECO stage hung two setup
   repeaters on a 140 um net of lane 0 that each took one load pin, so the
   wire stayed long and the path lost 21 ps against the routed database
-  before the ECO (-13.7 ps).
+  before the ECO (-13.7 ps). The ECO's setup repeater now takes every load
+  beyond it: run again on run 9's database (run 9e) that path reads
+  +4.6 ps, but the report store's address paths, where a repeater on a
+  30 ps wire costs more than it saves, still miss by up to 16.0 ps
+  (about 9 ps without the repeater, which the plan now leaves out).
 - Base port skew, 52.4 ps at SS against 44.4 ps (run 9): the result port's
   leaf buffer hangs below eight buffers that the tree's slew splits added
   in series, about 260 um of wire for 62 um.
@@ -80,14 +84,21 @@ the hand-off views build and pass their checks.
   can pass or fail.
 
 Each has its cause in `runs/closure_base.rst` (sections "Run 9's setup
-miss", "Run 9's port skew" and "What the runs show"), with the fixes that
-follow from it; none of them is written or run yet.
+miss", "Run 9e, the setup repeater's loads", "Run 9's port skew" and "What
+the runs show"), with the fixes that follow from it. The ECO's setup
+repeater rule and its wire threshold are the only flow changes since commit
+bc49470; the rule was tried on run 9's routed database (run 9e), the
+threshold was not, and no whole run has been made at the present commit.
+The tree's slew splits and a setup margin in the flow's repair are not
+written yet.
 
 ## Release
 
 Release 1.0 is not marked. `make signoff` from a clean checkout at commit
-bc49470 built and judged both revisions, and the base failed, so
-`signoff run ... --release` was not run for a release.
+bc49470 built and judged both revisions, and the base failed. On run 9n's
+final database, `signoff run signoff/csi_engine.toml -D variant=narrow
+--release` gave SIGNOFF PASS, so the narrowed outline meets the release bars
+on its own; the base was not run with `--release`, since it fails.
 
 ## RTL freeze
 
@@ -127,10 +138,9 @@ Runs 7, 8 and 9 route the netlist of commit 80e366a.
   whole block: 30 minutes on 12 threads for two repeaters in run 8, at a peak
   of 27.4 GB. Two detailed routes at once need more memory than the machine
   has, so `make signoff` routes the two revisions one after the other.
-- A setup repeater of the ECO takes only the missing path's load pin, and
-  the plan does not time it before keeping it: in run 9 two such repeaters
-  on a long net whose other loads stayed on it made the path 21 ps worse.
-  The plan has no second round: a routed database whose misses it cannot
+- The ECO plan does not time a setup repeater before keeping it, and has no
+  edit for a setup miss without a hold buffer to remove or a wire of 50 ps
+  or more. It has no second round: a routed database whose misses it cannot
   mend in one round fails sign-off.
 - The IR check counts each macro's Liberty power (about 3.2 mW at the workload)
   and adds the specification's 3 mW or 2 mW to it, so its drop is pessimistic.
@@ -167,7 +177,7 @@ project needs for every check and which is the project's sign-off. Only a
 |---|---|
 | `make ci` | the test command: model self-check and vectors, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan check and its failing case, and `signoff run --early` on the placed database |
 | `make signoff` | one synthesis, then for each revision (base and narrowed) side by side: every stage to GDS with the ECO inside the detailed-route stage, the hand-off views, the whole `signoff run` and the project's own checks below on the same final database, each revision's log in `build/logs/`; then the pin comparison of both routed databases and its failing case. It fails if any of them fails |
-| `make eco` | shows the ECO record of the detailed-route stage (`flow/eco.tcl`): the routed database is extracted, each mode is planned in a session of its own (delay cells on hold misses, hold buffers off setup misses, a repeater on the load pin of a slow wire, a repeater on each net with a slew miss), and the edits are applied and routed again in the router's own session; without a planned edit the database is kept |
+| `make eco` | shows the ECO record of the detailed-route stage (`flow/eco.tcl`): the routed database is extracted, each mode is planned in a session of its own (delay cells on hold misses, hold buffers off setup misses, a repeater halfway along the slowest wire of a setup miss that takes the loads nearer to it than to the driver, a repeater on each net with a slew miss), and the edits are applied and routed again in the router's own session; without a planned edit the database is kept |
 | `make model` | regenerates the bench's vectors in `tests/cases/` from the reference model and runs its self-check |
 | `make sim` | the testbench through `signoff run --only lock,design,bench` |
 | `make synth` ... `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow stages, for `VARIANT=base` (default) or `VARIANT=narrow` |
