@@ -83,6 +83,6 @@ commit eeb77c8 was stopped by the same restart before its detailed routes
 ended and has no row (``closure_base.rst``).
 Run 9e is run 9's route stage run again from its global-route database in a
 copy of its build folder, with the ECO's setup repeater taking the loads
-beyond it (the working tree after commit 1f15dd9, committed with its record),
+beyond it (the rule of commit ac95479, without that commit's wire threshold),
 then the fill and final report; only the sign-off's parasitics, slack,
 electrical and clocks checks ran on it.

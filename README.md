@@ -89,6 +89,9 @@ the runs show"), with the fixes that follow from it. The ECO's setup
 repeater rule and its wire threshold are the only flow changes since commit
 bc49470; the rule was tried on run 9's routed database (run 9e), the
 threshold was not, and no whole run has been made at the present commit.
+Run 9n's ECO planned one delay cell and no setup repeater, so the change
+would not have altered the narrowed outline's run; that is reasoned, not
+run.
 The tree's slew splits and a setup margin in the flow's repair are not
 written yet.
 
