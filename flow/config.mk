@@ -92,6 +92,15 @@ export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 # under 10 ps of lead there is moved to another tap.
 export MACRO_CLOCK_MIN_LEAD = 10
 export MACRO_CLOCK_TRIES = 4
+# The leaf buffers of port registers that stand more than PORT_CLOCK_SHARE
+# percent of the period from their clock's mean at the slow corner are
+# joined, or a buffer up to two levels above them, to a nearer-timed tree
+# net within PORT_CLOCK_RADIUS um (flow/port_clock_balance.tcl). Sign-off
+# allows 5%; run 9's estimate at the end of the tree stage read 7.6 ps under
+# sign-off's figure on the result port's registers (+44.8 against 52.4 ps).
+export PORT_CLOCK_SHARE = 3
+export PORT_CLOCK_RADIUS = 40
+export PORT_CLOCK_TRIES = 4
 export CLOCK_PORT_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_SLEW_TARGET = 50
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -119,6 +128,8 @@ export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
 export ECO_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export ECO_REPEATER_CELL = BUFx12f_ASAP7_75t_SL
+# Before a repeater, a setup miss takes SLVT twins of the combinational
+# cells on its path (flow/eco_plan.tcl), which need no routing.
 # A setup repeater is planned on a wire of at least this many ps. On 69 and
 # 77 ps wires it gained 17 to 18 ps (the ECO trial on run 9's routed
 # database, run 8); on a 30 ps wire it cost 3 to 7 ps (runs 9 and 9e).

@@ -57,12 +57,29 @@ set ::eco_delay_cells {}
 set ::eco_removals {}
 set ::eco_repeaters {}
 set ::eco_hold_slack {}
+set ::eco_swaps {}
 foreach plan $plans { source $plan }
 eco_note "plans: [llength $::eco_delay_cells] delay cells, [llength [lsort -unique $::eco_removals]]\
-  hold buffers to remove, [llength $::eco_repeaters] repeaters, [expr {[clock seconds] - $eco_start}] s"
+  hold buffers to remove, [llength $::eco_repeaters] repeaters, [llength $::eco_swaps] threshold swaps,\
+  [expr {[clock seconds] - $eco_start}] s"
+
+# THRESHOLD SWAPS
+# The flavours share every pin and obstruction shape and differ only in
+# their implant layers, so a swap needs no routing.
+set block [ord::get_db_block]
+foreach edit $::eco_swaps {
+  lassign $edit inst_name cell
+  set cells [get_cells -quiet $inst_name]
+  set master [[ord::get_db] findMaster $cell]
+  if {[llength $cells] != 1 || $master eq "NULL"} { error "ECO swap of $inst_name to $cell: no such instance or cell" }
+  set inst [sta::sta_to_db_inst $cells]
+  set old [[$inst getMaster] getName]
+  if {![$inst swapMaster $master]} { error "ECO swap of $inst_name to $cell failed" }
+  eco_note "swapped $inst_name $old to $cell"
+}
 
 if {[llength $::eco_delay_cells] + [llength $::eco_removals] + [llength $::eco_repeaters] == 0} {
-  eco_note "no edit planned, the routed database is kept"
+  eco_note "no edit that needs routing planned, the routed wires are kept"
   close $::eco_record
   return
 }

@@ -49,9 +49,17 @@ set ::eco_delay_cells {}
 set ::eco_removals {}
 set ::eco_repeaters {}
 set ::eco_hold_slack {}
+set ::eco_swaps {}
 foreach plan $::env(ECO_PLANS_IN) { source $plan }
 set plan [open $::env(ECO_PLAN_OUT) w]
 puts $plan "# $mode"
+
+# An earlier mode's threshold swaps are made in this session too, so that
+# this mode's timing sees them.
+foreach edit $::eco_swaps {
+  lassign $edit inst_name cell
+  replace_cell [get_cells $inst_name] [lindex [get_lib_cells $cell] 0]
+}
 
 # insert_buffer may add a number to the names given
 proc new_driver {load_pin} {
@@ -129,14 +137,81 @@ foreach inst [$::block getInsts] {
 # SETUP MISSES
 # Paths are read out first: a later query frees the path objects.
 set setup_misses {}
+set swap_count 0
 foreach path_end [find_timing_paths -path_delay max -scenes $slow_corner -group_path_count 100 -slack_max 0] {
   lappend setup_misses [list [get_full_name [get_property $path_end endpoint]] \
     [get_property $path_end slack] [path_points $path_end]]
 }
 
+# THRESHOLD SWAPS
+# The LVT, RVT and SLVT flavours of a cell differ only in their implant
+# layers, so a swap on the routed database changes no pin and no wire. A
+# combinational cell on a missing path takes its SLVT twin where that gains
+# setup at the endpoint and leaves every hold path through the cell above
+# the hold margin in this mode; the slowest stages are tried first. Flops,
+# clock gates and the flow's hold buffers are not swapped.
+proc slvt_twin {inst_name} {
+  set master [get_property [get_cells $inst_name] ref_name]
+  if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base]} { return "" }
+  if {[regexp {^(DFF|SDF|ICG|DHL|DLL|HB|TIE)} $base] || [string match hold* [file tail $inst_name]]} { return "" }
+  set twin ${base}_ASAP7_75t_SL
+  if {[get_lib_cells -quiet $twin] eq ""} { return "" }
+  return [list $master $twin]
+}
+
+proc endpoint_slack {endpoint} {
+  set pin [get_pins -quiet $endpoint]
+  if {$pin eq ""} { set pin [get_ports $endpoint] }
+  return [get_property $pin slack_max]
+}
+
+proc output_hold_slack {inst_name} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack]} { set worst [expr {min($worst, $slack)}] }
+  }
+  return $worst
+}
+
+proc plan_swaps {endpoint points margin hold_margin plan mode} {
+  set stages {}
+  set previous ""
+  foreach point $points {
+    lassign $point name direction arrival
+    if {$direction eq "input"} { set previous [list $name $arrival] }
+    if {$direction ne "output" || $previous eq ""} { continue }
+    set inst_name [file dirname $name]
+    if {[file dirname [lindex $previous 0]] ne $inst_name} { continue }
+    if {[slvt_twin $inst_name] eq ""} { continue }
+    lappend stages [list [expr {$arrival - [lindex $previous 1]}] $inst_name]
+  }
+  set slack [endpoint_slack $endpoint]
+  set swapped {}
+  foreach stage [lsort -real -decreasing -index 0 $stages] {
+    if {$slack >= $margin} { break }
+    set inst_name [lindex $stage 1]
+    set twins [slvt_twin $inst_name]
+    if {$twins eq ""} { continue }
+    lassign $twins master twin
+    replace_cell [get_cells $inst_name] [lindex [get_lib_cells $twin] 0]
+    set after [endpoint_slack $endpoint]
+    set hold [output_hold_slack $inst_name]
+    if {$after > $slack + 0.1 && $hold >= $hold_margin} {
+      puts "ECO $mode setup $endpoint: $inst_name $master to $twin, [format %.2f $slack] to [format %.2f $after] ps, hold [format %.1f $hold] ps"
+      puts $plan [list lappend ::eco_swaps [list $inst_name $twin]]
+      lappend swapped $inst_name
+      set slack $after
+    } else {
+      replace_cell [get_cells $inst_name] [lindex [get_lib_cells $master] 0]
+    }
+  }
+  return [list $slack [llength $swapped]]
+}
+
 # A miss is mended by taking the flow's hold buffers off its path where
-# hold allows it, and otherwise by a repeater halfway along its slowest
-# wire.
+# hold allows it, otherwise by threshold swaps, and last by a repeater
+# halfway along its slowest wire.
 set removals {}
 set repeaters {}
 # One setup repeater a net: it takes every load beyond it (flow/eco.tcl), so
@@ -209,6 +284,12 @@ foreach miss $setup_misses {
     continue
   }
   foreach inst_name $chosen { dict unset removals $inst_name }
+  lassign [plan_swaps $endpoint $points $setup_margin $hold_margin $plan $mode] slack swaps
+  incr swap_count $swaps
+  if {$slack >= $setup_margin} {
+    puts "ECO $mode setup $endpoint: mended by threshold swaps, [format %.2f $slack] ps"
+    continue
+  }
   if {$longest_wire < $::env(ECO_REPEATER_MIN_WIRE)} {
     puts "ECO $mode setup $endpoint [format %.2f $slack] ps: no edit found"
   } elseif {[lindex $wire_pins 0] in $setup_drivers} {
@@ -250,5 +331,6 @@ foreach line $slew_lines {
   puts $plan [list lappend ::eco_repeaters [list $driver $load slew]]
 }
 
+puts "ECO $mode threshold swaps planned: $swap_count"
 puts $plan "# plan complete"
 close $plan

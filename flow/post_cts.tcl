@@ -11,6 +11,7 @@ read_sdc $::env(CSI_SDC)
 estimate_parasitics -placement
 repair_clock_nets
 source $::env(FLOW_DIR)/macro_clock_lead.tcl
+source $::env(FLOW_DIR)/port_clock_balance.tcl
 
 # TEST MODE NET
 # Repair skips nets under case analysis, and test_mode reached the far reset
@@ -23,3 +24,5 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+port_register_arrivals
