@@ -128,6 +128,11 @@ export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
 export ECO_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export ECO_REPEATER_CELL = BUFx12f_ASAP7_75t_SL
+# A clock net whose routed slew at a load pin exceeds the SDC's clock-path
+# limit (ps) less the margin has its driving buffer cloned for its far half
+# of loads (flow/eco_plan.tcl, flow/eco.tcl).
+export ECO_CLOCK_SLEW_LIMIT = 60
+export ECO_CLOCK_SLEW_MARGIN = 4
 # Before a repeater, a setup miss takes SLVT twins of the combinational
 # cells on its path (flow/eco_plan.tcl), which need no routing.
 # A setup repeater is planned on a wire of at least this many ps. On 69 and

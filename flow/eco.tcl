@@ -58,10 +58,11 @@ set ::eco_removals {}
 set ::eco_repeaters {}
 set ::eco_hold_slack {}
 set ::eco_swaps {}
+set ::eco_clock_splits {}
 foreach plan $plans { source $plan }
 eco_note "plans: [llength $::eco_delay_cells] delay cells, [llength [lsort -unique $::eco_removals]]\
   hold buffers to remove, [llength $::eco_repeaters] repeaters, [llength $::eco_swaps] threshold swaps,\
-  [expr {[clock seconds] - $eco_start}] s"
+  [llength $::eco_clock_splits] clock net splits, [expr {[clock seconds] - $eco_start}] s"
 
 # THRESHOLD SWAPS
 # The flavours share every pin and obstruction shape and differ only in
@@ -78,7 +79,7 @@ foreach edit $::eco_swaps {
   eco_note "swapped $inst_name $old to $cell"
 }
 
-if {[llength $::eco_delay_cells] + [llength $::eco_removals] + [llength $::eco_repeaters] == 0} {
+if {[llength $::eco_delay_cells] + [llength $::eco_removals] + [llength $::eco_repeaters] + [llength $::eco_clock_splits] == 0} {
   eco_note "no edit that needs routing planned, the routed wires are kept"
   close $::eco_record
   return
@@ -188,6 +189,67 @@ foreach edit $::eco_repeaters {
   }
   lappend new_cells [new_driver $load]
   eco_note "$kind repeater [lindex $new_cells end] on [get_full_name $net] at $x $y"
+}
+
+# CLOCK NET SPLITS
+# The loads are cut in two across the longer side of their box; a clone of
+# the driving buffer, on the same input net, takes the half whose centre
+# lies further from the driver and stands at that centre. Both halves keep
+# the buffer depth of the tree.
+foreach inst_name $::eco_clock_splits {
+  set cells [get_cells -quiet $inst_name]
+  if {[llength $cells] != 1} { error "ECO clock split: no instance $inst_name" }
+  set inst [sta::sta_to_db_inst $cells]
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  set points {}
+  foreach iterm [$output_net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $iterm $x $y]
+  }
+  if {[llength $points] < 2} { error "ECO clock split of $inst_name: fewer than two loads" }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set points [lsort -real -index $axis $points]
+  set half [expr {[llength $points] / 2}]
+  set halves [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]]
+  lassign [$inst getLocation] driver_x driver_y
+  set far ""
+  set far_distance -1
+  foreach part $halves {
+    set cx [expr {[tcl::mathop::+ {*}[lmap point $part {lindex $point 1}]] / double([llength $part])}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap point $part {lindex $point 2}]] / double([llength $part])}]
+    set distance [expr {abs($cx - $driver_x) + abs($cy - $driver_y)}]
+    if {$distance > $far_distance} {
+      set far $part
+      set far_distance $distance
+      set far_x $cx
+      set far_y $cy
+    }
+  }
+  set index [llength $new_cells]
+  set clone [odb::dbInst_create $block [$inst getMaster] eco_clock_buffer_$index]
+  set net [odb::dbNet_create $block eco_clock_net_$index]
+  $net setSigType CLOCK
+  [$clone findITerm A] connect $input_net
+  [$clone findITerm Y] connect $net
+  foreach point $far {
+    set iterm [lindex $point 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set core [$block getCoreArea]
+  set x [expr {int(min(max($far_x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth]))}]
+  set y [expr {int(min(max($far_y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight]))}]
+  $clone setLocation $x $y
+  $clone setPlacementStatus PLACED
+  lappend new_cells [$clone getName]
+  lappend touched_nets [$input_net getName] [$output_net getName] [$net getName]
+  eco_note "clock split: [$clone getName] on [$input_net getName] takes [llength $far] of\
+    [llength $points] loads of $inst_name at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
 }
 
 # LEGALISATION OF NEW CELLS

@@ -50,6 +50,7 @@ set ::eco_removals {}
 set ::eco_repeaters {}
 set ::eco_hold_slack {}
 set ::eco_swaps {}
+set ::eco_clock_splits {}
 foreach plan $::env(ECO_PLANS_IN) { source $plan }
 set plan [open $::env(ECO_PLAN_OUT) w]
 puts $plan "# $mode"
@@ -329,6 +330,34 @@ foreach line $slew_lines {
   dict set repeaters $driver $load
   puts "ECO $mode slew $load [format %.1f $slew] against [format %.1f $limit]: repeater from $driver"
   puts $plan [list lappend ::eco_repeaters [list $driver $load slew]]
+}
+
+# CLOCK PIN SLEW
+# The tree stage splits clock nets on the placement estimate, and a routed
+# leaf net can come out far slower: run 10's base read 65.6 ps at SS on a
+# lane's leaf net of 24 flops across 65 um, 36.7 ps at its driver, where
+# the estimate had passed it under 50 ps. A clock net whose routed slew at
+# any load pin exceeds the SDC's clock-path limit less ECO_CLOCK_SLEW_MARGIN
+# gets a clone of its driving buffer, on the same input net, for the half
+# of its loads that lies further from the driver (flow/eco.tcl). A net
+# driven by a clock gate is reported and left.
+set clock_limit [expr {$::env(ECO_CLOCK_SLEW_LIMIT) - $::env(ECO_CLOCK_SLEW_MARGIN)}]
+set split_drivers $::eco_clock_splits
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || $slew <= $clock_limit} { continue }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {$driver eq ""} { continue }
+  set driver_cell [get_cells -of_objects $driver]
+  set driver_name [get_full_name $driver_cell]
+  if {$driver_name in $split_drivers} { continue }
+  lappend split_drivers $driver_name
+  if {![string match BUF* [get_property $driver_cell ref_name]]} {
+    puts "ECO $mode clock slew [get_full_name $pin] [format %.1f $slew] ps: driven by $driver_name, no buffer, left"
+    continue
+  }
+  puts "ECO $mode clock slew [get_full_name $pin] [format %.1f $slew] ps against [format %.1f $clock_limit]: split the net of $driver_name"
+  puts $plan [list lappend ::eco_clock_splits $driver_name]
 }
 
 puts "ECO $mode threshold swaps planned: $swap_count"
