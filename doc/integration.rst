@@ -14,10 +14,12 @@ the base outline, whose final database the sign-off passes (record
 ``runs/closure_base.rst``), unless it says otherwise. The narrowed revision
 (212.220 x 144.180 um) is built from the same netlist by the same flow; its
 figures, where they differ, come from run 9n, ``make signoff`` of commit
-bc49470, whose final database the sign-off and every own check pass. In the
-same ``make signoff`` (run 9) the base outline failed sign-off, on setup and
-on the result port's clock skew (see Known weaknesses), so at the present
-flow the base outline is not signed off and neither revision is released.
+bc49470, whose final database the sign-off and every own check pass. The
+latest ``make signoff`` (runs 10 and 10n, commit 1e049c0) signed off the
+narrowed outline again and failed the base on one clock pin's slew (see
+Known weaknesses); the figures below were not taken again from it. At the
+present flow the base outline is not signed off and neither revision is
+released.
 
 Hand-off views
 ==============
@@ -326,15 +328,18 @@ shift    1            1              both 10 ns
 Known weaknesses
 ================
 
-* At the present flow the base outline is not signed off. Run 9 (commit
-  bc49470) missed setup by 34.7 ps at SS on 28 endpoints of lane 0, and its
-  result port's registers were clocked 52.4 ps after the port registers'
-  mean at SS, against 44.4 ps. The base views of run 8 come from a database
-  that passed; run 9's base views are not a hand-off.
+* At the present flow the base outline is not signed off. Run 10 (commit
+  1e049c0) passed every sign-off check of the base but one: a lane's leaf
+  clock net reached 60.1 ps of slew at TT against 60 ps (65.6 ps at SS in
+  the own clock report). Run 9 (commit bc49470) had missed setup by
+  34.7 ps and the result port's clock skew by 8.0 ps. The base views of
+  run 8 come from a database that passed; the base views of runs 9 and 10
+  are not a hand-off.
 * The sign-off margins are thin: setup +1.6 ps at SS, hold +1.9 ps at FF and
   slew 313.1 ps at SS against the Liberty's 320 ps in the base (run 8);
   setup +2.2 ps at SS and hold +5.4 ps at FF in the narrowed revision
-  (run 9n).
+  (run 9n); setup +4.6 ps, hold +3.0 ps and a clock pin at 58.4 ps at SS
+  against 60 ps in the narrowed revision of run 10n.
 * The sign-off command's notes on closing (``signoff help closing``) report
   that, timed flat inside a top, hold inside a block read 4 to 6 ps worse than
   for the block alone. Both revisions keep about that or less at FF, so the top's

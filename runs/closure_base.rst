@@ -692,3 +692,128 @@ threads), kept the lane's repeater and found no edit for the report store's
 seven misses; no route or sign-off has run with it. Without the repeater the report store's paths stay at
 about -9 ps, for which the ECO has no edit, and the port skew (52.4 ps) is
 untouched, so the base would still fail on run 9's placement.
+
+Runs 10 and 10n
+---------------
+
+Two changes came after run 9e. Commit 3e0e0e4 added a rebalancing of the
+port registers' clock leaves to the tree stage and threshold swaps to the
+ECO plan; commit 1e049c0 emptied the pending list, so that the base's run
+gives its own verdict. Runs 10 and 10n are one ``make signoff`` of commit
+1e049c0 in a fresh clone with an empty build folder, on 12 threads, both
+revisions side by side (16:37 to 19:24, 2 h 47 min).
+
+The port registers' clock leaves (``flow/port_clock_balance.tcl``). After
+the slew splits, the clock net repair and the SRAM clock moves, the tree
+stage measures each port register's clock latency at the slow corner
+against its clock's mean (the latencies that the port budgets read). While
+the registers of a leaf buffer stand more than ``PORT_CLOCK_SHARE`` (3%) of
+the period from the mean, the leaf or one of the two buffers above it is
+joined to another tree net of its own clock domain within 40 um; up to four
+nets are tried for each buffer, each with a new placement estimate, and the
+move kept is the one that most lowers the sum of what the port registers
+stand beyond 3%, raises none above the worst and leaves every load of the
+new net under the clock slew target. ``flow/clock_arrival.tcl`` reports the
+port registers' spread at the end of the tree stage. Tried on run 9's tree
+database in a session of one corner (slow), on one thread in 9 minutes, it
+moved the split buffers ``clock_repair_89`` and ``clock_repair_53`` above
+the result port's leaves to ``clock_repair_115_net`` and the leaf
+``clkbuf_4_5__f`` of ``u_eigen_synthesizer/control_clk`` to a neighbouring
+leaf net, and the estimate of the port registers' spread went from
+-33.2..+44.8 ps to -24.5..+18.7 ps (sign-off had read 52.4 ps on that
+database after routing). In run 10 the tree came out different, since the
+placements differ between clones: no leaf stood beyond 3% in either
+revision and the script moved nothing. The estimate at the end of the tree
+stage read -10.7 to +16.2 ps (base) and -7.3 to +16.5 ps (narrowed), and
+sign-off 24.6 ps and 22.4 ps at SS. Run 10's port skew therefore does not
+show the script at work; only the trial on run 9's database does.
+
+Threshold swaps (``flow/eco_plan.tcl``, ``flow/eco.tcl``). The LVT, RVT and
+SLVT flavours of a cell share every pin and obstruction shape and differ
+only in their implant layers, so a swap on the routed database needs no
+routing. A setup miss that no hold buffer removal mends now takes the SLVT
+twins of the combinational cells on its path, slowest stage first, where
+the swap gains setup at the endpoint and leaves every hold path through the
+cell at 5 ps or more in the plan's own timing; only then does a repeater
+follow. The plan of mode func on run 9e's routed database (the database
+before its ECO, 4 threads) planned eight swaps:
+
+======================================  =========  =========================
+endpoint (setup, func, SS)              before     after the planned swaps
+======================================  =========  =========================
+``g_bank[6].address0[5]``               -9.05 ps   +7.39 ps (two cells)
+``g_bank[7].address0[2]``               -4.34 ps   +9.97 ps (two cells)
+``g_lane[0]`` ``term_ri[16]``           -4.67 ps   +13.95 ps (one cell)
+``g_lane[0]`` ``term_rr[22]``           -1.52 ps   +6.21 ps (two cells)
+``g_lane[0]`` ``term_ri[19]``           -13.67 ps  no swap gained; repeater
+======================================  =========  =========================
+
+The other report store misses were mended by the same swaps. In run 10 the
+routed databases had no setup miss, so neither ECO swapped a cell.
+
+Run 10's verdicts. The narrowed revision signed off::
+
+  SIGNOFF PASS csi_engine-narrow: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+Every own check passed on its final database, each ``-bad`` case failing as
+it must (clock report in both modes at SS, FF and TT, cell mix, scan shift
+through all eight chains, the reset run, the AHB power-up runs and the view
+checks), and the pin comparison of the two routed databases passed and
+failed on its damaged copy (``runs/pin_compare.txt``). The base did not::
+
+  SIGNOFF FAIL csi_engine-base (not signed off): 28 passed; failed: clocks; not applicable: lock, frozen, antenna, levels, faults
+
+Its setup, hold, port skew, electrical and record checks passed; the one
+miss is clock-pin slew, 60.1 ps against 60 ps at TT (1 of 6,864 pins,
+``g_lane[1].u_lane/conjugate_re[9]``). The own clock report, which holds
+every corner to the SDC's clock-path limit, read 65.6 ps at SS on 13 pins
+of the same net and failed; the base's other own checks passed.
+
+=========================  ==================  ==================
+figure                     run 10 (base)       run 10n (narrowed)
+=========================  ==================  ==================
+setup func SS              +1.3 ps             +4.6 ps
+setup TT / FF              +87.1 / +127.2      +97.2 / +138.9
+hold (worst, FF)           +1.9 ps             +3.0 ps
+port skew core_clk SS      24.6 ps             22.4 ps
+clock-pin slew, TT         **60.1 ps** (60)    45.2 ps
+clock-pin slew, SS (own)   **65.6 ps** (60)    58.4 ps
+slew, worst at SS          282.7 ps            307.4 ps
+IR drop, worst rail        2.36%               2.10%
+power                      144.4 mW            144.3 mW
+placed cells               72,614              71,209
+cell area                  9,321 um2           9,196 um2
+wire length                479,467 um          456,993 um
+SLVT share                 21.59%              21.86%
+utilization, routed        49.09%              55.91%
+hold buffers, final        1,828 (800 scan,    1,474 (732 scan,
+                           995 functional,     730 functional,
+                           32 SRAM, 1 scan     12 SRAM)
+                           enable)
+SRAM clock advance, min    12.4 ps SS,         15.4 ps SS,
+                           9.6 ps FF           9.7 ps FF
+=========================  ==================  ==================
+
+The tree stage's hold repair converged in both revisions this time (base:
+1,645 hold buffers, from -46.6 ps; run 9 had stopped at -36.1 ps), and
+global routing's repair left setup at +0.002 ps (base) and +0.12 ps
+(narrowed) in its estimate, against -21.9 ps in run 9.
+
+Run 10's clock-pin slew
+-----------------------
+
+The leaf net ``clknet_leaf_0`` of lane 1's ``pipe_clk`` drives 24 flops from
+x 72 to 131 um (65 um across) from a BUFx12f at x 96 um, whose output reads
+36.7 ps at SS with sign-off's parasitics; the 11 flops west of the driver
+read 37 to 43 ps and the 13 east of x 116 um 62.3 to 65.6 ps. The tree
+stage's slew splits passed the net under 50 ps in the placement estimate.
+On the routed database with sign-off's SS parasitics, a larger or faster
+leaf buffer gained too little: SLVT 62.7 ps, BUFx16f 62.0 ps, BUFx24 SLVT
+58.5 ps. The ECO stage now splits such a net (commit 9c06aef): a clock net
+whose routed slew at any load pin exceeds the clock-path limit less
+``ECO_CLOCK_SLEW_MARGIN`` (4 ps) gets a clone of its driving buffer, on the
+same input net, for the half of its loads whose centre lies further from
+the driver, placed at that centre, and its nets are routed again with the
+other edits. The plan of mode func on run 10's routed database found this
+net alone and planned its split; the split itself has not been routed or
+signed off at the time of this record.

@@ -55,6 +55,12 @@ run    commit     stage reached     WNS (ps)        TNS (ps)        hold    over
                   repeater rule;
                   slack and clocks
                   checks only
+10     1e049c0    GDS, whole        +1.3 func       0               +1.9    0         0      9,321 um2
+                  sign-off, clean
+                  clone
+10n    1e049c0    GDS, narrowed,    +4.6 func       0               +3.0    0         0      9,196 um2
+                  whole sign-off,
+                  same clone
 =====  =========  ================  ==============  ==============  ======  ========  =====  ==================
 
 Runs 1 and 2 were made from the working tree before the flow was committed,
@@ -86,3 +92,7 @@ copy of its build folder, with the ECO's setup repeater taking the loads
 beyond it (the rule of commit ac95479, without that commit's wire threshold),
 then the fill and final report; only the sign-off's parasitics, slack,
 electrical and clocks checks ran on it.
+Runs 10 and 10n are one ``make signoff`` of commit 1e049c0 in a fresh clone
+with an empty build folder, on 12 threads, both revisions side by side; the
+narrowed outline signed off and the base failed on one clock pin's slew
+(``closure_base.rst``, "Runs 10 and 10n").

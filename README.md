@@ -8,16 +8,18 @@ reconstructed precoders, and streams each user's port weights to the precoder
 weight generator. It is one flat hardened level in ASAP7 at 1.125 GHz, with 20
 SRAM macros.
 
-**Neither revision is in a release, and the base outline is not signed off
-at the present flow.** One `make signoff` of commit bc49470 from a fresh
-clone (runs 9 and 9n) gave SIGNOFF PASS for the narrowed outline, with every
-own check passing, and SIGNOFF FAIL for the base outline: setup -34.7 ps at
-SS on 28 endpoints and the result port's clock skew 52.4 ps against
-44.4 ps. Those misses stand in `signoff/pending`. The base passed at the
-flow of run 8 (commit 19243f2, signed off at commit fde2380), but runs of
-one flow do not repeat across clones, and its margins are a few ps.
+**Neither revision is in a release, and the base outline is not signed
+off.** One `make signoff` of commit 1e049c0 from a fresh clone (runs 10 and
+10n) gave SIGNOFF PASS for the narrowed outline, with every own check
+passing, and SIGNOFF FAIL for the base outline on one item: clock-pin slew
+60.1 ps against 60 ps at TT on one flop of lane 1 (the own clock report reads
+65.6 ps at SS on 13 flops of the same leaf net). Every other sign-off check
+of the base passed, setup and hold included. The miss stands in
+`signoff/pending`. The ECO stage now splits such a clock net (commit
+9c06aef), which has been tried only as a plan on run 10's routed
+database. No whole `make signoff` has run at that commit.
 
-| base outline, run 9 (not signed off) | narrowed outline, run 9n (signed off) |
+| base outline, run 10 (not signed off) | narrowed outline, run 10n (signed off) |
 |---|---|
 | ![routed layout of the base outline: the report-store array along the south edge, the north band and the east column](runs/layout_base.png) | ![routed layout of the narrowed outline, the east column narrowed](runs/layout_narrow.png) |
 
@@ -27,81 +29,79 @@ The base outline is 230.688 x 144.180 um, the narrowed outline
 ## Targets and results
 
 Every figure names the run that gave it (records in `runs/`, table in
-`runs/runs.rst`). Runs 9 and 9n are one `make signoff` of commit bc49470
+`runs/runs.rst`). Runs 10 and 10n are one `make signoff` of commit 1e049c0
 in a fresh clone with an empty build folder, on 12 threads, both revisions
-side by side (`runs/closure_base.rst`, section "Runs 9 and 9n"). The base
-column gives run 9, which failed, and beside it run 8 (commit 19243f2),
-the last base run that passed. `runs/signoff.csv` holds run 8's figures for
-the base and run 9n's for the narrowed outline. The pin comparison of the
-two routed databases of run 9 passes (`runs/pin_compare.txt`).
+side by side (`runs/closure_base.rst`, section "Runs 10 and 10n"). The
+base column gives run 10, which failed on clock-pin slew alone, and beside
+it run 8 (commit 19243f2), the last base run that passed. `runs/signoff.csv`
+holds run 8's figures for the base and run 9n's for the narrowed outline;
+the record check passed in both revisions of run 10 (its figures lie
+within 2% of them). The pin comparison of the two routed databases of run
+10 passes (`runs/pin_compare.txt`).
 
-| target | requirement | base: run 9 (bc49470) | base: run 8 (19243f2) | narrowed: run 9n (bc49470) |
+| target | requirement | base: run 10 (1e049c0) | base: run 8 (19243f2) | narrowed: run 10n (1e049c0) |
 |---|---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps uncertainty | 888.888 ps, no negative slack | **-34.7 ps** (func, SS, 28 endpoints, lane 0's `term_ri`/`term_rr`); +107.5 ps at TT and +150.5 ps at FF; outputs +4.6 ps at SS | +1.6 ps; +101.9 ps at TT, +139.6 ps at FF; outputs +7.7 ps | +2.2 ps (func, SS); +99.7 ps at TT and +141.2 ps at FF; outputs +12.8 ps at SS |
-| hold at SS and FF, both modes | no negative slack | +2.4 ps worst (FF), +23.9 ps at SS | +1.9 ps (FF), +17.4 ps at SS | +5.4 ps worst (FF), +25.3 ps at SS |
-| port skew at the port registers, core_clk | at most 44.4 ps at SS (the sign-off bar) | **52.4 ps** at SS (33 of 267 port registers over), 40.9 ps at TT, 34.8 ps at FF | 27.5 ps at SS | 34.2 ps at SS |
+| core clock at SS, 5% OCV, 27 ps uncertainty | 888.888 ps, no negative slack | +1.3 ps (func, SS, lane 0's `term_ii`); +87.1 ps at TT and +127.2 ps at FF; outputs +8.2 ps at SS | +1.6 ps; +101.9 ps at TT, +139.6 ps at FF; outputs +7.7 ps | +4.6 ps (func, SS); +97.2 ps at TT and +138.9 ps at FF |
+| hold at SS and FF, both modes | no negative slack | +1.9 ps worst (FF), +18.9 ps at SS | +1.9 ps (FF), +17.4 ps at SS | +3.0 ps worst (FF), +27.1 ps at SS |
+| port skew at the port registers, core_clk | at most 44.4 ps at SS (the sign-off bar) | 24.6 ps at SS | 27.5 ps at SS | 22.4 ps at SS |
 | query to result without contention | at most 30 cycles | 29 cycles (bench `test=latency`) | same | same netlist |
 | pair interval x lanes | at most 33 | 11 x 3 = 33 (bench `test=workload`) | same | same netlist |
-| cells | about 50,000 placed | 73,142 placed standard cells (taps, fill and decap left out), 68,846 at synthesis (LANES = 3) | 72,581 placed | 71,485 placed |
+| cells | about 50,000 placed | 72,614 placed standard cells (taps, fill and decap left out), 68,846 at synthesis (LANES = 3) | 72,581 placed | 71,209 placed |
 | SRAM macros | 20 | 20 | 20 | 20 |
-| starting utilization, outline 1.6:1 | 46% | 46.19% at the floorplan (die 230.688 x 144.180 um), 49.31% routed (`flow/outline.tcl`, `scripts/cell_mix.tcl`) | 46.19%, 49.06% routed | |
-| narrowed revision, east 8% removed | about 56% | | | 53.31% at the floorplan (die 212.220 x 144.180 um), 56.03% routed |
-| SLVT share | at most 28% of cells | 21.67% (`scripts/cell_mix.tcl`) | 21.74% | 21.91% |
+| starting utilization, outline 1.6:1 | 46% | 46.19% at the floorplan (die 230.688 x 144.180 um), 49.09% routed (`flow/outline.tcl`, `scripts/cell_mix.tcl`) | 46.19%, 49.06% routed | |
+| narrowed revision, east 8% removed | about 56% | | | 53.31% at the floorplan (die 212.220 x 144.180 um), 55.91% routed |
+| SLVT share | at most 28% of cells | 21.59% (`scripts/cell_mix.tcl`) | 21.74% | 21.86% |
 | signal routing M1 to M7, M8 and M9 power | | signal nets on M2 to M7, no global-route overflow, no router marker, no open or short | same | same |
-| static IR drop | within 3% per rail | VSS 2.32%, VDD 2.28% at 144.7 mW, feed points modelling bumps on M9 | VSS 2.35%, VDD 1.75% at 144.4 mW | VSS 2.10%, VDD 2.21% at 144.3 mW |
-| slew | the Liberty's 320 ps | 301.8 ps worst at SS | 313.1 ps | 276.2 ps |
-| clock-pin slew | 60 ps (the SDC's limit, and the kit's at TT) | 53.9 ps worst at SS (`make own-checks`) | 51.8 ps at SS | 54.8 ps at SS |
-| SRAM clock advance over its input registers | zero or more | 21.0 to 160.3 ps at SS, 13.2 to 94.7 ps at FF (`make own-checks`) | 17.3 ps min at SS | 22.8 to 111.3 ps at SS, 13.8 to 65.1 ps at FF |
-| hold buffers | | 2,348 (1,071 scan, 1,237 functional, 39 SRAM, 1 scan enable) (`scripts/hold_buffers.tcl`) | 1,808 | 1,758 (886 scan, 852 functional, 20 SRAM) |
+| static IR drop | within 3% per rail | 2.36% worst rail at 144.4 mW, feed points modelling bumps on M9 | VSS 2.35%, VDD 1.75% at 144.4 mW | 2.10% worst rail at 144.3 mW |
+| slew | the Liberty's 320 ps | 282.7 ps worst at SS | 313.1 ps | 307.4 ps |
+| clock-pin slew | 60 ps (the SDC's limit, and the kit's at TT) | **60.1 ps at TT** (sign-off), **65.6 ps at SS** (`make own-checks`), one leaf net | 51.8 ps at SS | 45.2 ps at TT, 58.4 ps at SS |
+| SRAM clock advance over its input registers | zero or more | 12.4 to 142.2 ps at SS, 9.6 ps min at FF (`make own-checks`) | 17.3 ps min at SS | 15.4 to 108.4 ps at SS, 9.7 ps min at FF |
+| hold buffers | | 1,828 (800 scan, 995 functional, 32 SRAM, 1 scan enable) (`scripts/hold_buffers.tcl`) | 1,808 | 1,474 (732 scan, 730 functional, 12 SRAM) |
 
 The narrowed utilization is derived from the measured netlist, as the
 specification says, and lies below the requirements' "about 56%" because the
 removed strip was free area of 2,100 um2 or so.
 
 The testbench passes its runs on the RTL and, in the sign-off gatesim check,
-on the synthesized and the final netlists of runs 9 and 9n. Coverage (100%
+on the synthesized and the final netlists of runs 10 and 10n. Coverage (100%
 of lines and branches) and the mutant draw pass in the same runs. On both
-routed databases of run 9 the scan shift simulation passes all eight
+routed databases of run 10 the scan shift simulation passes all eight
 chains, no control output is unknown after reset in the four-state run, the
 AHB power-up runs pass 12,000 seeds with `hready` tied to `hreadyout`, and
 the hand-off views build and pass their checks.
 
 ## What is open
 
-- Base setup, -34.7 ps at SS (run 9): the ECO stage hung two setup
-  repeaters on a 140 um net of lane 0 that each took one load pin, so the
-  wire stayed long and the path lost 21 ps against the routed database
-  before the ECO (-13.7 ps). The ECO's setup repeater now takes every load
-  beyond it: run again on run 9's database (run 9e) that path reads
-  +4.6 ps, but the report store's address paths, where a repeater on a
-  30 ps wire costs more than it saves, still miss by up to 16.0 ps
-  (about 9 ps without the repeater, which the plan now leaves out).
-- Base port skew, 52.4 ps at SS against 44.4 ps (run 9): the result port's
-  leaf buffer hangs below eight buffers that the tree's slew splits added
-  in series, about 260 um of wire for 62 um.
-- The flow's margins: setup and hold close with a few ps at sign-off, and
-  runs of one flow do not repeat across clones, so a run of the same flow
-  can pass or fail.
+- Base clock-pin slew (run 10): the leaf net of lane 1's `pipe_clk` drives
+  24 flops across 65 um, and after routing its 13 far flops read up to
+  65.6 ps at SS (60.1 ps at TT, which sign-off judges) against the SDC's
+  60 ps; the tree stage's estimate had passed it under 50 ps. A larger or
+  SLVT leaf buffer on the routed database gained 3 to 7 ps, not enough at
+  SS. The ECO stage now clones the driving buffer of such a net for its far
+  half of loads (commit 9c06aef); only its plan has been run, on run 10's
+  routed database, where it finds this net alone.
+- The flow's margins: setup and hold close with a few ps at sign-off
+  (run 10: base setup +1.3 ps, hold +1.9 ps; narrowed +4.6 ps and
+  +3.0 ps), and runs of one flow do not repeat across clones, so a run of
+  the same flow can pass or fail. Runs 9 and 10 of the base failed on
+  different items.
+- The flow at the present commit has had no whole run: commits 9c06aef
+  (the ECO's clock net split) and the records after it came after run 10.
 
-Each has its cause in `runs/closure_base.rst` (sections "Run 9's setup
-miss", "Run 9e, the setup repeater's loads", "Run 9's port skew" and "What
-the runs show"), with the fixes that follow from it. The ECO's setup
-repeater rule and its wire threshold are the only flow changes since commit
-bc49470; the rule was tried on run 9's routed database (run 9e), the
-threshold was not, and no whole run has been made at the present commit.
-Run 9n's ECO planned one delay cell and no setup repeater, so the change
-would not have altered the narrowed outline's run; that is reasoned, not
-run.
-The tree's slew splits and a setup margin in the flow's repair are not
-written yet.
+Each has its cause in `runs/closure_base.rst` (sections "Runs 10 and 10n"
+and "Run 10's clock-pin slew"). The port register clock balance of the
+tree stage moved nothing in run 10; its effect was shown only on run 9's
+tree database. The threshold swaps of the ECO had nothing to mend in run
+10; they were tried on run 9e's routed database.
 
 ## Release
 
-Release 1.0 is not marked. `make signoff` from a clean checkout at commit
-bc49470 built and judged both revisions, and the base failed. On run 9n's
-final database, `signoff run signoff/csi_engine.toml -D variant=narrow
---release` gave SIGNOFF PASS, so the narrowed outline meets the release bars
-on its own; the base was not run with `--release`, since it fails.
+Release 1.0 is not marked, because the base outline is not signed off.
+`make signoff` from a clean checkout at commit 1e049c0 built and judged both
+revisions: the narrowed outline passed, the base failed on one clock pin.
+Run 9n's final database gave SIGNOFF PASS under `signoff run
+signoff/csi_engine.toml -D variant=narrow --release`; run 10n's was not run
+with `--release`.
 
 ## RTL freeze
 
@@ -125,26 +125,27 @@ Runs 7, 8 and 9 route the netlist of commit 80e366a.
 
 ## Known weaknesses
 
-- The margins at sign-off are thin in both revisions: in run 9n setup
-  +2.2 ps at SS and hold +5.4 ps at FF; in run 8 (base) setup +1.6 ps, hold
-  +1.9 ps and slew 313.1 ps at SS against the Liberty's 320 ps. The ECO plan
-  aims 5 ps past zero in its own timing of the routed database. The
-  sign-off command's notes on closing report that a block's internal hold
-  read 4 to 6 ps worse in flat timing at a top than alone, which is more
-  than the base keeps (`doc/integration.rst`).
+- The margins at sign-off are thin in both revisions: in run 10 setup
+  +1.3 ps (base) and +4.6 ps (narrowed) at SS, hold +1.9 and +3.0 ps at FF,
+  and the narrowed outline's worst clock pin 58.4 ps at SS against 60 ps.
+  The ECO plan aims 5 ps past zero in its own timing of the routed
+  database. The sign-off command's notes on closing report that a block's
+  internal hold read 4 to 6 ps worse in flat timing at a top than alone,
+  which is more than either revision keeps (`doc/integration.rst`).
 - The tree's slew splits (`flow/clock_slew.tcl`) add buffers in series on
-  long branches and nothing balances those branches again, so the skew and
-  the hold buffers vary from run to run (run 9: 2,348 hold buffers against
-  run 8's 1,808, and the tree stage's hold repair stopped at -36.1 ps on a
-  scan input, which global routing's repair then mended).
+  long branches. The tree stage now rebalances the leaves of the port
+  registers (`flow/port_clock_balance.tcl`), but no other branch, so the
+  skew and the hold buffers still vary from run to run (hold buffers: run 9
+  2,348, run 10 1,828), and the slew splits judge the placement estimate,
+  which a routed leaf net exceeded by 15 ps in run 10.
 - The ECO's second routing pass, in the router's own session, reroutes the
   whole block: 30 minutes on 12 threads for two repeaters in run 8, at a peak
   of 27.4 GB. Two detailed routes at once need more memory than the machine
   has, so `make signoff` routes the two revisions one after the other.
-- The ECO plan does not time a setup repeater before keeping it, and has no
-  edit for a setup miss without a hold buffer to remove or a wire of 50 ps
-  or more. It has no second round: a routed database whose misses it cannot
-  mend in one round fails sign-off.
+- The ECO plan does not time a setup repeater or a clock net split before
+  keeping it, and has no edit for a setup miss that no hold buffer removal,
+  threshold swap or wire of 50 ps or more mends. It has no second round: a
+  routed database whose misses it cannot mend in one round fails sign-off.
 - The IR check counts each macro's Liberty power (about 3.2 mW at the workload)
   and adds the specification's 3 mW or 2 mW to it, so its drop is pessimistic.
 - The clock gates' clock pins sit 50 to 150 ps ahead of the register mean at
@@ -152,7 +153,8 @@ Runs 7, 8 and 9 route the netlist of commit 80e366a.
   paths kept +25.7 ps (the synthesizer's control gate) and +30.0 ps (the
   unpacker's); in run 9 the unpacker's gate enable from `report_valid` was
   the worst path at global route (-21.9 ps in the flow's estimate), though
-  not among the misses after routing.
+  not among the misses after routing; in run 10 global routing's repair
+  met setup in both revisions.
 - At power-up the core register file can act on random request and
   synchronizer state in its first core edges, before its reset has taken
   effect (about 12% of the power-up seeds). The reset that follows restores
