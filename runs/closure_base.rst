@@ -815,5 +815,35 @@ whose routed slew at any load pin exceeds the clock-path limit less
 same input net, for the half of its loads whose centre lies further from
 the driver, placed at that centre, and its nets are routed again with the
 other edits. The plan of mode func on run 10's routed database found this
-net alone and planned its split; the split itself has not been routed or
-signed off at the time of this record.
+net alone and planned its split.
+
+Run 10e, the clock net split
+----------------------------
+
+Run 10e is run 10's route stage again, from run 10's global-route database
+in a copy of its build folder, at commit 9c06aef, on 12 threads (18:54 to
+19:50), then the fill, final report and GDS, the whole ``signoff run`` of
+the base and the own clock reports in both modes at SS, FF and TT; the
+hand-off views were not built and no other own check ran. The router's
+first pass gave the same timing as run 10's: the ECO planned the same slew
+repeater, and the clock split, which took 12 of the 24 flops to
+``eco_clock_buffer_1`` at (121.7, 126.1) um. Its second routing pass took
+1,108 s.
+
+::
+
+  SIGNOFF FAIL csi_engine-base (not signed off): 27 passed; failed: slack, rebuilt; not applicable: lock, frozen, antenna, levels, faults
+
+The clock-pin slew closed: 43.6 ps worst at TT in sign-off, and every own
+clock report passed (core_clk worst 48.6 ps at SS, against 65.6 ps in run
+10). The split moved the far flops' clock, though: the path from
+``u_overlap_kernel/lane_coef_a[29]`` to ``g_lane[1].u_lane/overlap_ir[12]``,
+whose capture clock now comes through the clone (12 loads, 1.1985 ns at the
+flop), had +24.1 ps at SS in run 10 and missed by 0.7 ps in run 10e (one
+endpoint; hold +1.9 ps and port skew 24.6 ps as in run 10).
+The ECO plan does not time a clock split before keeping it, and has no
+second round to mend what the split moves. ``rebuilt`` failed only because
+the trial built no hand-off views (``no file build/views/base/csi_engine.lef``).
+So the base is not signed off at commit 9c06aef either; the next step is to
+plan the clock splits first and time the plan's setup and hold with them,
+or to run a second plan round on the routed result.

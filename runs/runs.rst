@@ -61,6 +61,11 @@ run    commit     stage reached     WNS (ps)        TNS (ps)        hold    over
 10n    1e049c0    GDS, narrowed,    +4.6 func       0               +3.0    0         0      9,196 um2
                   whole sign-off,
                   same clone
+10e    9c06aef    run 10's route    -0.7 func       -0.7 func       +1.9    0         0      9,321 um2
+                  stage again with
+                  the ECO's clock
+                  net split; whole
+                  sign-off, no views
 =====  =========  ================  ==============  ==============  ======  ========  =====  ==================
 
 Runs 1 and 2 were made from the working tree before the flow was committed,
@@ -95,4 +100,8 @@ electrical and clocks checks ran on it.
 Runs 10 and 10n are one ``make signoff`` of commit 1e049c0 in a fresh clone
 with an empty build folder, on 12 threads, both revisions side by side; the
 narrowed outline signed off and the base failed on one clock pin's slew
-(``closure_base.rst``, "Runs 10 and 10n").
+(``closure_base.rst``, "Runs 10 and 10n"). Run 10e is run 10's route stage
+run again from its global-route database in a copy of its build folder at
+commit 9c06aef, then the fill, final report and GDS, the whole sign-off run
+of the base and the own clock reports; the hand-off views were not built
+(``closure_base.rst``, "Run 10e, the clock net split").

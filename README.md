@@ -16,8 +16,11 @@ passing, and SIGNOFF FAIL for the base outline on one item: clock-pin slew
 65.6 ps at SS on 13 flops of the same leaf net). Every other sign-off check
 of the base passed, setup and hold included. The miss stands in
 `signoff/pending`. The ECO stage now splits such a clock net (commit
-9c06aef), which has been tried only as a plan on run 10's routed
-database. No whole `make signoff` has run at that commit.
+9c06aef). Run 10's route stage again at that commit (run 10e) closed the
+slew (43.6 ps at TT, 48.6 ps at SS), but the split moved the far flops'
+clock and one path into them went from +24.1 ps to -0.7 ps of setup, so
+the base is not signed off there either. No whole `make signoff` has run at that
+commit.
 
 | base outline, run 10 (not signed off) | narrowed outline, run 10n (signed off) |
 |---|---|
@@ -78,19 +81,23 @@ the hand-off views build and pass their checks.
   60 ps; the tree stage's estimate had passed it under 50 ps. A larger or
   SLVT leaf buffer on the routed database gained 3 to 7 ps, not enough at
   SS. The ECO stage now clones the driving buffer of such a net for its far
-  half of loads (commit 9c06aef); only its plan has been run, on run 10's
-  routed database, where it finds this net alone.
+  half of loads (commit 9c06aef). Tried on run 10's global-route database
+  (run 10e), it closed the slew, but `g_lane[1].u_lane/overlap_ir[12]`,
+  now clocked through the clone, went from +24.1 ps to -0.7 ps of setup at
+  SS on its path from `u_overlap_kernel/lane_coef_a[29]`. The ECO plan
+  does not time the split and has no second round.
 - The flow's margins: setup and hold close with a few ps at sign-off
   (run 10: base setup +1.3 ps, hold +1.9 ps; narrowed +4.6 ps and
   +3.0 ps), and runs of one flow do not repeat across clones, so a run of
   the same flow can pass or fail. Runs 9 and 10 of the base failed on
   different items.
-- The flow at the present commit has had no whole run: commits 9c06aef
-  (the ECO's clock net split) and the records after it came after run 10.
+- The flow at the present commit has had no whole run: commit 9c06aef
+  (the ECO's clock net split) and the records after it came after run 10,
+  and only run 10e's route stage, sign-off and own clock reports ran at it.
 
 Each has its cause in `runs/closure_base.rst` (sections "Runs 10 and 10n"
-and "Run 10's clock-pin slew"). The port register clock balance of the
-tree stage moved nothing in run 10; its effect was shown only on run 9's
+"Run 10's clock-pin slew" and "Run 10e, the clock net split"). The port
+register clock balance of the tree stage moved nothing in run 10; its effect was shown only on run 9's
 tree database. The threshold swaps of the ECO had nothing to mend in run
 10; they were tried on run 9e's routed database.
 
@@ -99,9 +106,10 @@ tree database. The threshold swaps of the ECO had nothing to mend in run
 Release 1.0 is not marked, because the base outline is not signed off.
 `make signoff` from a clean checkout at commit 1e049c0 built and judged both
 revisions: the narrowed outline passed, the base failed on one clock pin.
-Run 9n's final database gave SIGNOFF PASS under `signoff run
-signoff/csi_engine.toml -D variant=narrow --release`; run 10n's was not run
-with `--release`.
+Run 10n's final database gave SIGNOFF PASS under `signoff run
+signoff/csi_engine.toml -D variant=narrow --release` (as run 9n's had), so
+the narrowed outline meets the release bars on its own; the base was not
+run with `--release`, since it fails.
 
 ## RTL freeze
 
