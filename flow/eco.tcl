@@ -17,67 +17,81 @@ proc eco_note {text} {
 # Extraction runs in a session of its own, because extract_parasitics drops
 # the router's patch wires from the database it runs on: run 8n kept its
 # routed database after an empty plan and wrote it without them.
-set eco_start [clock seconds]
-write_db $::eco_dir/5_2_route_before_eco.odb
-set ::env(ECO_SOURCE_ODB) $::eco_dir/5_2_route_before_eco.odb
-set ::env(ECO_SOURCE_SPEF) $::eco_dir/5_2_route_before_eco.spef
-if {[catch {exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) \
-    $::env(FLOW_DIR)/eco_extract.tcl > $::eco_dir/extract.log 2>@1} message]} {
-  error "ECO extraction failed, see $::eco_dir/extract.log: $message"
-}
-
+#
 # PLANS
 # One mode a session, since a second SDC read on top keeps the first one's
-# exceptions. A later mode skips the pins that an earlier plan mends.
-set plans {}
-foreach mode $::env(ECO_MODES) {
-  set plan $::eco_dir/plan_$mode.tcl
-  set ::env(ECO_MODE_SDC) $::env(PROJECT_DIR)/constraints/csi_engine_$mode.sdc
-  set ::env(ECO_PLANS_IN) $plans
-  set ::env(ECO_PLAN_OUT) $plan
+# exceptions. A later mode skips the pins that an earlier plan mends. A
+# round's files carry its tag; the plans' file names are returned.
+set eco_start [clock seconds]
+proc eco_plan_round {database tag swaps_only} {
+  write_db $::eco_dir/$database.odb
+  set ::env(ECO_SOURCE_ODB) $::eco_dir/$database.odb
+  set ::env(ECO_SOURCE_SPEF) $::eco_dir/$database.spef
+  set ::env(ECO_SWAPS_ONLY) $swaps_only
   if {[catch {exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) \
-      $::env(FLOW_DIR)/eco_plan.tcl > $::eco_dir/plan_$mode.log 2>@1} message]} {
-    error "ECO plan of mode $mode failed, see $::eco_dir/plan_$mode.log: $message"
+      $::env(FLOW_DIR)/eco_extract.tcl > $::eco_dir/extract${tag}.log 2>@1} message]} {
+    error "ECO extraction failed, see $::eco_dir/extract${tag}.log: $message"
   }
-  set file [open $plan]
-  set text [read $file]
-  close $file
-  if {![string match "*\n# plan complete\n*" "\n$text"]} {
-    error "ECO plan of mode $mode is incomplete, see $::eco_dir/plan_$mode.log"
+  set plans {}
+  foreach mode $::env(ECO_MODES) {
+    set plan $::eco_dir/plan${tag}_$mode.tcl
+    set log $::eco_dir/plan${tag}_$mode.log
+    set ::env(ECO_MODE_SDC) $::env(PROJECT_DIR)/constraints/csi_engine_$mode.sdc
+    set ::env(ECO_PLANS_IN) $plans
+    set ::env(ECO_PLAN_OUT) $plan
+    if {[catch {exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) \
+        $::env(FLOW_DIR)/eco_plan.tcl > $log 2>@1} message]} {
+      error "ECO plan of mode $mode failed, see $log: $message"
+    }
+    set file [open $plan]
+    set text [read $file]
+    close $file
+    if {![string match "*\n# plan complete\n*" "\n$text"]} {
+      error "ECO plan of mode $mode is incomplete, see $log"
+    }
+    set file [open $log]
+    foreach line [split [read $file] \n] {
+      if {[string match "ECO *" $line]} { eco_note [string range $line 4 end] }
+    }
+    close $file
+    lappend plans $plan
   }
-  set file [open $::eco_dir/plan_$mode.log]
-  foreach line [split [read $file] \n] {
-    if {[string match "ECO *" $line]} { eco_note [string range $line 4 end] }
-  }
-  close $file
-  lappend plans $plan
+  return $plans
 }
 
-set ::eco_delay_cells {}
-set ::eco_removals {}
-set ::eco_repeaters {}
-set ::eco_hold_slack {}
-set ::eco_swaps {}
-set ::eco_clock_splits {}
-foreach plan $plans { source $plan }
-eco_note "plans: [llength $::eco_delay_cells] delay cells, [llength [lsort -unique $::eco_removals]]\
-  hold buffers to remove, [llength $::eco_repeaters] repeaters, [llength $::eco_swaps] threshold swaps,\
-  [llength $::eco_clock_splits] clock net splits, [expr {[clock seconds] - $eco_start}] s"
+# The plans' edits, read from their files
+proc eco_read_plans {plans} {
+  set ::eco_delay_cells {}
+  set ::eco_removals {}
+  set ::eco_repeaters {}
+  set ::eco_hold_slack {}
+  set ::eco_swaps {}
+  set ::eco_clock_splits {}
+  foreach plan $plans { uplevel #0 [list source $plan] }
+}
 
 # THRESHOLD SWAPS
 # The flavours share every pin and obstruction shape and differ only in
 # their implant layers, so a swap needs no routing.
-set block [ord::get_db_block]
-foreach edit $::eco_swaps {
-  lassign $edit inst_name cell
-  set cells [get_cells -quiet $inst_name]
-  set master [[ord::get_db] findMaster $cell]
-  if {[llength $cells] != 1 || $master eq "NULL"} { error "ECO swap of $inst_name to $cell: no such instance or cell" }
-  set inst [sta::sta_to_db_inst $cells]
-  set old [[$inst getMaster] getName]
-  if {![$inst swapMaster $master]} { error "ECO swap of $inst_name to $cell failed" }
-  eco_note "swapped $inst_name $old to $cell"
+proc eco_apply_swaps {} {
+  foreach edit $::eco_swaps {
+    lassign $edit inst_name cell
+    set cells [get_cells -quiet $inst_name]
+    set master [[ord::get_db] findMaster $cell]
+    if {[llength $cells] != 1 || $master eq "NULL"} { error "ECO swap of $inst_name to $cell: no such instance or cell" }
+    set inst [sta::sta_to_db_inst $cells]
+    set old [[$inst getMaster] getName]
+    if {![$inst swapMaster $master]} { error "ECO swap of $inst_name to $cell failed" }
+    eco_note "swapped $inst_name $old to $cell"
+  }
 }
+
+set plans [eco_plan_round 5_2_route_before_eco "" 0]
+eco_read_plans $plans
+eco_note "plans: [llength $::eco_delay_cells] delay cells, [llength [lsort -unique $::eco_removals]]\
+  hold buffers to remove, [llength $::eco_repeaters] repeaters, [llength $::eco_swaps] threshold swaps,\
+  [llength $::eco_clock_splits] clock net splits, [expr {[clock seconds] - $eco_start}] s"
+eco_apply_swaps
 
 if {[llength $::eco_delay_cells] + [llength $::eco_removals] + [llength $::eco_repeaters] + [llength $::eco_clock_splits] == 0} {
   eco_note "no edit that needs routing planned, the routed wires are kept"
@@ -300,4 +314,16 @@ foreach cell $new_cells {
 check_placement
 eco_note "[llength $new_cells] new cells, [llength [lsort -unique $touched_nets]] nets rerouted,\
   detailed route [expr {[clock seconds] - $route_start}] s, ECO [expr {[clock seconds] - $eco_start}] s"
+
+# SECOND ROUND
+# The rerouted nets and a clock split move timing that the first round's
+# plan did not see: in run 10e a path into the flops that a clock split
+# took went from +24.1 to -0.7 ps. The routed result is extracted and
+# planned again, and its setup misses take threshold swaps alone, which need
+# no routing. The other edits that this round plans are recorded and not
+# made; sign-off judges what they would have mended.
+set plans [eco_plan_round 5_2_route_round2 _round2 1]
+eco_read_plans $plans
+eco_note "second round: [llength $::eco_swaps] threshold swaps, [expr {[clock seconds] - $eco_start}] s"
+eco_apply_swaps
 close $::eco_record

@@ -40,6 +40,9 @@ set mode [file rootname [lindex [split [file tail $::env(ECO_MODE_SDC)] _] end]]
 # Timing of run 5's routed database from its own SPEF came within 1 ps of
 # sign-off in both modes. The rest of each margin covers the rerouted nets.
 set setup_margin $::env(ECO_SETUP_MARGIN)
+# In the ECO's second round only threshold swaps are made, since they need
+# no routing; the other misses are reported and left.
+set swaps_only [expr {[info exists ::env(ECO_SWAPS_ONLY)] && $::env(ECO_SWAPS_ONLY)}]
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set slow_corner [lindex $::env(CORNERS) 0]
 set fast_corner [lindex $::env(CORNERS) end]
@@ -102,6 +105,10 @@ foreach edit $::eco_delay_cells {
 }
 foreach pin [lsort -unique $hold_misses] {
   if {[get_pins -quiet $pin] eq ""} { continue }
+  if {$swaps_only} {
+    puts "ECO $mode hold $pin [format %.2f [get_property [get_pins $pin] slack_min]] ps: left, this round makes no routed edit"
+    continue
+  }
   # An earlier mode's plan already gives this pin its delay cell.
   if {$pin in $planned} {
     puts "ECO $mode hold $pin: planned by an earlier mode"
@@ -254,6 +261,7 @@ foreach miss $setup_misses {
     }
     lappend candidates [list $inst_name $slow $fast $hold]
   }
+  if {$swaps_only} { set candidates {} }
   if {$needed <= 0} {
     puts "ECO $mode setup $endpoint: mended by an earlier removal"
     continue
@@ -291,7 +299,9 @@ foreach miss $setup_misses {
     puts "ECO $mode setup $endpoint: mended by threshold swaps, [format %.2f $slack] ps"
     continue
   }
-  if {$longest_wire < $::env(ECO_REPEATER_MIN_WIRE)} {
+  if {$swaps_only} {
+    puts "ECO $mode setup $endpoint [format %.2f $slack] ps: left, this round makes no routed edit"
+  } elseif {$longest_wire < $::env(ECO_REPEATER_MIN_WIRE)} {
     puts "ECO $mode setup $endpoint [format %.2f $slack] ps: no edit found"
   } elseif {[lindex $wire_pins 0] in $setup_drivers} {
     puts "ECO $mode setup $endpoint [format %.2f $slack] ps: shares the repeater from [lindex $wire_pins 0]"
@@ -328,6 +338,10 @@ foreach line $slew_lines {
   }
   if {$driver eq "" || [dict exists $repeaters $driver]} { continue }
   dict set repeaters $driver $load
+  if {$swaps_only} {
+    puts "ECO $mode slew $load [format %.1f $slew] against [format %.1f $limit]: left, this round makes no routed edit"
+    continue
+  }
   puts "ECO $mode slew $load [format %.1f $slew] against [format %.1f $limit]: repeater from $driver"
   puts $plan [list lappend ::eco_repeaters [list $driver $load slew]]
 }
@@ -354,6 +368,10 @@ foreach pin [get_pins -hierarchical */CLK] {
   lappend split_drivers $driver_name
   if {![string match BUF* [get_property $driver_cell ref_name]]} {
     puts "ECO $mode clock slew [get_full_name $pin] [format %.1f $slew] ps: driven by $driver_name, no buffer, left"
+    continue
+  }
+  if {$swaps_only} {
+    puts "ECO $mode clock slew [get_full_name $pin] [format %.1f $slew] ps against [format %.1f $clock_limit]: left, this round makes no routed edit"
     continue
   }
   puts "ECO $mode clock slew [get_full_name $pin] [format %.1f $slew] ps against [format %.1f $clock_limit]: split the net of $driver_name"

@@ -152,8 +152,9 @@ Runs 7, 8 and 9 route the netlist of commit 80e366a.
   has, so `make signoff` routes the two revisions one after the other.
 - The ECO plan does not time a setup repeater or a clock net split before
   keeping it, and has no edit for a setup miss that no hold buffer removal,
-  threshold swap or wire of 50 ps or more mends. It has no second round: a
-  routed database whose misses it cannot mend in one round fails sign-off.
+  threshold swap or wire of 50 ps or more mends. Its second round makes
+  threshold swaps only: a hold, slew or clock miss left after the first
+  round's routing, or a setup miss that swaps do not mend, fails sign-off.
 - The IR check counts each macro's Liberty power (about 3.2 mW at the workload)
   and adds the specification's 3 mW or 2 mW to it, so its drop is pessimistic.
 - The clock gates' clock pins sit 50 to 150 ps ahead of the register mean at
@@ -190,7 +191,7 @@ project needs for every check and which is the project's sign-off. Only a
 |---|---|
 | `make ci` | the test command: model self-check and vectors, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan check and its failing case, and `signoff run --early` on the placed database |
 | `make signoff` | one synthesis, then for each revision (base and narrowed) side by side: every stage to GDS with the ECO inside the detailed-route stage, the hand-off views, the whole `signoff run` and the project's own checks below on the same final database, each revision's log in `build/logs/`; then the pin comparison of both routed databases and its failing case. It fails if any of them fails |
-| `make eco` | shows the ECO record of the detailed-route stage (`flow/eco.tcl`): the routed database is extracted, each mode is planned in a session of its own (delay cells on hold misses, hold buffers off setup misses, SLVT twins of the combinational cells on a setup miss where hold allows, then a repeater halfway along the slowest wire of 50 ps or more of a setup miss that takes the loads nearer to it than to the driver, a repeater on each net with a slew miss, a clone of the driving buffer for the far half of the loads of a clock net whose routed slew passes the clock-path limit less 4 ps), and the edits are applied and routed again in the router's own session; without a planned edit the database is kept |
+| `make eco` | shows the ECO record of the detailed-route stage (`flow/eco.tcl`): the routed database is extracted, each mode is planned in a session of its own (delay cells on hold misses, hold buffers off setup misses, SLVT twins of the combinational cells on a setup miss where hold allows, then a repeater halfway along the slowest wire of 50 ps or more of a setup miss that takes the loads nearer to it than to the driver, a repeater on each net with a slew miss, a clone of the driving buffer for the far half of the loads of a clock net whose routed slew passes the clock-path limit less 4 ps), and the edits are applied and routed again in the router's own session, after which a second round extracts and plans the routed result again and makes only its threshold swaps; without a planned edit the database is kept |
 | `make model` | regenerates the bench's vectors in `tests/cases/` from the reference model and runs its self-check |
 | `make sim` | the testbench through `signoff run --only lock,design,bench` |
 | `make synth` ... `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow stages, for `VARIANT=base` (default) or `VARIANT=narrow` |
