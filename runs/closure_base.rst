@@ -844,6 +844,41 @@ endpoint; hold +1.9 ps and port skew 24.6 ps as in run 10).
 The ECO plan does not time a clock split before keeping it, and has no
 second round to mend what the split moves. ``rebuilt`` failed only because
 the trial built no hand-off views (``no file build/views/base/csi_engine.lef``).
-So the base is not signed off at commit 9c06aef either; the next step is to
-plan the clock splits first and time the plan's setup and hold with them,
-or to run a second plan round on the routed result.
+So the base is not signed off at commit 9c06aef either.
+
+Run 10f, the ECO's second round
+-------------------------------
+
+The ECO stage now ends with a second round (commit 7a44f8b): after the
+first round's routing pass, the routed result is extracted and planned
+again in both modes, and the round makes only threshold swaps, which need
+no routing; its other misses are reported and left for sign-off. Run 10f
+is run 10e's routed database (after its first round) with that second
+round run on it in an openroad session of its own, from the procedures of
+``flow/eco.tcl`` (the stage runs them in the router's session), then the
+final report and GDS of the flow, the whole ``signoff run`` of the base,
+the own clock reports in both modes at SS, FF and TT, and the hand-off
+views after the sign-off run. The round read the same miss as sign-off had
+(``g_lane[1].u_lane/overlap_ir[12]``, -0.67 ps) and nothing else, and
+swapped two cells of its path to SLVT (``_10892_`` XNOR2x2 and ``_10978_``
+AO21x1), for +2.21 ps in its own timing, short of its 5 ps aim; it took
+143 s.
+
+::
+
+  SIGNOFF FAIL csi_engine-base (not signed off): 28 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, faults
+
+Setup +1.3 ps at SS (lane 0's ``term_ii`` path of run 10; the swapped path
++2.2 ps), hold +1.9 ps at FF, port skew 24.6 ps, clock-pin slew 43.6 ps at
+TT, and every own clock report passed (worst clock pin 48.6 ps at SS). The
+``rebuilt`` check failed only because the views had not been built when
+the sign-off ran; once they were built from the same database
+(``make views``), ``signoff run --only rebuilt`` passed (2 of 2 items) and
+the view checks passed (``make views-check``). No other own check (scan
+shift, reset run, AHB power-up, cell mix) ran on this database.
+
+Run 10f is a trial assembled by hand from run 10's global-route database
+through two flow commits; it is not a ``make signoff``, and the base is
+signed off only by one from a clean checkout. The flow of the present
+commit would build the same database from run 10's global route in one
+route stage, if the router's first pass repeats as it did in run 10e.

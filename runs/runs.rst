@@ -66,6 +66,11 @@ run    commit     stage reached     WNS (ps)        TNS (ps)        hold    over
                   the ECO's clock
                   net split; whole
                   sign-off, no views
+10f    7a44f8b    run 10e's routed  +1.3 func       0               +1.9    0         0      9,321 um2
+                  database with the
+                  ECO's second
+                  round; whole
+                  sign-off
 =====  =========  ================  ==============  ==============  ======  ========  =====  ==================
 
 Runs 1 and 2 were made from the working tree before the flow was committed,
@@ -104,4 +109,8 @@ narrowed outline signed off and the base failed on one clock pin's slew
 run again from its global-route database in a copy of its build folder at
 commit 9c06aef, then the fill, final report and GDS, the whole sign-off run
 of the base and the own clock reports; the hand-off views were not built
-(``closure_base.rst``, "Run 10e, the clock net split").
+(``closure_base.rst``, "Run 10e, the clock net split"). Run 10f is run
+10e's routed database with the ECO's second round of commit 7a44f8b run on
+it in a session of its own, then the final report, GDS, the whole sign-off
+run of the base, the own clock reports and the hand-off views
+(``closure_base.rst``, "Run 10f, the ECO's second round").

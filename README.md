@@ -18,9 +18,15 @@ of the base passed, setup and hold included. The miss stands in
 `signoff/pending`. The ECO stage now splits such a clock net (commit
 9c06aef). Run 10's route stage again at that commit (run 10e) closed the
 slew (43.6 ps at TT, 48.6 ps at SS), but the split moved the far flops'
-clock and one path into them went from +24.1 ps to -0.7 ps of setup, so
-the base is not signed off there either. No whole `make signoff` has run at that
-commit.
+clock and one path into them went from +24.1 ps to -0.7 ps of setup. The
+ECO stage now ends with a second round that extracts and plans the routed
+result again and makes threshold swaps alone (commit 7a44f8b). Run on run
+10e's database (run 10f), it swapped two cells of that path, and the base's
+whole sign-off then passed every check but `rebuilt`, which had no views
+yet, and passed `rebuilt` once they were built. Runs 10e and 10f are
+trials from run 10's global-route database, not a `make signoff`: the base
+is signed off only when one from a clean checkout passes, and none has run
+at the present commit.
 
 | base outline, run 10 (not signed off) | narrowed outline, run 10n (signed off) |
 |---|---|
@@ -85,18 +91,25 @@ the hand-off views build and pass their checks.
   (run 10e), it closed the slew, but `g_lane[1].u_lane/overlap_ir[12]`,
   now clocked through the clone, went from +24.1 ps to -0.7 ps of setup at
   SS on its path from `u_overlap_kernel/lane_coef_a[29]`. The ECO plan
-  does not time the split and has no second round.
+  does not time the split. Its new second round (commit 7a44f8b), run on
+  run 10e's database (run 10f), swapped two cells of that path to SLVT
+  (+2.2 ps at sign-off), and the base's sign-off passed every check but
+  `rebuilt`, for want of views at the time, which passed once they were
+  built (run 10f). This has not run in a
+  `make signoff`, so the pending row stays until one passes.
 - The flow's margins: setup and hold close with a few ps at sign-off
   (run 10: base setup +1.3 ps, hold +1.9 ps; narrowed +4.6 ps and
   +3.0 ps), and runs of one flow do not repeat across clones, so a run of
   the same flow can pass or fail. Runs 9 and 10 of the base failed on
   different items.
-- The flow at the present commit has had no whole run: commit 9c06aef
-  (the ECO's clock net split) and the records after it came after run 10,
-  and only run 10e's route stage, sign-off and own clock reports ran at it.
+- The flow at the present commit has had no whole run: commits 9c06aef
+  (the ECO's clock net split) and 7a44f8b (its second round) came after run
+  10; runs 10e and 10f tried them from run 10's global-route database, the
+  second round in a session of its own rather than in the router's.
 
 Each has its cause in `runs/closure_base.rst` (sections "Runs 10 and 10n"
-"Run 10's clock-pin slew" and "Run 10e, the clock net split"). The port
+"Run 10's clock-pin slew", "Run 10e, the clock net split" and "Run 10f,
+the ECO's second round"). The port
 register clock balance of the tree stage moved nothing in run 10; its effect was shown only on run 9's
 tree database. The threshold swaps of the ECO had nothing to mend in run
 10; they were tried on run 9e's routed database.
