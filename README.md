@@ -136,7 +136,7 @@ slave that powered up in its held state with `hready` tied to `hreadyout`
 stalled itself through the reset and then served a transfer that was never
 made. The new power-up bench failed 477 of 12,000 seeds on the old slave (8
 of them reached the core register file) and passes 40,000 on the new one.
-Runs 7, 8 and 9 route the netlist of commit 80e366a.
+Runs 7 to 10 route the netlist of commit 80e366a.
 
 | frozen netlist, base outline | run 8 |
 |---|---|
