@@ -65,10 +65,11 @@ run    commit     stage reached     WNS (ps)        TNS (ps)        hold    over
                   stage again with
                   the ECO's clock
                   net split; whole
-                  sign-off, no views
+                  sign-off, no
+                  views
 10f    7a44f8b    run 10e's routed  +1.3 func       0               +1.9    0         0      9,321 um2
-                  database with the
-                  ECO's second
+                  database with
+                  the ECO's second
                   round; whole
                   sign-off
 =====  =========  ================  ==============  ==============  ======  ========  =====  ==================
