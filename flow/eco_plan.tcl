@@ -250,6 +250,18 @@ foreach miss $setup_misses {
       set needed [expr {$needed - [dict get $removals $inst_name]}]
       continue
     }
+    # Taking a hold buffer off hangs its loads on its driver's net, which
+    # slows every other path through that driver, and this plan does not
+    # time them: in run 11n one removal on a net of five loads took the
+    # result port's paths from +5 ps or so to -13.25 ps. Only a hold buffer
+    # that is the one load of its input net is taken off.
+    set input_loads [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $inst_name/A]] \
+      -filter "direction == input"]
+    if {[llength $input_loads] != 1} {
+      puts "ECO $mode setup $endpoint: $inst_name shares its input net with\
+        [expr {[llength $input_loads] - 1}] other loads, kept"
+      continue
+    }
     set slow [stage_delay $points $inst_name/A $name]
     set fast_ends [find_timing_paths -path_delay min -scenes $fast_corner -through [get_pins $name]]
     if {$fast_ends eq "" || $slow eq ""} { continue }
