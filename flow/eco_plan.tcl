@@ -54,6 +54,7 @@ set ::eco_repeaters {}
 set ::eco_hold_slack {}
 set ::eco_swaps {}
 set ::eco_clock_splits {}
+set ::eco_gate_hold {}
 foreach plan $::env(ECO_PLANS_IN) { source $plan }
 set plan [open $::env(ECO_PLAN_OUT) w]
 puts $plan "# $mode"
@@ -86,6 +87,99 @@ proc stage_delay {points from_pin to_pin} {
   set to [lsearch -inline -index 0 $points $to_pin]
   if {$from eq "" || $to eq ""} { return "" }
   return [expr {[lindex $to 2] - [lindex $from 2]}]
+}
+
+# CLOCK GATE SWAPS
+# A clock gate's enable pin ends a path of its own, with the gate's setup
+# time, which is far shorter for its SLVT twin: in run 12n's routed
+# database the enable of u_clock_gate_unpacker (every cell of its path
+# already SLVT) went from -1.93 to +27.7 ps. The faster gate also clocks its
+# registers a little earlier, which takes setup from the paths into them and
+# hold from the paths out of them, so the swap is kept only where neither
+# falls below its margin, or below what it was.
+proc gated_clock_pins {inst_name} {
+  set pins {}
+  set nets [get_nets -quiet -of_objects [get_pins -quiet $inst_name/GCLK]]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {^(BUF|INV)} [get_property $cell ref_name]]} {
+        # A dummy load's output drives no net.
+        foreach next [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]] {
+          if {$next ne "NULL" && [get_full_name $next] ni $seen} {
+            lappend seen [get_full_name $next]
+            lappend nets $next
+          }
+        }
+      } else {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+proc gated_worst {clock_pins} {
+  set setup 1e9
+  set hold 1e9
+  foreach clock_pin $clock_pins {
+    set cell [get_cells -of_objects $clock_pin]
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_full_name $pin] eq [get_full_name $clock_pin]} { continue }
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack]} { set setup [expr {min($setup, $slack)}] }
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack]} { set hold [expr {min($hold, $slack)}] }
+    }
+  }
+  return [list $setup $hold]
+}
+
+proc plan_gate_swap {endpoint slack margin hold_margin plan mode} {
+  set inst_name [file dirname $endpoint]
+  set cells [get_cells -quiet $inst_name]
+  if {[llength $cells] != 1 || [file tail $endpoint] ne "ENA"} { return 0 }
+  set master [get_property $cells ref_name]
+  if {![regexp {^(ICG.*)_ASAP7_75t_(L|R)$} $master -> base]} { return 0 }
+  set twin ${base}_ASAP7_75t_SL
+  if {[get_lib_cells -quiet $twin] eq ""} { return 0 }
+  set clock_pins [gated_clock_pins $inst_name]
+  lassign [gated_worst $clock_pins] setup_before hold_before
+  set early_before [lmap pin $clock_pins {get_property $pin arrival_min_rise}]
+  replace_cell $cells [lindex [get_lib_cells $twin] 0]
+  set after [endpoint_slack $endpoint]
+  lassign [gated_worst $clock_pins] setup_after hold_after
+  # The earlier modes' hold from these registers, less the most that the
+  # swap advances their early clock (the fast corner's, which hold
+  # launches from), must stay above the margin too: shift mode times the
+  # scan paths out of them, which this mode does not.
+  set advance 0.0
+  foreach pin $clock_pins early $early_before {
+    set advance [expr {max($advance, $early - [get_property $pin arrival_min_rise])}]
+  }
+  set other_hold 1e9
+  if {[dict exists $::eco_gate_hold $inst_name]} {
+    set other_hold [expr {[dict get $::eco_gate_hold $inst_name] - $advance}]
+  }
+  if {$after > $slack + 0.1 && $setup_after >= min($setup_before, $margin) \
+      && $hold_after >= min($hold_before, $hold_margin) && $other_hold >= $hold_margin} {
+    puts "ECO $mode setup $endpoint: clock gate $inst_name $master to $twin, [format %.2f $slack] to\
+      [format %.2f $after] ps; its [llength $clock_pins] clock pins: setup into them\
+      [format %.1f $setup_before] to [format %.1f $setup_after] ps, hold from them\
+      [format %.1f $hold_before] to [format %.1f $hold_after] ps, earlier modes' hold [format %.1f $other_hold] ps after an advance of [format %.1f $advance] ps"
+    puts $plan [list lappend ::eco_swaps [list $inst_name $twin]]
+    return 1
+  }
+  puts "ECO $mode setup $endpoint: clock gate $inst_name to $twin gives [format %.2f $after] ps,\
+    setup into its registers [format %.1f $setup_after] ps, hold from them [format %.1f $hold_after] ps,\
+    earlier modes' hold [format %.1f $other_hold] ps: not swapped"
+  replace_cell $cells [lindex [get_lib_cells $master] 0]
+  return 0
 }
 
 # HOLD MISSES
@@ -140,6 +234,18 @@ foreach inst [$::block getInsts] {
   }
   puts $plan [list dict set ::eco_hold_slack $name $slack]
   dict set ::eco_hold_slack $name $slack
+}
+
+# HOLD FROM THE REGISTERS OF EACH CLOCK GATE
+# Read by a later mode's clock gate swap (plan_gate_swap, below).
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+  set name [get_full_name $gate]
+  set hold [lindex [gated_worst [gated_clock_pins $name]] 1]
+  if {[dict exists $::eco_gate_hold $name]} {
+    set hold [expr {min($hold, [dict get $::eco_gate_hold $name])}]
+  }
+  puts $plan [list dict set ::eco_gate_hold $name $hold]
+  dict set ::eco_gate_hold $name $hold
 }
 
 # SETUP MISSES
@@ -213,6 +319,10 @@ proc plan_swaps {endpoint points margin hold_margin plan mode} {
     } else {
       replace_cell [get_cells $inst_name] [lindex [get_lib_cells $master] 0]
     }
+  }
+  if {$slack < $margin && [plan_gate_swap $endpoint $slack $margin $hold_margin $plan $mode]} {
+    lappend swapped [file dirname $endpoint]
+    set slack [endpoint_slack $endpoint]
   }
   return [list $slack [llength $swapped]]
 }
