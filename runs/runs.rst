@@ -72,6 +72,12 @@ run    commit     stage reached     WNS (ps)        TNS (ps)        hold    over
                   the ECO's second
                   round; whole
                   sign-off
+11     5a75e24    GDS, whole        +4.5 func       0               +2.1    0         0      9,330 um2
+                  sign-off, clean
+                  clone
+11n    5a75e24    GDS, narrowed,    -8.3 func       -51.9 func      +7.2    0         0      9,210 um2
+                  whole sign-off,
+                  same clone
 =====  =========  ================  ==============  ==============  ======  ========  =====  ==================
 
 Runs 1 and 2 were made from the working tree before the flow was committed,
@@ -115,3 +121,7 @@ of the base and the own clock reports; the hand-off views were not built
 it in a session of its own, then the final report, GDS, the whole sign-off
 run of the base, the own clock reports and the hand-off views
 (``closure_base.rst``, "Run 10f, the ECO's second round").
+Runs 11 and 11n are one ``make signoff`` of commit 5a75e24 in a fresh clone
+with an empty build folder, on 12 threads, both revisions side by side; the
+base signed off and the narrowed outline failed on setup
+(``closure_base.rst``, "Runs 11 and 11n").
