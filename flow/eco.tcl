@@ -244,6 +244,25 @@ foreach inst_name $::eco_clock_splits {
       set far_y $cy
     }
   }
+  # The clone stays inside the box of its input net's pins: placed beyond
+  # it, the clone lengthened that net, whose far end then carried the slew
+  # (run 12n: 69.3 ps at SS at the clone's input, 25 um west of the box).
+  # On run 12n's final database the placement estimate put the clone's
+  # input at 51.2 ps where it stood and at 39.2 ps at the box's edge, and
+  # its flops at 15.9 and 31.3 ps.
+  set input_xs {}
+  set input_ys {}
+  foreach iterm [$input_net getITerms] {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {$found} {
+      lappend input_xs $pin_x
+      lappend input_ys $pin_y
+    }
+  }
+  if {[llength $input_xs]} {
+    set far_x [expr {min(max($far_x, [tcl::mathfunc::min {*}$input_xs]), [tcl::mathfunc::max {*}$input_xs])}]
+    set far_y [expr {min(max($far_y, [tcl::mathfunc::min {*}$input_ys]), [tcl::mathfunc::max {*}$input_ys])}]
+  }
   set index [llength $new_cells]
   set clone [odb::dbInst_create $block [$inst getMaster] eco_clock_buffer_$index]
   set net [odb::dbNet_create $block eco_clock_net_$index]
