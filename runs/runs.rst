@@ -78,6 +78,17 @@ run    commit     stage reached     WNS (ps)        TNS (ps)        hold    over
 11n    5a75e24    GDS, narrowed,    -8.3 func       -51.9 func      +7.2    0         0      9,210 um2
                   whole sign-off,
                   same clone
+12     2813620    detailed route    \-              \-              \-      0         \-     \-
+                  killed (out of
+                  memory)
+12n    2813620    GDS, narrowed,    -2.1 func       -2.1 func       +5.9    0         0      9,212 um2
+                  whole sign-off,
+                  same clone
+12g    6f72db5    run 12n's routed  +6.3 func       0               +5.9    0         0      9,212 um2
+                  database with
+                  the clock gate
+                  swap; whole
+                  sign-off
 =====  =========  ================  ==============  ==============  ======  ========  =====  ==================
 
 Runs 1 and 2 were made from the working tree before the flow was committed,
@@ -125,3 +136,11 @@ Runs 11 and 11n are one ``make signoff`` of commit 5a75e24 in a fresh clone
 with an empty build folder, on 12 threads, both revisions side by side; the
 base signed off and the narrowed outline failed on setup
 (``closure_base.rst``, "Runs 11 and 11n").
+Runs 12 and 12n are one ``make signoff`` of commit 2813620 in a fresh clone
+with an empty build folder, on 12 threads, beside run 11 and sharing its
+route lock; the narrowed outline failed on setup and the base's detailed
+route was killed for want of memory (``closure_base.rst``, "Runs 12 and
+12n"). Run 12g is run 12n's routed database with the ECO's second round of
+commit 6f72db5 run on it in a session of its own, then the final report,
+GDS, views, the whole sign-off run and the own clock reports
+(``closure_base.rst``, "Run 12g, the clock gate swap").
