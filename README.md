@@ -8,27 +8,24 @@ reconstructed precoders, and streams each user's port weights to the precoder
 weight generator. It is one flat hardened level in ASAP7 at 1.125 GHz, with 20
 SRAM macros.
 
-**Neither revision is in a release, and the base outline is not signed
-off.** One `make signoff` of commit 1e049c0 from a fresh clone (runs 10 and
-10n) gave SIGNOFF PASS for the narrowed outline, with every own check
-passing, and SIGNOFF FAIL for the base outline on one item: clock-pin slew
-60.1 ps against 60 ps at TT on one flop of lane 1 (the own clock report reads
-65.6 ps at SS on 13 flops of the same leaf net). Every other sign-off check
-of the base passed, setup and hold included. The miss stands in
-`signoff/pending`. The ECO stage now splits such a clock net (commit
-9c06aef). Run 10's route stage again at that commit (run 10e) closed the
-slew (43.6 ps at TT, 48.6 ps at SS), but the split moved the far flops'
-clock and one path into them went from +24.1 ps to -0.7 ps of setup. The
-ECO stage now ends with a second round that extracts and plans the routed
-result again and makes threshold swaps alone (commit 7a44f8b). Run on run
-10e's database (run 10f), it swapped two cells of that path, and the base's
-whole sign-off then passed every check but `rebuilt`, which had no views
-yet, and passed `rebuilt` once they were built. Runs 10e and 10f are
-trials from run 10's global-route database, not a `make signoff`: the base
-is signed off only when one from a clean checkout passes, and none has run
-at the present commit.
+**Neither revision is in a release. The base outline is signed off; the
+narrowed outline is not signed off at the present flow.** One `make
+signoff` of commit 5a75e24 from a fresh clone (runs 11 and 11n) gave
+SIGNOFF PASS for the base outline, with every own check passing, and
+SIGNOFF FAIL for the narrowed outline on setup (-8.3 ps on seven result
+port paths, which the ECO's removal of a shared hold buffer caused). The
+next `make signoff`, of commit 2813620 (runs 12 and 12n), failed the
+narrowed outline on one clock gate enable (-2.1 ps at SS) and its own clock
+report on the input of the ECO's clock split clone (69.3 ps at SS against
+60 ps); its base route was killed for want of memory and gave no result.
+The narrowed outline last signed off in run 10n (commit 1e049c0). Commits
+6f72db5 (clock gate swap in the ECO) and 03eaadb (the clock split's clone
+kept inside its input net's box) answer run 12n's two misses; the first
+took run 12n's routed database to SIGNOFF PASS in a trial (run 12g), the
+second has not run through routing. Both stand in `signoff/pending`. No
+`make signoff` has run at the present commit, so release 1.0 is not marked.
 
-| base outline, run 10 (not signed off) | narrowed outline, run 10n (signed off) |
+| base outline, run 11 (signed off) | narrowed outline, run 10n (signed off) |
 |---|---|
 | ![routed layout of the base outline: the report-store array along the south edge, the north band and the east column](runs/layout_base.png) | ![routed layout of the narrowed outline, the east column narrowed](runs/layout_narrow.png) |
 
@@ -38,91 +35,87 @@ The base outline is 230.688 x 144.180 um, the narrowed outline
 ## Targets and results
 
 Every figure names the run that gave it (records in `runs/`, table in
-`runs/runs.rst`). Runs 10 and 10n are one `make signoff` of commit 1e049c0
-in a fresh clone with an empty build folder, on 12 threads, both revisions
-side by side (`runs/closure_base.rst`, section "Runs 10 and 10n"). The
-base column gives run 10, which failed on clock-pin slew alone, and beside
-it run 8 (commit 19243f2), the last base run that passed. `runs/signoff.csv`
-holds run 8's figures for the base and run 9n's for the narrowed outline;
-the record check passed in both revisions of run 10 (its figures lie
-within 2% of them). The pin comparison of the two routed databases of run
-10 passes (`runs/pin_compare.txt`).
+`runs/runs.rst`). Run 11 is one `make signoff` of commit 5a75e24 in a fresh
+clone with an empty build folder, on 12 threads, both revisions side by
+side (`runs/closure_base.rst`, section "Runs 11 and 11n"); run 10n is the
+narrowed revision of the `make signoff` of commit 1e049c0 ("Runs 10 and
+10n"), the last in which it signed off; run 12n is the narrowed revision
+of the `make signoff` of commit 2813620 ("Runs 12 and 12n"), the latest.
+`runs/signoff.csv` holds run 11's figures for the base (recorded with
+`signoff run ... --record` on run 11's final database) and run 9n's for the
+narrowed outline; the record check passed in runs 11n and 12n. The pin
+comparison of the two routed databases of run 11 passes, and fails on
+its damaged copy (one south pin moved) as it must (`runs/pin_compare.txt`).
 
-| target | requirement | base: run 10 (1e049c0) | base: run 8 (19243f2) | narrowed: run 10n (1e049c0) |
+| target | requirement | base: run 11 (5a75e24) | narrowed: run 10n (1e049c0) | narrowed: run 12n (2813620) |
 |---|---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps uncertainty | 888.888 ps, no negative slack | +1.3 ps (func, SS, lane 0's `term_ii`); +87.1 ps at TT and +127.2 ps at FF; outputs +8.2 ps at SS | +1.6 ps; +101.9 ps at TT, +139.6 ps at FF; outputs +7.7 ps | +4.6 ps (func, SS); +97.2 ps at TT and +138.9 ps at FF |
-| hold at SS and FF, both modes | no negative slack | +1.9 ps worst (FF), +18.9 ps at SS | +1.9 ps (FF), +17.4 ps at SS | +3.0 ps worst (FF), +27.1 ps at SS |
-| port skew at the port registers, core_clk | at most 44.4 ps at SS (the sign-off bar) | 24.6 ps at SS | 27.5 ps at SS | 22.4 ps at SS |
-| query to result without contention | at most 30 cycles | 29 cycles (bench `test=latency`) | same | same netlist |
-| pair interval x lanes | at most 33 | 11 x 3 = 33 (bench `test=workload`) | same | same netlist |
-| cells | about 50,000 placed | 72,614 placed standard cells (taps, fill and decap left out), 68,846 at synthesis (LANES = 3) | 72,581 placed | 71,209 placed |
+| core clock at SS, 5% OCV, 27 ps uncertainty | 888.888 ps, no negative slack | +4.5 ps (func, SS, report store bank 6 address from the query front end); +96.2 ps at TT and +134.8 ps at FF; outputs +30.3 ps at SS | +4.6 ps (func, SS); +97.2 ps at TT and +138.9 ps at FF | **-2.1 ps** (func, SS, the unpacker's clock gate enable from `report_valid`, 1 endpoint); +96.1 ps at TT, +139.1 ps at FF |
+| hold at SS and FF, both modes | no negative slack | +2.1 ps worst (FF), +19.0 ps at SS | +3.0 ps worst (FF), +27.1 ps at SS | +5.9 ps worst (FF), +23.9 ps at SS |
+| port skew at the port registers, core_clk | at most 44.4 ps at SS (the sign-off bar) | 28.8 ps at SS | 22.4 ps at SS | 21.7 ps at SS |
+| query to result without contention | at most 30 cycles | 29 cycles (bench `test=latency`) | same netlist | same netlist |
+| pair interval x lanes | at most 33 | 11 x 3 = 33 (bench `test=workload`) | same netlist | same netlist |
+| cells | about 50,000 placed | 72,756 placed standard cells (taps, fill and decap left out), 68,846 at synthesis (LANES = 3) | 71,209 placed | 71,473 placed |
 | SRAM macros | 20 | 20 | 20 | 20 |
-| starting utilization, outline 1.6:1 | 46% | 46.19% at the floorplan (die 230.688 x 144.180 um), 49.09% routed (`flow/outline.tcl`, `scripts/cell_mix.tcl`) | 46.19%, 49.06% routed | |
-| narrowed revision, east 8% removed | about 56% | | | 53.31% at the floorplan (die 212.220 x 144.180 um), 55.91% routed |
-| SLVT share | at most 28% of cells | 21.59% (`scripts/cell_mix.tcl`) | 21.74% | 21.86% |
+| starting utilization, outline 1.6:1 | 46% | 46.19% at the floorplan (die 230.688 x 144.180 um), 49.13% routed (`flow/outline.tcl`, `scripts/cell_mix.tcl`) | | |
+| narrowed revision, east 8% removed | about 56% | | 53.31% at the floorplan (die 212.220 x 144.180 um), 55.91% routed | 53.31% at the floorplan, 56.00% routed |
+| SLVT share | at most 28% of cells | 21.86% (`scripts/cell_mix.tcl`) | 21.86% | 21.91% |
 | signal routing M1 to M7, M8 and M9 power | | signal nets on M2 to M7, no global-route overflow, no router marker, no open or short | same | same |
-| static IR drop | within 3% per rail | 2.36% worst rail at 144.4 mW, feed points modelling bumps on M9 | VSS 2.35%, VDD 1.75% at 144.4 mW | 2.10% worst rail at 144.3 mW |
-| slew | the Liberty's 320 ps | 282.7 ps worst at SS | 313.1 ps | 307.4 ps |
-| clock-pin slew | 60 ps (the SDC's limit, and the kit's at TT) | **60.1 ps at TT** (sign-off), **65.6 ps at SS** (`make own-checks`), one leaf net | 51.8 ps at SS | 45.2 ps at TT, 58.4 ps at SS |
-| SRAM clock advance over its input registers | zero or more | 12.4 to 142.2 ps at SS, 9.6 ps min at FF (`make own-checks`) | 17.3 ps min at SS | 15.4 to 108.4 ps at SS, 9.7 ps min at FF |
-| hold buffers | | 1,828 (800 scan, 995 functional, 32 SRAM, 1 scan enable) (`scripts/hold_buffers.tcl`) | 1,808 | 1,474 (732 scan, 730 functional, 12 SRAM) |
+| static IR drop | within 3% per rail | 2.27% worst rail (VSS; VDD 1.53%) at 144.4 mW, feed points modelling bumps on M9 | 2.10% worst rail at 144.3 mW | 2.10% worst rail at 144.2 mW |
+| slew | the Liberty's 320 ps | 301.6 ps worst at SS | 307.4 ps | 277.2 ps |
+| clock-pin slew | 60 ps (the SDC's limit, and the kit's at TT) | 43.1 ps at TT (sign-off), 50.3 ps at SS (`make own-checks`) | 45.2 ps at TT, 58.4 ps at SS | 43.1 ps at TT (sign-off); **69.3 ps at SS** at the clock split clone's input (`make own-checks`) |
+| SRAM clock advance over its input registers | zero or more | 17.0 to 138.2 ps at SS, 9.6 ps min at FF (`make own-checks`) | 15.4 to 108.4 ps at SS, 9.7 ps min at FF | 10.5 to 111.3 ps at SS, 7.6 ps min at FF |
+| hold buffers | | 1,968 (878 scan, 1,039 functional, 50 SRAM, 1 scan enable) (`scripts/hold_buffers.tcl`) | 1,474 (732 scan, 730 functional, 12 SRAM) | 1,750 (783 scan, 931 functional, 36 SRAM) |
 
 The narrowed utilization is derived from the measured netlist, as the
 specification says, and lies below the requirements' "about 56%" because the
 removed strip was free area of 2,100 um2 or so.
 
 The testbench passes its runs on the RTL and, in the sign-off gatesim check,
-on the synthesized and the final netlists of runs 10 and 10n. Coverage (100%
-of lines and branches) and the mutant draw pass in the same runs. On both
-routed databases of run 10 the scan shift simulation passes all eight
-chains, no control output is unknown after reset in the four-state run, the
-AHB power-up runs pass 12,000 seeds with `hready` tied to `hreadyout`, and
-the hand-off views build and pass their checks.
+on the synthesized and the final netlists of runs 11, 11n and 12n. Coverage
+(100% of lines and branches) and the mutant draw pass in the same runs. On
+the routed databases of runs 11, 11n and 12n the scan shift simulation
+passes all eight chains, no control output is unknown after reset in the
+four-state run, the AHB power-up runs pass 12,000 seeds with `hready` tied
+to `hreadyout`, and the hand-off views build and pass their checks.
 
 ## What is open
 
-- Base clock-pin slew (run 10): the leaf net of lane 1's `pipe_clk` drives
-  24 flops across 65 um, and after routing its 13 far flops read up to
-  65.6 ps at SS (60.1 ps at TT, which sign-off judges) against the SDC's
-  60 ps; the tree stage's estimate had passed it under 50 ps. A larger or
-  SLVT leaf buffer on the routed database gained 3 to 7 ps, not enough at
-  SS. The ECO stage now clones the driving buffer of such a net for its far
-  half of loads (commit 9c06aef). Tried on run 10's global-route database
-  (run 10e), it closed the slew, but `g_lane[1].u_lane/overlap_ir[12]`,
-  now clocked through the clone, went from +24.1 ps to -0.7 ps of setup at
-  SS on its path from `u_overlap_kernel/lane_coef_a[29]`. The ECO plan
-  does not time the split. Its new second round (commit 7a44f8b), run on
-  run 10e's database (run 10f), swapped two cells of that path to SLVT
-  (+2.2 ps at sign-off), and the base's sign-off passed every check but
-  `rebuilt`, for want of views at the time, which passed once they were
-  built (run 10f). This has not run in a
-  `make signoff`, so the pending row stays until one passes.
-- The flow's margins: setup and hold close with a few ps at sign-off
-  (run 10: base setup +1.3 ps, hold +1.9 ps; narrowed +4.6 ps and
-  +3.0 ps), and runs of one flow do not repeat across clones, so a run of
-  the same flow can pass or fail. Runs 9 and 10 of the base failed on
-  different items.
-- The flow at the present commit has had no whole run: commits 9c06aef
-  (the ECO's clock net split) and 7a44f8b (its second round) came after run
-  10; runs 10e and 10f tried them from run 10's global-route database, the
-  second round in a session of its own rather than in the router's.
+- Narrowed setup (run 12n): the enable of the report unpacker's clock gate
+  from `report_valid` missed by 2.08 ps at SS. Every cell of the path was
+  SLVT already and its longest wire 8.4 ps, so the ECO found no edit; the
+  gate's clock pin stands about 207 ps before the port registers that the
+  input delay refers to. The ECO now swaps such a gate to its SLVT twin
+  where its registers keep their setup and hold margins (commit 6f72db5);
+  run on run 12n's routed database (run 12g) the swap took the enable to
+  +27.7 ps in the plan and the whole sign-off to SIGNOFF PASS (+6.3 ps).
+- Narrowed own clock report (run 12n): the ECO's clock split placed its
+  clone at the far flops' centre, 25 um beyond the box of its input net,
+  and the clone's input read 69.3 ps at SS against 60 ps (sign-off's clock
+  check judges register clock pins and passed). The clone now stays inside
+  that box (commit 03eaadb; placement estimate 39.2 ps instead of 51.2 ps);
+  this has not run through routing.
+- The flow at the present commit has had no whole run: commits 2813620 (run
+  12), 6f72db5 and 03eaadb came after run 11, and run 12's base route was
+  killed for want of memory, so the base has not been built at 2813620 or
+  later.
+- The flow's margins: setup and hold close with a few ps at sign-off (run
+  11: base setup +4.5 ps, hold +2.1 ps), and runs of one flow do not repeat
+  across clones (the global placement's database already differs), so a run
+  of the same flow can pass or fail: the narrowed revision passed in run 10n
+  and failed in runs 11n and 12n, each time on what its ECO made or left.
 
-Each has its cause in `runs/closure_base.rst` (sections "Runs 10 and 10n"
-"Run 10's clock-pin slew", "Run 10e, the clock net split" and "Run 10f,
-the ECO's second round"). The port
-register clock balance of the tree stage moved nothing in run 10; its effect was shown only on run 9's
-tree database. The threshold swaps of the ECO had nothing to mend in run
-10; they were tried on run 9e's routed database.
+Each has its cause in `runs/closure_base.rst` (sections "Runs 11 and 11n",
+"Runs 12 and 12n" and "Run 12g, the clock gate swap").
 
 ## Release
 
-Release 1.0 is not marked, because the base outline is not signed off.
-`make signoff` from a clean checkout at commit 1e049c0 built and judged both
-revisions: the narrowed outline passed, the base failed on one clock pin.
-Run 10n's final database gave SIGNOFF PASS under `signoff run
-signoff/csi_engine.toml -D variant=narrow --release` (as run 9n's had), so
-the narrowed outline meets the release bars on its own; the base was not
-run with `--release`, since it fails.
+Release 1.0 is not marked: the base and the narrowed outline have not both
+passed in one `make signoff` at one commit. At commit 5a75e24 (runs 11 and
+11n) the base passed and the narrowed outline failed; at commit 1e049c0
+(runs 10 and 10n) the narrowed outline passed and the base failed. Run 10n's
+final database gave SIGNOFF PASS under `signoff run
+signoff/csi_engine.toml -D variant=narrow --release`; neither revision of
+run 11 or 12 was run with `--release`.
 
 ## RTL freeze
 
@@ -146,9 +139,10 @@ Runs 7 to 10 route the netlist of commit 80e366a.
 
 ## Known weaknesses
 
-- The margins at sign-off are thin in both revisions: in run 10 setup
-  +1.3 ps (base) and +4.6 ps (narrowed) at SS, hold +1.9 and +3.0 ps at FF,
-  and the narrowed outline's worst clock pin 58.4 ps at SS against 60 ps.
+- The margins at sign-off are thin in both revisions: setup +4.5 ps and
+  hold +2.1 ps in the base (run 11), setup +4.6 ps and hold +3.0 ps in the
+  narrowed outline's last pass (run 10n, worst clock pin 58.4 ps at SS
+  against 60 ps), +6.3 ps and +5.9 ps in the trial run 12g.
   The ECO plan aims 5 ps past zero in its own timing of the routed
   database. The sign-off command's notes on closing report that a block's
   internal hold read 4 to 6 ps worse in flat timing at a top than alone,
@@ -157,17 +151,27 @@ Runs 7 to 10 route the netlist of commit 80e366a.
   long branches. The tree stage now rebalances the leaves of the port
   registers (`flow/port_clock_balance.tcl`), but no other branch, so the
   skew and the hold buffers still vary from run to run (hold buffers: run 9
-  2,348, run 10 1,828), and the slew splits judge the placement estimate,
-  which a routed leaf net exceeded by 15 ps in run 10.
+  2,348, run 10 1,828, run 11 1,968), and the slew splits judge the
+  placement estimate, which a routed leaf net exceeded by 15 ps in run 10.
+- Two detailed routes, or a detailed route beside a whole sign-off run,
+  need more memory than the machine's 47 GB: run 12's base route (26.2 GB)
+  was killed beside a trial's sign-off run.
 - The ECO's second routing pass, in the router's own session, reroutes the
   whole block: 30 minutes on 12 threads for two repeaters in run 8, at a peak
   of 27.4 GB. Two detailed routes at once need more memory than the machine
   has, so `make signoff` routes the two revisions one after the other.
 - The ECO plan does not time a setup repeater or a clock net split before
   keeping it, and has no edit for a setup miss that no hold buffer removal,
-  threshold swap or wire of 50 ps or more mends. Its second round makes
-  threshold swaps only: a hold, slew or clock miss left after the first
-  round's routing, or a setup miss that swaps do not mend, fails sign-off.
+  threshold swap or wire of 50 ps or more mends (a slow stage that drives a
+  short wire, or a path whose cells are all SLVT already). Its second round
+  makes threshold swaps only: a hold, slew or clock miss left after the
+  first round's routing, or a setup miss that swaps do not mend, fails
+  sign-off. Each of runs 9, 11n and 12n failed on what its ECO left or
+  made.
+- A clock gate swap is judged against the shift mode's hold from the gate's
+  registers less the largest advance of their early clock, a bound rather
+  than a timing of the shift mode with the swap made; the second round's
+  shift plan then times it, but makes no routed edit.
 - The IR check counts each macro's Liberty power (about 3.2 mW at the workload)
   and adds the specification's 3 mW or 2 mW to it, so its drop is pessimistic.
 - The clock gates' clock pins sit 50 to 150 ps ahead of the register mean at
@@ -176,7 +180,11 @@ Runs 7 to 10 route the netlist of commit 80e366a.
   unpacker's); in run 9 the unpacker's gate enable from `report_valid` was
   the worst path at global route (-21.9 ps in the flow's estimate), though
   not among the misses after routing; in run 10 global routing's repair
-  met setup in both revisions.
+  met setup in both revisions. In run 12n that enable was the one miss at
+  sign-off (-2.08 ps at SS), its gate clocked about 207 ps before the port
+  registers that the input delay refers to, with every cell of the path
+  already SLVT; the ECO now swaps such a gate to its SLVT twin, whose setup
+  time is shorter (commit 6f72db5).
 - At power-up the core register file can act on random request and
   synchronizer state in its first core edges, before its reset has taken
   effect (about 12% of the power-up seeds). The reset that follows restores
@@ -204,7 +212,7 @@ project needs for every check and which is the project's sign-off. Only a
 |---|---|
 | `make ci` | the test command: model self-check and vectors, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan check and its failing case, and `signoff run --early` on the placed database |
 | `make signoff` | one synthesis, then for each revision (base and narrowed) side by side: every stage to GDS with the ECO inside the detailed-route stage, the hand-off views, the whole `signoff run` and the project's own checks below on the same final database, each revision's log in `build/logs/`; then the pin comparison of both routed databases and its failing case. It fails if any of them fails |
-| `make eco` | shows the ECO record of the detailed-route stage (`flow/eco.tcl`): the routed database is extracted, each mode is planned in a session of its own (delay cells on hold misses, hold buffers off setup misses, SLVT twins of the combinational cells on a setup miss where hold allows, then a repeater halfway along the slowest wire of 50 ps or more of a setup miss that takes the loads nearer to it than to the driver, a repeater on each net with a slew miss, a clone of the driving buffer for the far half of the loads of a clock net whose routed slew passes the clock-path limit less 4 ps), and the edits are applied and routed again in the router's own session, after which a second round extracts and plans the routed result again and makes only its threshold swaps; without a planned edit the database is kept |
+| `make eco` | shows the ECO record of the detailed-route stage (`flow/eco.tcl`): the routed database is extracted, each mode is planned in a session of its own (delay cells on hold misses, hold buffers off setup misses where a buffer is the one load of its input net, SLVT twins of the combinational cells on a setup miss where hold allows, the SLVT twin of a clock gate whose enable misses where its registers keep their setup and hold margins, then a repeater halfway along the slowest wire of 50 ps or more of a setup miss that takes the loads nearer to it than to the driver, a repeater on each net with a slew miss, a clone of the driving buffer for the far half of the loads of a clock net whose routed slew passes the clock-path limit less 4 ps), and the edits are applied and routed again in the router's own session, after which a second round extracts and plans the routed result again and makes only its threshold swaps; without a planned edit the database is kept |
 | `make model` | regenerates the bench's vectors in `tests/cases/` from the reference model and runs its self-check |
 | `make sim` | the testbench through `signoff run --only lock,design,bench` |
 | `make synth` ... `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow stages, for `VARIANT=base` (default) or `VARIANT=narrow` |
