@@ -15,11 +15,12 @@ the base outline, whose final database the sign-off passes (record
 (212.220 x 144.180 um) is built from the same netlist by the same flow; its
 figures, where they differ, come from run 9n, ``make signoff`` of commit
 bc49470, whose final database the sign-off and every own check pass. The
-latest ``make signoff`` (runs 10 and 10n, commit 1e049c0) signed off the
-narrowed outline again and failed the base on one clock pin's slew (see
-Known weaknesses); the figures below were not taken again from it. At the
-present flow the base outline is not signed off and neither revision is
-released.
+``make signoff`` of commit 5a75e24 (runs 11 and 11n) signed off the base
+outline again, with every own check passing, and failed the narrowed
+outline on setup; the next, of commit 2813620 (run 12n), failed the
+narrowed outline again (see Known weaknesses). The figures below were not
+taken again from those runs. The narrowed outline last signed off in run
+10n (commit 1e049c0), and neither revision is released.
 
 Hand-off views
 ==============
@@ -328,18 +329,24 @@ shift    1            1              both 10 ns
 Known weaknesses
 ================
 
-* At the present flow the base outline is not signed off. Run 10 (commit
-  1e049c0) passed every sign-off check of the base but one: a lane's leaf
-  clock net reached 60.1 ps of slew at TT against 60 ps (65.6 ps at SS in
-  the own clock report). Run 9 (commit bc49470) had missed setup by
-  34.7 ps and the result port's clock skew by 8.0 ps. The base views of
-  run 8 come from a database that passed; the base views of runs 9 and 10
-  are not a hand-off.
+* At the present flow the narrowed outline is not signed off. Run 11n
+  (commit 5a75e24) missed setup by 8.3 ps on seven result port paths, after
+  the ECO took a hold buffer off a shared net; run 12n (commit 2813620)
+  missed by 2.1 ps on the report unpacker's clock gate enable from
+  ``report_valid``, and its own clock report read 69.3 ps at SS against
+  60 ps at the input of the ECO's clock split clone. The flow now mends all
+  three in its ECO (commits 2813620, 6f72db5 and 03eaadb); only the clock
+  gate swap has been tried on a routed database (run 12g, which signed off
+  but for the clone). The narrowed views of runs 11n and 12n are not a
+  hand-off; those of runs 9n and 10n come from databases that passed. The
+  base views of runs 8 and 11 come from databases that passed; those of
+  runs 9 and 10 are not a hand-off.
 * The sign-off margins are thin: setup +1.6 ps at SS, hold +1.9 ps at FF and
   slew 313.1 ps at SS against the Liberty's 320 ps in the base (run 8);
   setup +2.2 ps at SS and hold +5.4 ps at FF in the narrowed revision
   (run 9n); setup +4.6 ps, hold +3.0 ps and a clock pin at 58.4 ps at SS
-  against 60 ps in the narrowed revision of run 10n.
+  against 60 ps in the narrowed revision of run 10n; setup +4.5 ps and hold
+  +2.1 ps in the base of run 11.
 * The sign-off command's notes on closing (``signoff help closing``) report
   that, timed flat inside a top, hold inside a block read 4 to 6 ps worse than
   for the block alone. Both revisions keep about that or less at FF, so the top's
@@ -349,7 +356,8 @@ Known weaknesses
   enable path loses that time. The tightest keeps +25.7 ps in run 8; in
   run 9 the unpacker's gate enable from ``report_valid`` was the worst path
   at global route (-21.9 ps in the flow's estimate), though not among the
-  misses after routing.
+  misses after routing; in run 12n it missed by 2.1 ps at SS, which the
+  ECO's swap of the gate to its SLVT twin mends (run 12g).
 * The SRAM clock lead is 10.8 to 82.9 ps at FF in run 8, and the
   specification holds it only to be positive. Hold on every SRAM input is met
   (worst +9.4 ps at FF) with hold buffers.
