@@ -335,9 +335,10 @@ Known weaknesses
   missed by 2.1 ps on the report unpacker's clock gate enable from
   ``report_valid``, and its own clock report read 69.3 ps at SS against
   60 ps at the input of the ECO's clock split clone. The flow now mends all
-  three in its ECO (commits 2813620, 6f72db5 and 03eaadb); only the clock
-  gate swap has been tried on a routed database (run 12g, which signed off
-  but for the clone). The narrowed views of runs 11n and 12n are not a
+  three in its ECO (commits 2813620, 6f72db5 and 03eaadb); run 12n's
+  route stage again at commit 03eaadb (run 12h, a trial) passed the
+  sign-off's slack, clocks and electrical checks and every own clock
+  report. The narrowed views of runs 11n and 12n are not a
   hand-off; those of runs 9n and 10n come from databases that passed. The
   base views of runs 8 and 11 come from databases that passed; those of
   runs 9 and 10 are not a hand-off.

@@ -89,6 +89,11 @@ run    commit     stage reached     WNS (ps)        TNS (ps)        hold    over
                   the clock gate
                   swap; whole
                   sign-off
+12h    03eaadb    run 12n's route   +6.2 func       0               +5.9    0         \-     \-
+                  stage again;
+                  slack, clocks
+                  and electrical
+                  checks only
 =====  =========  ================  ==============  ==============  ======  ========  =====  ==================
 
 Runs 1 and 2 were made from the working tree before the flow was committed,
@@ -143,4 +148,8 @@ route was killed for want of memory (``closure_base.rst``, "Runs 12 and
 12n"). Run 12g is run 12n's routed database with the ECO's second round of
 commit 6f72db5 run on it in a session of its own, then the final report,
 GDS, views, the whole sign-off run and the own clock reports
-(``closure_base.rst``, "Run 12g, the clock gate swap").
+(``closure_base.rst``, "Run 12g, the clock gate swap"). Run 12h is run 12n's
+route stage again from its global-route database at commit 03eaadb, then
+the final report, the own clock reports and the sign-off's slack, clocks
+and electrical checks (``closure_base.rst``, "Run 12h, the route stage at
+commit 03eaadb").

@@ -21,8 +21,10 @@ report on the input of the ECO's clock split clone (69.3 ps at SS against
 The narrowed outline last signed off in run 10n (commit 1e049c0). Commits
 6f72db5 (clock gate swap in the ECO) and 03eaadb (the clock split's clone
 kept inside its input net's box) answer run 12n's two misses; the first
-took run 12n's routed database to SIGNOFF PASS in a trial (run 12g), the
-second has not run through routing. Both stand in `signoff/pending`. No
+took run 12n's routed database to SIGNOFF PASS in a trial (run 12g), and
+run 12n's route stage again at commit 03eaadb (run 12h) passed the
+sign-off's slack, clocks and electrical checks and every own clock report.
+Both misses stand in `signoff/pending` until a `make signoff` passes. No
 `make signoff` has run at the present commit, so release 1.0 is not marked.
 
 | base outline, run 11 (signed off) | narrowed outline, run 10n (signed off) |
@@ -93,7 +95,9 @@ to `hreadyout`, and the hand-off views build and pass their checks.
   and the clone's input read 69.3 ps at SS against 60 ps (sign-off's clock
   check judges register clock pins and passed). The clone now stays inside
   that box (commit 03eaadb; placement estimate 39.2 ps instead of 51.2 ps);
-  this has not run through routing.
+  run 12n's route stage again at that commit (run 12h) passed every own
+  clock report (worst 52.7 ps at SS) and the sign-off's slack (+6.2 ps),
+  clocks and electrical checks; it is a trial, not a `make signoff`.
 - The flow at the present commit has had no whole run: commits 2813620 (run
   12), 6f72db5 and 03eaadb came after run 11, and run 12's base route was
   killed for want of memory, so the base has not been built at 2813620 or
@@ -105,7 +109,8 @@ to `hreadyout`, and the hand-off views build and pass their checks.
   and failed in runs 11n and 12n, each time on what its ECO made or left.
 
 Each has its cause in `runs/closure_base.rst` (sections "Runs 11 and 11n",
-"Runs 12 and 12n" and "Run 12g, the clock gate swap").
+"Runs 12 and 12n", "Run 12g, the clock gate swap" and "Run 12h, the route
+stage at commit 03eaadb").
 
 ## Release
 
