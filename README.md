@@ -24,7 +24,9 @@ kept inside its input net's box) answer run 12n's two misses; the first
 took run 12n's routed database to SIGNOFF PASS in a trial (run 12g), and
 run 12n's route stage again at commit 03eaadb (run 12h) passed the
 sign-off's slack, clocks and electrical checks and every own clock report.
-Both misses stand in `signoff/pending` until a `make signoff` passes. No
+The setup miss stands in `signoff/pending` until a `make signoff` passes;
+the clock report is the project's own check, which `signoff/pending` cannot
+name, and stands under What is open. No
 `make signoff` has run at the present commit, so release 1.0 is not marked.
 
 | base outline, run 11 (signed off) | narrowed outline, run 10n (signed off) |
