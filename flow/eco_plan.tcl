@@ -55,6 +55,7 @@ set ::eco_hold_slack {}
 set ::eco_swaps {}
 set ::eco_clock_splits {}
 set ::eco_gate_hold {}
+set ::eco_register_hold {}
 foreach plan $::env(ECO_PLANS_IN) { source $plan }
 set plan [open $::env(ECO_PLAN_OUT) w]
 puts $plan "# $mode"
@@ -182,6 +183,97 @@ proc plan_gate_swap {endpoint slack margin hold_margin plan mode} {
   return 0
 }
 
+# REGISTER SWAPS
+# A register's SLVT twin has a shorter setup time and a faster clock to
+# output, and shares every pin and shape with it. In run 13's routed base
+# the miss into g_lane[0].u_lane/term_ri[19] (-4.30 ps, every cell between
+# its registers SLVT already, the launching register too, its longest wire
+# 46 ps) read +2.03 ps with its capturing register SDFHx1 in SLVT. A swap is
+# kept where it gains at the endpoint and where neither the hold into the
+# register nor the hold from it falls below the margin, or below what it
+# was, in this mode; the earlier modes' hold into and from it (recorded
+# below; shift mode times the scan paths, which this mode does not) must
+# stay above the margin less the most that this mode's hold into and from
+# the register lost, and less the most that its earliest output arrival
+# advanced. That is a bound, not a timing of the earlier mode.
+proc register_twin {inst_name} {
+  set cells [get_cells -quiet $inst_name]
+  if {[llength $cells] != 1} { return "" }
+  set master [get_property $cells ref_name]
+  if {![regexp {^((DFF|SDF).*)_ASAP7_75t_(L|R)$} $master -> base]} { return "" }
+  set twin ${base}_ASAP7_75t_SL
+  if {[get_lib_cells -quiet $twin] eq ""} { return "" }
+  return [list $master $twin]
+}
+
+proc register_hold {inst_name} {
+  set in 1e9
+  set out 1e9
+  set early 1e9
+  foreach pin [get_pins -of_objects [get_cells $inst_name]] {
+    set direction [get_property $pin direction]
+    if {$direction eq "input" && [get_property $pin name] ne "CLK"} {
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack]} { set in [expr {min($in, $slack)}] }
+    } elseif {$direction eq "output"} {
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack]} { set out [expr {min($out, $slack)}] }
+      foreach edge {rise fall} {
+        set arrival [get_property $pin arrival_min_$edge]
+        if {[string is double -strict $arrival]} { set early [expr {min($early, $arrival)}] }
+      }
+    }
+  }
+  return [list $in $out $early]
+}
+
+proc plan_register_swaps {endpoint points slack margin hold_margin plan mode} {
+  set swapped 0
+  # The capturing register, then the launching one: the first clock pin
+  # of the path.
+  set names [list [file dirname $endpoint]]
+  foreach point $points {
+    if {[file tail [lindex $point 0]] eq "CLK"} {
+      lappend names [file dirname [lindex $point 0]]
+      break
+    }
+  }
+  foreach inst_name $names {
+    if {$slack >= $margin} { break }
+    set twins [register_twin $inst_name]
+    if {$twins eq ""} { continue }
+    lassign $twins master twin
+    lassign [register_hold $inst_name] in_before out_before early_before
+    replace_cell [get_cells $inst_name] [lindex [get_lib_cells $twin] 0]
+    set after [endpoint_slack $endpoint]
+    lassign [register_hold $inst_name] in_after out_after early_after
+    set in_loss [expr {max(0.0, $in_before - $in_after)}]
+    set out_loss [expr {max(0.0, $out_before - $out_after, $early_before - $early_after)}]
+    set other_in 1e9
+    set other_out 1e9
+    if {[dict exists $::eco_register_hold $inst_name]} {
+      lassign [dict get $::eco_register_hold $inst_name] other_in other_out
+      set other_in [expr {$other_in - $in_loss}]
+      set other_out [expr {$other_out - $out_loss}]
+    }
+    set text "[format %.2f $slack] to [format %.2f $after] ps; hold into it [format %.1f $in_before] to\
+      [format %.1f $in_after] ps, from it [format %.1f $out_before] to [format %.1f $out_after] ps,\
+      earlier modes' [format %.1f $other_in] and [format %.1f $other_out] ps"
+    if {$after > $slack + 0.1 && $in_after >= min($in_before, $hold_margin) \
+        && $out_after >= min($out_before, $hold_margin) \
+        && $other_in >= $hold_margin && $other_out >= $hold_margin} {
+      puts "ECO $mode setup $endpoint: register $inst_name $master to $twin, $text"
+      puts $plan [list lappend ::eco_swaps [list $inst_name $twin]]
+      set slack $after
+      incr swapped
+    } else {
+      puts "ECO $mode setup $endpoint: register $inst_name to $twin gives $text: not swapped"
+      replace_cell [get_cells $inst_name] [lindex [get_lib_cells $master] 0]
+    }
+  }
+  return $swapped
+}
+
 # HOLD MISSES
 # repair_timing -hold leaves the last few endpoints; a delay cell on the
 # endpoint pin alone touches no other path. The smallest cell that clears
@@ -236,6 +328,21 @@ foreach inst [$::block getInsts] {
   dict set ::eco_hold_slack $name $slack
 }
 
+# HOLD INTO AND FROM EACH REGISTER
+# Read by a later mode's register swap (plan_register_swaps, above).
+foreach register [get_cells -hierarchical -filter "ref_name =~ *DF*" *] {
+  set name [get_full_name $register]
+  if {[register_twin $name] eq ""} { continue }
+  lassign [register_hold $name] in out
+  if {[dict exists $::eco_register_hold $name]} {
+    lassign [dict get $::eco_register_hold $name] earlier_in earlier_out
+    set in [expr {min($in, $earlier_in)}]
+    set out [expr {min($out, $earlier_out)}]
+  }
+  puts $plan [list dict set ::eco_register_hold $name [list $in $out]]
+  dict set ::eco_register_hold $name [list $in $out]
+}
+
 # HOLD FROM THE REGISTERS OF EACH CLOCK GATE
 # Read by a later mode's clock gate swap (plan_gate_swap, below).
 foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
@@ -263,7 +370,9 @@ foreach path_end [find_timing_paths -path_delay max -scenes $slow_corner -group_
 # combinational cell on a missing path takes its SLVT twin where that gains
 # setup at the endpoint and leaves every hold path through the cell above
 # the hold margin in this mode; the slowest stages are tried first. Flops,
-# clock gates and the flow's hold buffers are not swapped.
+# clock gates and the flow's hold buffers are not swapped here; a miss that
+# is left then tries its two registers (plan_register_swaps) and last its
+# clock gate (plan_gate_swap).
 proc slvt_twin {inst_name} {
   set master [get_property [get_cells $inst_name] ref_name]
   if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base]} { return "" }
@@ -318,6 +427,13 @@ proc plan_swaps {endpoint points margin hold_margin plan mode} {
       set slack $after
     } else {
       replace_cell [get_cells $inst_name] [lindex [get_lib_cells $master] 0]
+    }
+  }
+  if {$slack < $margin} {
+    set registers [plan_register_swaps $endpoint $points $slack $margin $hold_margin $plan $mode]
+    if {$registers} {
+      lappend swapped {*}[lrepeat $registers register]
+      set slack [endpoint_slack $endpoint]
     }
   }
   if {$slack < $margin && [plan_gate_swap $endpoint $slack $margin $hold_margin $plan $mode]} {
