@@ -94,6 +94,12 @@ run    commit     stage reached     WNS (ps)        TNS (ps)        hold    over
                   slack, clocks
                   and electrical
                   checks only
+13     625b012    GDS, whole        -4.3 func       -4.3 func       +2.6    0         0      9,313 um2
+                  sign-off, clean
+                  clone
+13n    625b012    GDS, narrowed,    +2.3 func       0               +4.2    0         0      9,235 um2
+                  whole sign-off,
+                  same clone
 =====  =========  ================  ==============  ==============  ======  ========  =====  ==================
 
 Runs 1 and 2 were made from the working tree before the flow was committed,
@@ -153,3 +159,7 @@ route stage again from its global-route database at commit 03eaadb, then
 the final report, the own clock reports and the sign-off's slack, clocks
 and electrical checks (``closure_base.rst``, "Run 12h, the route stage at
 commit 03eaadb").
+Runs 13 and 13n are one ``make signoff`` of commit 625b012 in a fresh clone
+with an empty build folder, on 12 threads, with nothing else running; the
+narrowed outline signed off and the base failed on setup at one endpoint
+(``closure_base.rst``, "Runs 13 and 13n").

@@ -25,17 +25,17 @@ csi_engine-narrow,bench_pair_interval_cycles,11
 csi_engine-narrow,bench_query_latency_cycles,29
 csi_engine-narrow,bench_workload_end_ns,6470
 csi_engine-narrow,bench_workload_start_ns,44
-csi_engine-narrow,cell_area_um2,9217.8
+csi_engine-narrow,cell_area_um2,9235.44
 csi_engine-narrow,core_area_um2,29379
 csi_engine-narrow,die_area_um2,30597.9
 csi_engine-narrow,excepted_endpoints,2338
 csi_engine-narrow,exceptions,12
-csi_engine-narrow,hold_slack_ns,0.005387
+csi_engine-narrow,hold_slack_ns,0.004207
 csi_engine-narrow,max_delays_ns,10.8889
 csi_engine-narrow,pair_interval_lane_cycles,33
 csi_engine-narrow,period_ns,0.888888
-csi_engine-narrow,power_mw,144.29
-csi_engine-narrow,setup_slack_ns,0.002228
+csi_engine-narrow,power_mw,144.363
+csi_engine-narrow,setup_slack_ns,0.002301
 csi_engine-narrow,synth_cells,68846
 csi_engine-narrow,timed_endpoints,30476
-csi_engine-narrow,wire_length_um,457328
+csi_engine-narrow,wire_length_um,458751
