@@ -17,10 +17,10 @@ figures, where they differ, come from run 9n, ``make signoff`` of commit
 bc49470, whose final database the sign-off and every own check pass. The
 ``make signoff`` of commit 5a75e24 (runs 11 and 11n) signed off the base
 outline again, with every own check passing, and failed the narrowed
-outline on setup; the next, of commit 2813620 (run 12n), failed the
-narrowed outline again (see Known weaknesses). The figures below were not
-taken again from those runs. The narrowed outline last signed off in run
-10n (commit 1e049c0), and neither revision is released.
+outline on setup; that of commit 625b012 (runs 13 and 13n) signed off the
+narrowed outline, with every own check passing, and failed the base on
+setup at one endpoint by 4.3 ps (see Known weaknesses). The figures below
+were not taken again from those runs. Neither revision is released.
 
 Hand-off views
 ==============
@@ -329,25 +329,24 @@ shift    1            1              both 10 ns
 Known weaknesses
 ================
 
-* At the present flow the narrowed outline is not signed off. Run 11n
-  (commit 5a75e24) missed setup by 8.3 ps on seven result port paths, after
-  the ECO took a hold buffer off a shared net; run 12n (commit 2813620)
-  missed by 2.1 ps on the report unpacker's clock gate enable from
-  ``report_valid``, and its own clock report read 69.3 ps at SS against
-  60 ps at the input of the ECO's clock split clone. The flow now mends all
-  three in its ECO (commits 2813620, 6f72db5 and 03eaadb); run 12n's
-  route stage again at commit 03eaadb (run 12h, a trial) passed the
-  sign-off's slack, clocks and electrical checks and every own clock
-  report. The narrowed views of runs 11n and 12n are not a
-  hand-off; those of runs 9n and 10n come from databases that passed. The
-  base views of runs 8 and 11 come from databases that passed; those of
-  runs 9 and 10 are not a hand-off.
+* No single ``make signoff`` has passed both revisions. Run 13 (commit
+  625b012) missed setup in the base by 4.3 ps at SS on one endpoint
+  (``g_lane[0].u_lane/term_ri[19]``), on which the ECO found no edit; the
+  flow now lets the ECO swap such a path's registers to their SLVT twins
+  (commit 6354f81), which has not run in a ``make signoff``. Runs 11n and
+  12n (commits 5a75e24 and 2813620) failed the narrowed outline on setup,
+  which the ECO changes of commits 2813620, 6f72db5 and 03eaadb mended in
+  run 13n. The narrowed views of runs 9n, 10n and 13n come from databases
+  that passed, those of runs 11n and 12n are not a hand-off; the base views
+  of runs 8 and 11 come from databases that passed, those of runs 9, 10
+  and 13 are not a hand-off.
 * The sign-off margins are thin: setup +1.6 ps at SS, hold +1.9 ps at FF and
   slew 313.1 ps at SS against the Liberty's 320 ps in the base (run 8);
   setup +2.2 ps at SS and hold +5.4 ps at FF in the narrowed revision
   (run 9n); setup +4.6 ps, hold +3.0 ps and a clock pin at 58.4 ps at SS
   against 60 ps in the narrowed revision of run 10n; setup +4.5 ps and hold
-  +2.1 ps in the base of run 11.
+  +2.1 ps in the base of run 11; setup +2.3 ps, hold +4.2 ps and a port skew
+  of 42.8 ps against 44.4 ps in the narrowed revision of run 13n.
 * The sign-off command's notes on closing (``signoff help closing``) report
   that, timed flat inside a top, hold inside a block read 4 to 6 ps worse than
   for the block alone. Both revisions keep about that or less at FF, so the top's

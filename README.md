@@ -8,28 +8,24 @@ reconstructed precoders, and streams each user's port weights to the precoder
 weight generator. It is one flat hardened level in ASAP7 at 1.125 GHz, with 20
 SRAM macros.
 
-**Neither revision is in a release. The base outline is signed off; the
-narrowed outline is not signed off at the present flow.** One `make
-signoff` of commit 5a75e24 from a fresh clone (runs 11 and 11n) gave
-SIGNOFF PASS for the base outline, with every own check passing, and
-SIGNOFF FAIL for the narrowed outline on setup (-8.3 ps on seven result
-port paths, which the ECO's removal of a shared hold buffer caused). The
-next `make signoff`, of commit 2813620 (runs 12 and 12n), failed the
-narrowed outline on one clock gate enable (-2.1 ps at SS) and its own clock
-report on the input of the ECO's clock split clone (69.3 ps at SS against
-60 ps); its base route was killed for want of memory and gave no result.
-The narrowed outline last signed off in run 10n (commit 1e049c0). Commits
-6f72db5 (clock gate swap in the ECO) and 03eaadb (the clock split's clone
-kept inside its input net's box) answer run 12n's two misses; the first
-took run 12n's routed database to SIGNOFF PASS in a trial (run 12g), and
-run 12n's route stage again at commit 03eaadb (run 12h) passed the
-sign-off's slack, clocks and electrical checks and every own clock report.
-The setup miss stands in `signoff/pending` until a `make signoff` passes;
-the clock report is the project's own check, which `signoff/pending` cannot
-name, and stands under What is open. No
-`make signoff` has run at the present commit, so release 1.0 is not marked.
+**Neither revision is in a release. The narrowed outline is signed off at
+commit 625b012 (run 13n); the base outline is signed off at commit 5a75e24
+(run 11) but missed setup by 4.3 ps at commit 625b012 (run 13), so the base
+is not signed off at the present flow.** One `make signoff` of commit
+625b012 from a fresh clone (runs 13 and 13n) gave SIGNOFF PASS for the
+narrowed outline, with every own check passing, and SIGNOFF FAIL for the
+base on one setup endpoint (`g_lane[0].u_lane/term_ri[19]`, -4.30 ps at SS),
+on which the ECO found no edit: every cell of the path was SLVT already and
+its longest wire 46 ps, under the 50 ps at which it plans a setup repeater.
+Every other check of the base passed, own checks included. Commit 6354f81
+lets the ECO swap such a path's capturing or launching register to its SLVT
+twin, which its shorter setup time lets pass: replayed on run 13's routed
+base before its ECO, the endpoint went from -4.54 to +1.79 ps in the plan's
+timing. The miss stands in `signoff/pending` until a `make signoff` passes.
+No `make signoff` has run at commit 6354f81 or later, so release 1.0 is not
+marked.
 
-| base outline, run 11 (signed off) | narrowed outline, run 10n (signed off) |
+| base outline, run 11 (signed off) | narrowed outline, run 13n (signed off) |
 |---|---|
 | ![routed layout of the base outline: the report-store array along the south edge, the north band and the east column](runs/layout_base.png) | ![routed layout of the narrowed outline, the east column narrowed](runs/layout_narrow.png) |
 
@@ -41,88 +37,83 @@ The base outline is 230.688 x 144.180 um, the narrowed outline
 Every figure names the run that gave it (records in `runs/`, table in
 `runs/runs.rst`). Run 11 is one `make signoff` of commit 5a75e24 in a fresh
 clone with an empty build folder, on 12 threads, both revisions side by
-side (`runs/closure_base.rst`, section "Runs 11 and 11n"); run 10n is the
-narrowed revision of the `make signoff` of commit 1e049c0 ("Runs 10 and
-10n"), the last in which it signed off; run 12n is the narrowed revision
-of the `make signoff` of commit 2813620 ("Runs 12 and 12n"), the latest.
-`runs/signoff.csv` holds run 11's figures for the base (recorded with
-`signoff run ... --record` on run 11's final database) and run 9n's for the
-narrowed outline; the record check passed in runs 11n and 12n. The pin
-comparison of the two routed databases of run 11 passes, and fails on
-its damaged copy (one south pin moved) as it must (`runs/pin_compare.txt`).
+side (`runs/closure_base.rst`, section "Runs 11 and 11n"), the base's last
+pass; runs 13 and 13n are one `make signoff` of commit 625b012 in the same
+way, with nothing else running ("Runs 13 and 13n"), the latest.
+`runs/signoff.csv` holds run 11's figures for the base and run 13n's for
+the narrowed outline (each recorded with `signoff run ... --record` on the
+run's final database). The pin comparison of the two routed databases of
+run 13 passes, and fails on its damaged copy (one south pin moved) as it
+must (`runs/pin_compare.txt`).
 
-| target | requirement | base: run 11 (5a75e24) | narrowed: run 10n (1e049c0) | narrowed: run 12n (2813620) |
+| target | requirement | base: run 11 (5a75e24) | base: run 13 (625b012) | narrowed: run 13n (625b012) |
 |---|---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps uncertainty | 888.888 ps, no negative slack | +4.5 ps (func, SS, report store bank 6 address from the query front end); +96.2 ps at TT and +134.8 ps at FF; outputs +30.3 ps at SS | +4.6 ps (func, SS); +97.2 ps at TT and +138.9 ps at FF | **-2.1 ps** (func, SS, the unpacker's clock gate enable from `report_valid`, 1 endpoint); +96.1 ps at TT, +139.1 ps at FF |
-| hold at SS and FF, both modes | no negative slack | +2.1 ps worst (FF), +19.0 ps at SS | +3.0 ps worst (FF), +27.1 ps at SS | +5.9 ps worst (FF), +23.9 ps at SS |
-| port skew at the port registers, core_clk | at most 44.4 ps at SS (the sign-off bar) | 28.8 ps at SS | 22.4 ps at SS | 21.7 ps at SS |
+| core clock at SS, 5% OCV, 27 ps uncertainty | 888.888 ps, no negative slack | +4.5 ps (func, SS, report store bank 6 address from the query front end); +96.2 ps at TT and +134.8 ps at FF; outputs +30.3 ps at SS | **-4.3 ps** (func, SS, lane 0's `term_ri[19]`, 1 endpoint); +82.9 ps at TT, +125.6 ps at FF | +2.3 ps (func, SS, the unpacker's clock gate enable from `report_valid`); +96.0 ps at TT, +139.6 ps at FF |
+| hold at SS and FF, both modes | no negative slack | +2.1 ps worst (FF), +19.0 ps at SS | +2.6 ps worst (FF), +18.8 ps at SS | +4.2 ps worst (shift, TT), +6.7 ps at FF, +10.1 ps at SS |
+| port skew at the port registers, core_clk | at most 44.4 ps at SS (the sign-off bar) | 28.8 ps at SS | 31.3 ps at SS | 42.8 ps at SS |
 | query to result without contention | at most 30 cycles | 29 cycles (bench `test=latency`) | same netlist | same netlist |
 | pair interval x lanes | at most 33 | 11 x 3 = 33 (bench `test=workload`) | same netlist | same netlist |
-| cells | about 50,000 placed | 72,756 placed standard cells (taps, fill and decap left out), 68,846 at synthesis (LANES = 3) | 71,209 placed | 71,473 placed |
+| cells | about 50,000 placed | 72,756 placed standard cells (taps, fill and decap left out), 68,846 at synthesis (LANES = 3) | 72,533 placed | 71,727 placed |
 | SRAM macros | 20 | 20 | 20 | 20 |
-| starting utilization, outline 1.6:1 | 46% | 46.19% at the floorplan (die 230.688 x 144.180 um), 49.13% routed (`flow/outline.tcl`, `scripts/cell_mix.tcl`) | | |
-| narrowed revision, east 8% removed | about 56% | | 53.31% at the floorplan (die 212.220 x 144.180 um), 55.91% routed | 53.31% at the floorplan, 56.00% routed |
-| SLVT share | at most 28% of cells | 21.86% (`scripts/cell_mix.tcl`) | 21.86% | 21.91% |
+| starting utilization, outline 1.6:1 | 46% | 46.19% at the floorplan (die 230.688 x 144.180 um), 49.13% routed (`flow/outline.tcl`, `scripts/cell_mix.tcl`) | 46.19% at the floorplan, 49.04% routed | |
+| narrowed revision, east 8% removed | about 56% | | | 53.31% at the floorplan (die 212.220 x 144.180 um), 56.14% routed |
+| SLVT share | at most 28% of cells | 21.86% (`scripts/cell_mix.tcl`) | 21.84% | 21.64% |
 | signal routing M1 to M7, M8 and M9 power | | signal nets on M2 to M7, no global-route overflow, no router marker, no open or short | same | same |
-| static IR drop | within 3% per rail | 2.27% worst rail (VSS; VDD 1.53%) at 144.4 mW, feed points modelling bumps on M9 | 2.10% worst rail at 144.3 mW | 2.10% worst rail at 144.2 mW |
-| slew | the Liberty's 320 ps | 301.6 ps worst at SS | 307.4 ps | 277.2 ps |
-| clock-pin slew | 60 ps (the SDC's limit, and the kit's at TT) | 43.1 ps at TT (sign-off), 50.3 ps at SS (`make own-checks`) | 45.2 ps at TT, 58.4 ps at SS | 43.1 ps at TT (sign-off); **69.3 ps at SS** at the clock split clone's input (`make own-checks`) |
-| SRAM clock advance over its input registers | zero or more | 17.0 to 138.2 ps at SS, 9.6 ps min at FF (`make own-checks`) | 15.4 to 108.4 ps at SS, 9.7 ps min at FF | 10.5 to 111.3 ps at SS, 7.6 ps min at FF |
-| hold buffers | | 1,968 (878 scan, 1,039 functional, 50 SRAM, 1 scan enable) (`scripts/hold_buffers.tcl`) | 1,474 (732 scan, 730 functional, 12 SRAM) | 1,750 (783 scan, 931 functional, 36 SRAM) |
+| static IR drop | within 3% per rail | 2.27% worst rail (VSS; VDD 1.53%) at 144.4 mW, feed points modelling bumps on M9 | 2.33% worst rail (VSS; VDD 2.28%) at 144.3 mW | 2.12% worst rail (VDD; VSS 2.10%) at 144.4 mW |
+| slew | the Liberty's 320 ps | 301.6 ps worst at SS | 314.4 ps | 305.3 ps |
+| clock-pin slew | 60 ps (the SDC's limit, and the kit's at TT) | 43.1 ps at TT (sign-off), 50.3 ps at SS (`make own-checks`) | 44.4 ps at TT, 49.9 ps at SS | 53.6 ps at TT, 55.9 ps at SS |
+| SRAM clock advance over its input registers | zero or more | 17.0 to 138.2 ps at SS, 9.6 ps min at FF (`make own-checks`) | 17.8 to 141.0 ps at SS, 9.0 ps min at FF | 16.7 to 126.5 ps at SS, 10.5 ps min at FF |
+| hold buffers | | 1,968 (878 scan, 1,039 functional, 50 SRAM, 1 scan enable) (`scripts/hold_buffers.tcl`) | 1,754 (780 scan, 937 functional, 36 SRAM, 1 scan enable) | 1,979 (923 scan, 1,035 functional, 21 SRAM) |
 
 The narrowed utilization is derived from the measured netlist, as the
 specification says, and lies below the requirements' "about 56%" because the
 removed strip was free area of 2,100 um2 or so.
 
 The testbench passes its runs on the RTL and, in the sign-off gatesim check,
-on the synthesized and the final netlists of runs 11, 11n and 12n. Coverage
+on the synthesized and the final netlists of runs 11, 13 and 13n. Coverage
 (100% of lines and branches) and the mutant draw pass in the same runs. On
-the routed databases of runs 11, 11n and 12n the scan shift simulation
+the routed databases of runs 11, 13 and 13n the scan shift simulation
 passes all eight chains, no control output is unknown after reset in the
 four-state run, the AHB power-up runs pass 12,000 seeds with `hready` tied
 to `hreadyout`, and the hand-off views build and pass their checks.
 
 ## What is open
 
-- Narrowed setup (run 12n): the enable of the report unpacker's clock gate
-  from `report_valid` missed by 2.08 ps at SS. Every cell of the path was
-  SLVT already and its longest wire 8.4 ps, so the ECO found no edit; the
-  gate's clock pin stands about 207 ps before the port registers that the
-  input delay refers to. The ECO now swaps such a gate to its SLVT twin
-  where its registers keep their setup and hold margins (commit 6f72db5);
-  run on run 12n's routed database (run 12g) the swap took the enable to
-  +27.7 ps in the plan and the whole sign-off to SIGNOFF PASS (+6.3 ps).
-- Narrowed own clock report (run 12n): the ECO's clock split placed its
-  clone at the far flops' centre, 25 um beyond the box of its input net,
-  and the clone's input read 69.3 ps at SS against 60 ps (sign-off's clock
-  check judges register clock pins and passed). The clone now stays inside
-  that box (commit 03eaadb; placement estimate 39.2 ps instead of 51.2 ps);
-  run 12n's route stage again at that commit (run 12h) passed every own
-  clock report (worst 52.7 ps at SS) and the sign-off's slack (+6.2 ps),
-  clocks and electrical checks; it is a trial, not a `make signoff`.
-- The flow at the present commit has had no whole run: commits 2813620 (run
-  12), 6f72db5 and 03eaadb came after run 11, and run 12's base route was
-  killed for want of memory, so the base has not been built at 2813620 or
-  later.
+- Base setup (run 13): `g_lane[0].u_lane/conjugate_re[6]` to
+  `g_lane[0].u_lane/term_ri[19]` missed by 4.30 ps at SS. The ECO found no
+  edit: every cell of the path and the launching register were SLVT
+  already, and its longest wire (46.3 ps, at a slew of 140.6 ps) lies under
+  the 50 ps at which a setup repeater is planned. The capturing register
+  was `SDFHx1` in LVT; its SLVT twin gave +2.03 ps on that routed database
+  in an OpenSTA session of its own, and commit 6354f81 lets the ECO plan
+  make such register swaps where hold into and from the register allows.
+  Replayed on run 13's routed base before its ECO, the plan swapped four
+  capturing registers, `term_ri[19]` from -4.54 to +1.79 ps; that is short
+  of the 5 ps at which the plan aims.
+- The flow at the present commit has had no whole run: commit 6354f81 came
+  after run 13, so neither revision has been built with the register swap.
 - The flow's margins: setup and hold close with a few ps at sign-off (run
-  11: base setup +4.5 ps, hold +2.1 ps), and runs of one flow do not repeat
-  across clones (the global placement's database already differs), so a run
-  of the same flow can pass or fail: the narrowed revision passed in run 10n
-  and failed in runs 11n and 12n, each time on what its ECO made or left.
+  11: base setup +4.5 ps, hold +2.1 ps; run 13n: narrowed setup +2.3 ps,
+  hold +4.2 ps, port skew 42.8 ps against 44.4 ps), and runs of one flow do
+  not repeat across clones (the global placement's database already
+  differs), so a run of the same flow can pass or fail: the base passed in
+  run 11 and failed in run 13, the narrowed revision failed in runs 11n and
+  12n and passed in runs 10n and 13n, each time on what its ECO made or left.
 
-Each has its cause in `runs/closure_base.rst` (sections "Runs 11 and 11n",
-"Runs 12 and 12n", "Run 12g, the clock gate swap" and "Run 12h, the route
-stage at commit 03eaadb").
+Each has its cause in `runs/closure_base.rst` (section "Runs 13 and 13n";
+the earlier misses in "Runs 11 and 11n", "Runs 12 and 12n", "Run 12g, the
+clock gate swap" and "Run 12h, the route stage at commit 03eaadb").
 
 ## Release
 
 Release 1.0 is not marked: the base and the narrowed outline have not both
-passed in one `make signoff` at one commit. At commit 5a75e24 (runs 11 and
-11n) the base passed and the narrowed outline failed; at commit 1e049c0
-(runs 10 and 10n) the narrowed outline passed and the base failed. Run 10n's
-final database gave SIGNOFF PASS under `signoff run
-signoff/csi_engine.toml -D variant=narrow --release`; neither revision of
-run 11 or 12 was run with `--release`.
+passed in one `make signoff` at one commit. At commit 625b012 (runs 13 and
+13n) the narrowed outline passed and the base failed; at commit 5a75e24
+(runs 11 and 11n) the base passed and the narrowed outline failed; at
+commit 1e049c0 (runs 10 and 10n) the narrowed outline passed and the base
+failed. Run 10n's final database gave SIGNOFF PASS under `signoff run
+signoff/csi_engine.toml -D variant=narrow --release`; no database of runs
+11 to 13 has been run with `--release`.
 
 ## RTL freeze
 
@@ -147,9 +138,8 @@ Runs 7 to 10 route the netlist of commit 80e366a.
 ## Known weaknesses
 
 - The margins at sign-off are thin in both revisions: setup +4.5 ps and
-  hold +2.1 ps in the base (run 11), setup +4.6 ps and hold +3.0 ps in the
-  narrowed outline's last pass (run 10n, worst clock pin 58.4 ps at SS
-  against 60 ps), +6.3 ps and +5.9 ps in the trial run 12g.
+  hold +2.1 ps in the base (run 11), setup +2.3 ps, hold +4.2 ps and a port
+  skew of 42.8 ps against 44.4 ps in the narrowed outline (run 13n).
   The ECO plan aims 5 ps past zero in its own timing of the routed
   database. The sign-off command's notes on closing report that a block's
   internal hold read 4 to 6 ps worse in flat timing at a top than alone,
@@ -158,8 +148,10 @@ Runs 7 to 10 route the netlist of commit 80e366a.
   long branches. The tree stage now rebalances the leaves of the port
   registers (`flow/port_clock_balance.tcl`), but no other branch, so the
   skew and the hold buffers still vary from run to run (hold buffers: run 9
-  2,348, run 10 1,828, run 11 1,968), and the slew splits judge the
-  placement estimate, which a routed leaf net exceeded by 15 ps in run 10.
+  2,348, run 10 1,828, run 11 1,968, run 13 1,754; port skew of the
+  narrowed outline 21.7 ps in run 12n and 42.8 ps in run 13n), and the
+  slew splits judge the placement estimate, which a routed leaf net
+  exceeded by 15 ps in run 10.
 - Two detailed routes, or a detailed route beside a whole sign-off run,
   need more memory than the machine's 47 GB: run 12's base route (26.2 GB)
   was killed beside a trial's sign-off run.
@@ -173,12 +165,16 @@ Runs 7 to 10 route the netlist of commit 80e366a.
   short wire, or a path whose cells are all SLVT already). Its second round
   makes threshold swaps only: a hold, slew or clock miss left after the
   first round's routing, or a setup miss that swaps do not mend, fails
-  sign-off. Each of runs 9, 11n and 12n failed on what its ECO left or
+  sign-off. Each of runs 9, 11n, 12n and 13 failed on what its ECO left or
   made.
 - A clock gate swap is judged against the shift mode's hold from the gate's
-  registers less the largest advance of their early clock, a bound rather
+  registers less the largest advance of their early clock, and a register
+  swap (commit 6354f81) against the shift mode's hold into and from the
+  register less what the functional mode's timing lost by it: bounds rather
   than a timing of the shift mode with the swap made; the second round's
-  shift plan then times it, but makes no routed edit.
+  shift plan then times it, but makes no routed edit. A register swap
+  gains about 6 ps and may leave an endpoint short of the plan's 5 ps
+  aim (run 13's replay: +1.79 ps).
 - The IR check counts each macro's Liberty power (about 3.2 mW at the workload)
   and adds the specification's 3 mW or 2 mW to it, so its drop is pessimistic.
 - The clock gates' clock pins sit 50 to 150 ps ahead of the register mean at
@@ -191,7 +187,8 @@ Runs 7 to 10 route the netlist of commit 80e366a.
   sign-off (-2.08 ps at SS), its gate clocked about 207 ps before the port
   registers that the input delay refers to, with every cell of the path
   already SLVT; the ECO now swaps such a gate to its SLVT twin, whose setup
-  time is shorter (commit 6f72db5).
+  time is shorter (commit 6f72db5). In run 13n the same enable was the
+  worst path at sign-off again, at +2.3 ps, above zero, so the ECO left it.
 - At power-up the core register file can act on random request and
   synchronizer state in its first core edges, before its reset has taken
   effect (about 12% of the power-up seeds). The reset that follows restores
@@ -219,7 +216,7 @@ project needs for every check and which is the project's sign-off. Only a
 |---|---|
 | `make ci` | the test command: model self-check and vectors, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan check and its failing case, and `signoff run --early` on the placed database |
 | `make signoff` | one synthesis, then for each revision (base and narrowed) side by side: every stage to GDS with the ECO inside the detailed-route stage, the hand-off views, the whole `signoff run` and the project's own checks below on the same final database, each revision's log in `build/logs/`; then the pin comparison of both routed databases and its failing case. It fails if any of them fails |
-| `make eco` | shows the ECO record of the detailed-route stage (`flow/eco.tcl`): the routed database is extracted, each mode is planned in a session of its own (delay cells on hold misses, hold buffers off setup misses where a buffer is the one load of its input net, SLVT twins of the combinational cells on a setup miss where hold allows, the SLVT twin of a clock gate whose enable misses where its registers keep their setup and hold margins, then a repeater halfway along the slowest wire of 50 ps or more of a setup miss that takes the loads nearer to it than to the driver, a repeater on each net with a slew miss, a clone of the driving buffer for the far half of the loads of a clock net whose routed slew passes the clock-path limit less 4 ps), and the edits are applied and routed again in the router's own session, after which a second round extracts and plans the routed result again and makes only its threshold swaps; without a planned edit the database is kept |
+| `make eco` | shows the ECO record of the detailed-route stage (`flow/eco.tcl`): the routed database is extracted, each mode is planned in a session of its own (delay cells on hold misses, hold buffers off setup misses where a buffer is the one load of its input net, SLVT twins of the combinational cells on a setup miss where hold allows, then of its capturing and launching registers where hold into and from them allows, the SLVT twin of a clock gate whose enable misses where its registers keep their setup and hold margins, then a repeater halfway along the slowest wire of 50 ps or more of a setup miss that takes the loads nearer to it than to the driver, a repeater on each net with a slew miss, a clone of the driving buffer for the far half of the loads of a clock net whose routed slew passes the clock-path limit less 4 ps), and the edits are applied and routed again in the router's own session, after which a second round extracts and plans the routed result again and makes only its threshold swaps; without a planned edit the database is kept |
 | `make model` | regenerates the bench's vectors in `tests/cases/` from the reference model and runs its self-check |
 | `make sim` | the testbench through `signoff run --only lock,design,bench` |
 | `make synth` ... `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow stages, for `VARIANT=base` (default) or `VARIANT=narrow` |
