@@ -100,6 +100,9 @@ run    commit     stage reached     WNS (ps)        TNS (ps)        hold    over
 13n    625b012    GDS, narrowed,    +2.3 func       0               +4.2    0         0      9,235 um2
                   whole sign-off,
                   same clone
+13b    6354f81    run 13's route    +0.3 func       0               +2.6    0         0      9,313 um2
+                  stage again;
+                  whole sign-off
 =====  =========  ================  ==============  ==============  ======  ========  =====  ==================
 
 Runs 1 and 2 were made from the working tree before the flow was committed,
@@ -163,3 +166,7 @@ Runs 13 and 13n are one ``make signoff`` of commit 625b012 in a fresh clone
 with an empty build folder, on 12 threads, with nothing else running; the
 narrowed outline signed off and the base failed on setup at one endpoint
 (``closure_base.rst``, "Runs 13 and 13n").
+Run 13b is run 13's route stage again from its global-route database at
+commit 6354f81, then the final report, the own clock reports, the GDS, the
+abstract and pin order and the whole sign-off run of the base
+(``closure_base.rst``, "Run 13b, the route stage at commit 6354f81").

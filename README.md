@@ -19,9 +19,11 @@ on which the ECO found no edit: every cell of the path was SLVT already and
 its longest wire 46 ps, under the 50 ps at which it plans a setup repeater.
 Every other check of the base passed, own checks included. Commit 6354f81
 lets the ECO swap such a path's capturing or launching register to its SLVT
-twin, which its shorter setup time lets pass: replayed on run 13's routed
+twin, whose setup time is shorter: replayed on run 13's routed
 base before its ECO, the endpoint went from -4.54 to +1.79 ps in the plan's
-timing. The miss stands in `signoff/pending` until a `make signoff` passes.
+timing, and run 13's route stage again at that commit (run 13b, a trial)
+gave SIGNOFF PASS for the base at +0.3 ps. The miss stands in
+`signoff/pending` until a `make signoff` passes.
 No `make signoff` has run at commit 6354f81 or later, so release 1.0 is not
 marked.
 
@@ -89,9 +91,15 @@ to `hreadyout`, and the hand-off views build and pass their checks.
   make such register swaps where hold into and from the register allows.
   Replayed on run 13's routed base before its ECO, the plan swapped four
   capturing registers, `term_ri[19]` from -4.54 to +1.79 ps; that is short
-  of the 5 ps at which the plan aims.
+  of the 5 ps at which the plan aims. Run 13's route stage again at commit
+  6354f81 (run 13b, a trial, not a `make signoff`) gave SIGNOFF PASS in the
+  whole sign-off run of the base, with setup +0.3 ps at SS (now on
+  `report_valid` to the report unpacker's input register, whose wires the
+  ECO's routing pass changed) and every own clock report passing.
 - The flow at the present commit has had no whole run: commit 6354f81 came
-  after run 13, so neither revision has been built with the register swap.
+  after run 13, so neither revision has been built with the register swap
+  by a `make signoff`; only run 13b, the base's route stage from run 13's
+  global-route database, has run it.
 - The flow's margins: setup and hold close with a few ps at sign-off (run
   11: base setup +4.5 ps, hold +2.1 ps; run 13n: narrowed setup +2.3 ps,
   hold +4.2 ps, port skew 42.8 ps against 44.4 ps), and runs of one flow do
@@ -100,7 +108,8 @@ to `hreadyout`, and the hand-off views build and pass their checks.
   run 11 and failed in run 13, the narrowed revision failed in runs 11n and
   12n and passed in runs 10n and 13n, each time on what its ECO made or left.
 
-Each has its cause in `runs/closure_base.rst` (section "Runs 13 and 13n";
+Each has its cause in `runs/closure_base.rst` (sections "Runs 13 and 13n"
+and "Run 13b, the route stage at commit 6354f81";
 the earlier misses in "Runs 11 and 11n", "Runs 12 and 12n", "Run 12g, the
 clock gate swap" and "Run 12h, the route stage at commit 03eaadb").
 
@@ -111,9 +120,10 @@ passed in one `make signoff` at one commit. At commit 625b012 (runs 13 and
 13n) the narrowed outline passed and the base failed; at commit 5a75e24
 (runs 11 and 11n) the base passed and the narrowed outline failed; at
 commit 1e049c0 (runs 10 and 10n) the narrowed outline passed and the base
-failed. Run 10n's final database gave SIGNOFF PASS under `signoff run
-signoff/csi_engine.toml -D variant=narrow --release`; no database of runs
-11 to 13 has been run with `--release`.
+failed. Run 13n's final database gave SIGNOFF PASS under `signoff run
+signoff/csi_engine.toml -D variant=narrow --release` (29 checks passed), in
+the run's clone after its figures were recorded, as run 10n's had; the base
+of run 13, which failed, was not run with `--release`.
 
 ## RTL freeze
 
