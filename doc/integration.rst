@@ -9,18 +9,13 @@ and ``shift``). These notes give what the top needs to hook it up. The ports
 and word formats are in *csi_engine interface*, the function and the plan in
 *csi_engine: Type II CSI reconstructor and correlator*.
 
-Every figure below comes from run 8, ``make signoff`` of commit 19243f2 on
-the base outline, whose final database the sign-off passes (record
-``runs/closure_base.rst``), unless it says otherwise. The narrowed revision
-(212.220 x 144.180 um) is built from the same netlist by the same flow; its
-figures, where they differ, come from run 9n, ``make signoff`` of commit
-bc49470, whose final database the sign-off and every own check pass. The
-``make signoff`` of commit 5a75e24 (runs 11 and 11n) signed off the base
-outline again, with every own check passing, and failed the narrowed
-outline on setup; that of commit 625b012 (runs 13 and 13n) signed off the
-narrowed outline, with every own check passing, and failed the base on
-setup at one endpoint by 4.3 ps (see Known weaknesses). The figures below
-were not taken again from those runs. Neither revision is released.
+Every figure below comes from release 1.0: runs 14 and 14n, one ``make
+signoff`` of commit 28f8d00 in a fresh clone with an empty build folder,
+whose final databases the sign-off (also with ``--release``) and every own
+check pass for both revisions (record ``runs/closure_base.rst``, section
+"Runs 14 and 14n, release 1.0"). Base figures are run 14's, those of the
+narrowed revision (212.220 x 144.180 um), built from the same netlist by the
+same flow, run 14n's. A figure from another run names it.
 
 Hand-off views
 ==============
@@ -101,9 +96,9 @@ insertion delay:
 ======  ============================  ==========================  ===========
 corner  core_clk mean (tree min/max)  hclk mean (tree min/max)    from
 ======  ============================  ==========================  ===========
-SS      309.0 ps (161.7 / 356.2)      124.9 ps (112.9 / 173.9)    run 8 views
-TT      233.0 ps (124.7 / 269.6)      95.8 ps (87.3 / 133.1)      run 8 views
-FF      190.5 ps (104.0 / 221.0)      79.6 ps (73.0 / 110.4)      run 8 views
+SS      307.2 ps (157.0 / 366.3)      124.2 ps (109.2 / 172.6)    run 14 views
+TT      231.5 ps (120.6 / 277.5)      94.7 ps (83.8 / 130.6)      run 14 views
+FF      189.1 ps (100.1 / 227.8)      78.4 ps (69.7 / 107.5)      run 14 views
 ======  ============================  ==========================  ===========
 
 The means are those of the ``.latency`` files and the ranges the views'
@@ -121,7 +116,8 @@ synchronizes each of them in every domain that uses it. The top must:
   rises.
 
 The views give the resets setup arcs to their synchronizers' clocks
-(``core_rst_n``: -130.6 ps to ``core_clk`` and 120.1 ps to ``hclk`` at SS) but
+(at SS in run 14: ``core_rst_n`` -150.2 ps to ``core_clk`` and 12.3 ps to
+``hclk``, ``hresetn`` 7.4 ps to ``hclk``) but
 no port budget. In ``shift`` the resets bypass the synchronizers and are data
 with half the 10 ns cycle outside.
 
@@ -159,49 +155,53 @@ one instance of the block, clocks propagated and the clock pins fed ahead by
 the mean arrival. For an input the setup arc plus the mean arrival is the time
 used, for an output the clock-to-output at 10 fF less the mean arrival. The
 slack is the inside budget less the time used, the 27 ps and, for an input,
-the BUFx2 driver. Worst port of each group in the run 8 views (time used,
+the BUFx2 driver. Worst port of each group in the run 14 views (time used,
 slack), all in ps.
 
 ================  =============  ==============  ===============  ==============
 group             worst port     SS              TT               FF
 ================  =============  ==============  ===============  ==============
-north in, setup   result_ready   187.7, +88.4    135.2, +142.9    109.3, +170.0
-north out         query_ready    266.2, +15.7    176.7, +105.2    125.1, +156.8
-west in, setup    report_valid   381.3, +76.0    274.5, +184.3    212.9, +247.0
-west out          report_ready   186.7, +275.2   129.5, +332.4    97.3, +364.6
-east in, setup    weight_ready   137.4, +332.0   93.5, +389.6     74.3, +417.5
-east out          weight_valid   244.2, +262.1   164.3, +342.0    119.6, +386.7
-south in, setup   hsize[1]       324.4, +895.7   235.1, +985.9    185.5, +1036.1
-south out         hreadyout      190.3, +1032.7  129.9, +1093.1   96.1, +1126.9
-scan in, setup    scan_in[2]     180.6, +233.6   120.9, +294.4    88.9, +327.0
-scan out          scan_out[6]    198.7, +218.8   140.2, +277.2    105.8, +311.6
+north in, setup   result_ready   205.7, +69.8    144.1, +133.7    114.4, +164.3
+north out         query_ready    241.6, +40.3    159.0, +122.9    111.6, +170.2
+west in, setup    report_valid   392.2, +64.1    283.6, +174.6    218.7, +240.8
+west out          report_ready   189.3, +272.6   129.7, +332.2    96.6, +365.3
+east in, setup    weight_ready   139.5, +331.4   95.8, +388.2     71.8, +419.4
+east out          weight_valid   247.1, +259.2   166.3, +340.1    120.9, +385.5
+south in, setup   hsize[1]       326.0, +894.0   236.1, +984.9    185.2, +1036.4
+south out         hrdata[14]     168.7, +1054.3  114.7, +1108.3   83.7, +1139.3
+scan in, setup    scan_in[2]     184.4, +229.7   124.0, +291.2    91.4, +324.4
+scan out          scan_out[6]    205.5, +211.9   146.3, +271.2    110.9, +306.5
 ================  =============  ==============  ===============  ==============
 
-Input hold is met in every group at every corner, worst +22.6 ps
-(``haddr[8]``, FF). Note that the views are more lenient than the block's
+Input hold is met in every group at every corner, worst +26.3 ps
+(``hwdata[5]``, FF). Note that the views are more lenient than the block's
 sign-off, because they carry no OCV and count from the mean rather than from
 the reference register. The north outputs are the tightest group: at SS
-``query_ready`` keeps +15.7 ps in the view and +7.7 ps at the block's
-sign-off with its derates.
+``query_ready`` keeps +40.3 ps in the view and +33.7 ps in the block's own
+timing with its derates (an OpenSTA session of run 14's final database and
+SPEF at SS, mode ``func``).
 
-The narrowed revision's views (run 9n) give a mean clock arrival of
-308.2 ps for ``core_clk`` and 118.5 ps for ``hclk`` at SS (231.9 and 90.0 ps
-at TT, 189.4 and 74.2 ps at FF), and pass the same checks. Its worst ports
-at SS (time used, slack, in ps):
+The narrowed revision's views (run 14n) give a mean clock arrival of
+317.4 ps for ``core_clk`` and 118.2 ps for ``hclk`` at SS (239.4 and 89.4 ps
+at TT, 195.8 and 73.4 ps at FF; tree ranges 200.1 to 357.1 ps and 93.0 to
+223.6 ps at SS), and pass the same checks, worst input hold +21.5 ps
+(``hsize[2]``, FF). ``query_ready`` keeps +30.6 ps in the view and +26.5 ps
+in the block's own timing at SS. Its worst ports at SS (time used, slack,
+in ps):
 
 ================  =============  ==============
 group             worst port     SS
 ================  =============  ==============
-north in, setup   result_ready   200.2, +76.3
-north out         query_ready    261.3, +20.6
-west in, setup    report_valid   385.7, +71.0
-west out          report_ready   196.7, +265.2
-east in, setup    weight_ready   146.9, +344.0
-east out          weight_valid   307.6, +198.7
-south in, setup   haddr[9]       390.0, +829.9
-south out         hrdata[22]     182.5, +1040.5
-scan in, setup    scan_in[1]     170.6, +244.3
-scan out          scan_out[6]    184.6, +232.8
+north in, setup   result_ready   200.7, +73.6
+north out         query_ready    251.3, +30.6
+west in, setup    report_valid   406.6, +50.2
+west out          report_ready   189.1, +272.8
+east in, setup    weight_ready   156.4, +332.4
+east out          weight_valid   296.0, +210.3
+south in, setup   hready         331.6, +888.2
+south out         hresp          224.0, +999.0
+scan in, setup    scan_in[3]     197.2, +218.2
+scan out          scan_out[0]    199.3, +218.1
 ================  =============  ==============
 
 The top's tree must feed each revision's clock pins by that revision's own
@@ -213,7 +213,8 @@ Pin order
 Pins sit on the die edge at a pitch of 0.192 um, each 0.2 um deep, on M4 on
 the west and east edges and on M5 on the north and south edges. Each edge
 keeps the order below, buses from bit 0 upwards. The spans are pin centers in
-the base outline of run 8, read from its pin order file.
+the base outline, read from its committed pin order file, which the
+sign-off of run 14 held equal to the one rebuilt from its final database.
 
 =====  =====  ====  =============================================================  ===========================
 edge   layer  pins  order                                                          span (um)
@@ -258,8 +259,9 @@ of its net within a 16 um pad footprint (``scripts/bump_sources.tcl``,
 ``signoff/csi_engine.bumps-base.toml``, grid in ``flow/pdn.tcl``). In the
 base outline that is 24 VDD bumps at (15.344 + 40 i, 12.09 + 40 j) um and
 15 VSS bumps at (35.344 + 40 i, 32.09 + 40 j) um, in block coordinates. With
-these feeds run 8 reads a static drop of 2.35% on VSS and 1.75% on VDD at
-144.4 mW (TT, sustained workload). The figure is pessimistic, because the
+these feeds run 14 reads a static drop of 2.29% on VSS and 1.59% on VDD at
+144.3 mW (TT, sustained workload), and run 14n 2.10% on VSS and 2.12% on VDD
+at 144.4 mW on its own feeds. The figure is pessimistic, because the
 check adds the specification's macro powers to each macro's own Liberty
 power. The drop from the bumps outward belongs to the chip and adds to the
 block's, so the 3% limit per rail is divided between the levels. A chip bump
@@ -295,9 +297,10 @@ held state left by power-up is cleared before the reset ends and no transfer
 is served that was never made. The fabric must keep its masters idle while
 ``hresetn`` is low.
 
-That rule came into ``rtl/ahb_slave.sv`` with commit 80e366a, and runs 7
-and 8 route it. The power-up bench (``make ahb-powerup``) ties ``hready`` to
-``hreadyout`` and passes 12,000 seeds on run 8's RTL, and
+That rule came into ``rtl/ahb_slave.sv`` with commit 80e366a, and every run
+from run 7 on routes it. The power-up bench (``make ahb-powerup``) ties
+``hready`` to ``hreadyout`` and passes 12,000 seeds on the RTL in runs 14
+and 14n, and
 ``make ahb-powerup-bad`` requires it to find a transfer that was never made
 on the slave of commit 87d39b0, which kept a held transfer through the whole
 reset.
@@ -313,12 +316,13 @@ shift    1            1              both 10 ns
 =======  ===========  =============  ================================
 
 * There are eight chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6
-  shift on ``core_clk`` (968 flops each in run 8) and chain 7 on ``hclk``
+  shift on ``core_clk`` (968 flops each in runs 14 and 14n) and chain 7 on ``hclk``
   (75 flops). The order is in ``scan_chains.txt``. Each scan input drives
   one BUFx2 at its pin.
 * The scan flops (SDFH) have only an inverted output, so a chain may invert
-  (in run 8 chain 7 does). The shift simulation (``make scan-shift``)
-  accounts for it and passed on the final netlist of run 8.
+  (in runs 14 and 14n chain 7 does). The shift simulation (``make
+  scan-shift``) accounts for it and passed on the final netlists of runs 14
+  and 14n.
 * ``scan_en`` is also the test enable of the clock gates. ``test_mode``
   bypasses the reset synchronizers, so in ``shift`` the resets drive the logic
   directly.
@@ -329,27 +333,20 @@ shift    1            1              both 10 ns
 Known weaknesses
 ================
 
-* No single ``make signoff`` has passed both revisions. Run 13 (commit
-  625b012) missed setup in the base by 4.3 ps at SS on one endpoint
-  (``g_lane[0].u_lane/term_ri[19]``), on which the ECO found no edit; the
-  flow now lets the ECO swap such a path's registers to their SLVT twins
-  (commit 6354f81), which has not run in a ``make signoff``. Runs 11n and
-  12n (commits 5a75e24 and 2813620) failed the narrowed outline on setup,
-  which the ECO changes of commits 2813620, 6f72db5 and 03eaadb mended in
-  run 13n. The narrowed views of runs 9n, 10n and 13n come from databases
-  that passed, those of runs 11n and 12n are not a hand-off; the base views
-  of runs 8 and 11 come from databases that passed, those of runs 9, 10
-  and 13 are not a hand-off.
-* The sign-off margins are thin: setup +1.6 ps at SS, hold +1.9 ps at FF and
-  slew 313.1 ps at SS against the Liberty's 320 ps in the base (run 8);
-  setup +2.2 ps at SS and hold +5.4 ps at FF in the narrowed revision
-  (run 9n); setup +4.6 ps, hold +3.0 ps and a clock pin at 58.4 ps at SS
-  against 60 ps in the narrowed revision of run 10n; setup +4.5 ps and hold
-  +2.1 ps in the base of run 11; setup +2.3 ps, hold +4.2 ps and a port skew
-  of 42.8 ps against 44.4 ps in the narrowed revision of run 13n.
+* Runs of the flow do not all pass. Runs 14 and 14n (commit 28f8d00)
+  passed both revisions; before them no single ``make signoff`` had: run 13
+  (commit 625b012) missed setup in the base by 4.3 ps at an endpoint on
+  which run 14's ECO made the register swap of commit 6354f81, and runs 11n
+  and 12n missed
+  setup in the narrowed outline. Only views of databases that passed
+  are a hand-off: those of release 1.0 (runs 14 and 14n).
+* The sign-off margins are thin: setup +2.0 ps at SS and hold +6.6 ps at FF
+  in the base (run 14); setup +2.3 ps at SS, hold +4.2 ps (shift, TT) and a
+  port skew of 42.8 ps against 44.4 ps in the narrowed revision (run 14n).
 * The sign-off command's notes on closing (``signoff help closing``) report
   that, timed flat inside a top, hold inside a block read 4 to 6 ps worse than
-  for the block alone. Both revisions keep about that or less at FF, so the top's
+  for the block alone. The base keeps about that (+6.6 ps) and the narrowed
+  revision less (+4.2 ps), so the top's
   hold check should time the block flat, from its netlist and SPEF, and not
   from the views alone.
 * The clock gates sit 50 to 150 ps ahead of the register mean at SS, so every
@@ -357,10 +354,12 @@ Known weaknesses
   run 9 the unpacker's gate enable from ``report_valid`` was the worst path
   at global route (-21.9 ps in the flow's estimate), though not among the
   misses after routing; in run 12n it missed by 2.1 ps at SS, which the
-  ECO's swap of the gate to its SLVT twin mends (run 12g).
-* The SRAM clock lead is 10.8 to 82.9 ps at FF in run 8, and the
-  specification holds it only to be positive. Hold on every SRAM input is met
-  (worst +9.4 ps at FF) with hold buffers.
+  ECO's swap of the gate to its SLVT twin mends (run 12g); in runs 13n and
+  14n it is the narrowed revision's worst path at sign-off, +2.3 ps.
+* The SRAM clock lead is 10.2 to 88.7 ps at FF in run 14 (10.5 to 74.7 ps
+  in run 14n), and the specification holds it only to be positive. Hold on
+  every SRAM input is met (worst +7.2 ps at FF in run 14, +6.7 ps in run
+  14n) with hold buffers.
 * The IR figure is pessimistic, as said under Power.
 * The scan shift and reset simulations have no cell delays.
 * The views carry no OCV and one clock-to-output per output (the late one),
@@ -388,9 +387,9 @@ abstract's size equal to the layout's die. Inputs that the netlist never reads
 (``query_data[23:18]``, ``hwdata[31:7]``, ``htrans[0]``) have no arc and are
 listed as such.
 
-On run 8 every check passed at SS, TT and FF. ``make views-check-bad``
+On runs 14 and 14n every check passed at SS, TT and FF. ``make views-check-bad``
 requires the check to fail on a view whose ``query_valid`` setup arcs were
-made 400 ps slower (it fails on that pin alone, slack -288.2 ps at SS in
-run 8), on a view cut short, and on an abstract without the pin
+made 400 ps slower (it fails on that pin alone, slack -283.0 ps at SS in
+run 14), on a view cut short, and on an abstract without the pin
 ``weight_ready``. With a detailed route beside it, ``make views`` took
 7 minutes on 4 threads in run 8.

@@ -103,6 +103,12 @@ run    commit     stage reached     WNS (ps)        TNS (ps)        hold    over
 13b    6354f81    run 13's route    +0.3 func       0               +2.6    0         0      9,313 um2
                   stage again;
                   whole sign-off
+14     28f8d00    GDS, whole        +2.0 func       0               +6.6    0         0      9,315 um2
+                  sign-off, clean
+                  clone
+14n    28f8d00    GDS, narrowed,    +2.3 func       0               +4.2    0         0      9,235 um2
+                  whole sign-off,
+                  same clone
 =====  =========  ================  ==============  ==============  ======  ========  =====  ==================
 
 Runs 1 and 2 were made from the working tree before the flow was committed,
@@ -170,3 +176,7 @@ Run 13b is run 13's route stage again from its global-route database at
 commit 6354f81, then the final report, the own clock reports, the GDS, the
 abstract and pin order and the whole sign-off run of the base
 (``closure_base.rst``, "Run 13b, the route stage at commit 6354f81").
+Runs 14 and 14n are one ``make signoff`` of commit 28f8d00 in a fresh clone
+with an empty build folder, on 12 threads, with nothing else running; both
+revisions signed off, and their figures in ``signoff.csv`` are recorded from
+them (``closure_base.rst``, "Runs 14 and 14n, release 1.0").

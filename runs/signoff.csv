@@ -5,20 +5,20 @@ csi_engine-base,bench_pair_interval_cycles,11
 csi_engine-base,bench_query_latency_cycles,29
 csi_engine-base,bench_workload_end_ns,6470
 csi_engine-base,bench_workload_start_ns,44
-csi_engine-base,cell_area_um2,9330.41
+csi_engine-base,cell_area_um2,9314.84
 csi_engine-base,core_area_um2,31961.9
 csi_engine-base,die_area_um2,33260.6
 csi_engine-base,excepted_endpoints,2338
 csi_engine-base,exceptions,12
-csi_engine-base,hold_slack_ns,0.002093
+csi_engine-base,hold_slack_ns,0.006597
 csi_engine-base,max_delays_ns,10.8889
 csi_engine-base,pair_interval_lane_cycles,33
 csi_engine-base,period_ns,0.888888
-csi_engine-base,power_mw,144.439
-csi_engine-base,setup_slack_ns,0.004499
+csi_engine-base,power_mw,144.344
+csi_engine-base,setup_slack_ns,0.002041
 csi_engine-base,synth_cells,68846
 csi_engine-base,timed_endpoints,30476
-csi_engine-base,wire_length_um,479563
+csi_engine-base,wire_length_um,479156
 csi_engine-narrow,bench_cycles,7724
 csi_engine-narrow,bench_lanes,3
 csi_engine-narrow,bench_pair_interval_cycles,11

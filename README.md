@@ -8,26 +8,17 @@ reconstructed precoders, and streams each user's port weights to the precoder
 weight generator. It is one flat hardened level in ASAP7 at 1.125 GHz, with 20
 SRAM macros.
 
-**Neither revision is in a release. The narrowed outline is signed off at
-commit 625b012 (run 13n); the base outline is signed off at commit 5a75e24
-(run 11) but missed setup by 4.3 ps at commit 625b012 (run 13), so the base
-is not signed off at the present flow.** One `make signoff` of commit
-625b012 from a fresh clone (runs 13 and 13n) gave SIGNOFF PASS for the
-narrowed outline, with every own check passing, and SIGNOFF FAIL for the
-base on one setup endpoint (`g_lane[0].u_lane/term_ri[19]`, -4.30 ps at SS),
-on which the ECO found no edit: every cell of the path was SLVT already and
-its longest wire 46 ps, under the 50 ps at which it plans a setup repeater.
-Every other check of the base passed, own checks included. Commit 6354f81
-lets the ECO swap such a path's capturing or launching register to its SLVT
-twin, whose setup time is shorter: replayed on run 13's routed
-base before its ECO, the endpoint went from -4.54 to +1.79 ps in the plan's
-timing, and run 13's route stage again at that commit (run 13b, a trial)
-gave SIGNOFF PASS for the base at +0.3 ps. The miss stands in
-`signoff/pending` until a `make signoff` passes.
-No `make signoff` has run at commit 6354f81 or later, so release 1.0 is not
-marked.
+**Both revisions are signed off by one `make signoff` of commit 28f8d00,
+and release 1.0 is marked at that commit.** The run (runs 14 and 14n, a
+fresh clone with an empty build folder) gave SIGNOFF PASS for the base and
+for the narrowed outline, every own check of both passed with each failing
+case failing as it must, and the pin comparison of the two routed databases
+passed. `signoff run ... --release` on each revision's final database gave
+SIGNOFF PASS. Nothing is pending in `signoff/pending`. The margins are thin
+(setup +2.0 ps in the base, +2.3 ps in the narrowed outline; port skew of
+the narrowed outline 42.8 ps against 44.4 ps): see "Known weaknesses".
 
-| base outline, run 11 (signed off) | narrowed outline, run 13n (signed off) |
+| base outline, run 14 | narrowed outline, run 14n |
 |---|---|
 | ![routed layout of the base outline: the report-store array along the south edge, the north band and the east column](runs/layout_base.png) | ![routed layout of the narrowed outline, the east column narrowed](runs/layout_narrow.png) |
 
@@ -37,93 +28,81 @@ The base outline is 230.688 x 144.180 um, the narrowed outline
 ## Targets and results
 
 Every figure names the run that gave it (records in `runs/`, table in
-`runs/runs.rst`). Run 11 is one `make signoff` of commit 5a75e24 in a fresh
-clone with an empty build folder, on 12 threads, both revisions side by
-side (`runs/closure_base.rst`, section "Runs 11 and 11n"), the base's last
-pass; runs 13 and 13n are one `make signoff` of commit 625b012 in the same
-way, with nothing else running ("Runs 13 and 13n"), the latest.
-`runs/signoff.csv` holds run 11's figures for the base and run 13n's for
-the narrowed outline (each recorded with `signoff run ... --record` on the
-run's final database). The pin comparison of the two routed databases of
-run 13 passes, and fails on its damaged copy (one south pin moved) as it
-must (`runs/pin_compare.txt`).
+`runs/runs.rst`). Runs 14 and 14n are one `make signoff` of commit 28f8d00
+in a fresh clone with an empty build folder, on 12 threads, with nothing
+else running (`runs/closure_base.rst`, section "Runs 14 and 14n, release
+1.0"). `runs/signoff.csv` holds their figures, recorded with `signoff run
+... --record` on each revision's final database in the run's clone. The pin
+comparison of the two routed databases of run 14 passes, and fails on its
+damaged copy (one south pin moved) as it must (`runs/pin_compare.txt`).
 
-| target | requirement | base: run 11 (5a75e24) | base: run 13 (625b012) | narrowed: run 13n (625b012) |
-|---|---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps uncertainty | 888.888 ps, no negative slack | +4.5 ps (func, SS, report store bank 6 address from the query front end); +96.2 ps at TT and +134.8 ps at FF; outputs +30.3 ps at SS | **-4.3 ps** (func, SS, lane 0's `term_ri[19]`, 1 endpoint); +82.9 ps at TT, +125.6 ps at FF | +2.3 ps (func, SS, the unpacker's clock gate enable from `report_valid`); +96.0 ps at TT, +139.6 ps at FF |
-| hold at SS and FF, both modes | no negative slack | +2.1 ps worst (FF), +19.0 ps at SS | +2.6 ps worst (FF), +18.8 ps at SS | +4.2 ps worst (shift, TT), +6.7 ps at FF, +10.1 ps at SS |
-| port skew at the port registers, core_clk | at most 44.4 ps at SS (the sign-off bar) | 28.8 ps at SS | 31.3 ps at SS | 42.8 ps at SS |
-| query to result without contention | at most 30 cycles | 29 cycles (bench `test=latency`) | same netlist | same netlist |
-| pair interval x lanes | at most 33 | 11 x 3 = 33 (bench `test=workload`) | same netlist | same netlist |
-| cells | about 50,000 placed | 72,756 placed standard cells (taps, fill and decap left out), 68,846 at synthesis (LANES = 3) | 72,533 placed | 71,727 placed |
-| SRAM macros | 20 | 20 | 20 | 20 |
-| starting utilization, outline 1.6:1 | 46% | 46.19% at the floorplan (die 230.688 x 144.180 um), 49.13% routed (`flow/outline.tcl`, `scripts/cell_mix.tcl`) | 46.19% at the floorplan, 49.04% routed | |
-| narrowed revision, east 8% removed | about 56% | | | 53.31% at the floorplan (die 212.220 x 144.180 um), 56.14% routed |
-| SLVT share | at most 28% of cells | 21.86% (`scripts/cell_mix.tcl`) | 21.84% | 21.64% |
-| signal routing M1 to M7, M8 and M9 power | | signal nets on M2 to M7, no global-route overflow, no router marker, no open or short | same | same |
-| static IR drop | within 3% per rail | 2.27% worst rail (VSS; VDD 1.53%) at 144.4 mW, feed points modelling bumps on M9 | 2.33% worst rail (VSS; VDD 2.28%) at 144.3 mW | 2.12% worst rail (VDD; VSS 2.10%) at 144.4 mW |
-| slew | the Liberty's 320 ps | 301.6 ps worst at SS | 314.4 ps | 305.3 ps |
-| clock-pin slew | 60 ps (the SDC's limit, and the kit's at TT) | 43.1 ps at TT (sign-off), 50.3 ps at SS (`make own-checks`) | 44.4 ps at TT, 49.9 ps at SS | 53.6 ps at TT, 55.9 ps at SS |
-| SRAM clock advance over its input registers | zero or more | 17.0 to 138.2 ps at SS, 9.6 ps min at FF (`make own-checks`) | 17.8 to 141.0 ps at SS, 9.0 ps min at FF | 16.7 to 126.5 ps at SS, 10.5 ps min at FF |
-| hold buffers | | 1,968 (878 scan, 1,039 functional, 50 SRAM, 1 scan enable) (`scripts/hold_buffers.tcl`) | 1,754 (780 scan, 937 functional, 36 SRAM, 1 scan enable) | 1,979 (923 scan, 1,035 functional, 21 SRAM) |
+| target | requirement | base: run 14 (28f8d00) | narrowed: run 14n (28f8d00) |
+|---|---|---|---|
+| core clock at SS, 5% OCV, 27 ps uncertainty | 888.888 ps, no negative slack | +2.0 ps (func, SS, lane 0's `conjugate_re[12]` to `term_rr[22]`); +91.7 ps at TT, +131.6 ps at FF | +2.3 ps (func, SS, the unpacker's clock gate enable from `report_valid`); +96.0 ps at TT, +139.6 ps at FF |
+| hold at SS and FF, both modes | no negative slack | +6.6 ps worst (FF), +21.9 ps at SS | +4.2 ps worst (shift, TT), +6.7 ps at FF, +10.1 ps at SS |
+| port skew at the port registers, core_clk | at most 44.4 ps at SS (the sign-off bar) | 23.0 ps at SS | 42.8 ps at SS |
+| query to result without contention | at most 30 cycles | 29 cycles (bench `test=latency`) | same netlist |
+| pair interval x lanes | at most 33 | 11 x 3 = 33 (bench `test=workload`) | same netlist |
+| cells | about 50,000 placed | 72,556 placed standard cells (taps, fill and decap left out), 68,846 at synthesis (LANES = 3) | 71,727 placed |
+| SRAM macros | 20 | 20 | 20 |
+| starting utilization, outline 1.6:1 | 46% | 46.19% at the floorplan (die 230.688 x 144.180 um), 49.05% routed (`flow/outline.tcl`, `scripts/cell_mix.tcl`) | |
+| narrowed revision, east 8% removed | about 56% | | 53.31% at the floorplan (die 212.220 x 144.180 um), 56.14% routed |
+| SLVT share | at most 28% of cells | 21.77% (`scripts/cell_mix.tcl`) | 21.64% |
+| signal routing M1 to M7, M8 and M9 power | | signal nets on M2 to M7, no global-route overflow, no router marker, no open or short | same |
+| static IR drop | within 3% per rail | 2.29% worst rail (VSS; VDD 1.59%) at 144.3 mW, feed points modelling bumps on M9 | 2.12% worst rail (VDD; VSS 2.10%) at 144.4 mW |
+| slew | the Liberty's 320 ps | 295.4 ps worst at SS | 305.3 ps |
+| clock-pin slew | 60 ps (the SDC's limit, and the kit's at TT) | 45.5 ps at TT (sign-off), 52.2 ps at SS (`make own-checks`) | 53.6 ps at TT, 55.9 ps at SS |
+| SRAM clock advance over its input registers | zero or more | 18.4 to 146.6 ps at SS, 10.2 ps min at FF (`make own-checks`) | 16.7 to 126.5 ps at SS, 10.5 ps min at FF |
+| hold buffers | | 1,784 (742 scan, 991 functional, 50 SRAM, 1 scan enable) (`scripts/hold_buffers.tcl`) | 1,979 (923 scan, 1,035 functional, 21 SRAM) |
 
 The narrowed utilization is derived from the measured netlist, as the
 specification says, and lies below the requirements' "about 56%" because the
 removed strip was free area of 2,100 um2 or so.
 
 The testbench passes its runs on the RTL and, in the sign-off gatesim check,
-on the synthesized and the final netlists of runs 11, 13 and 13n. Coverage
+on the synthesized and the final netlists of runs 14 and 14n. Coverage
 (100% of lines and branches) and the mutant draw pass in the same runs. On
-the routed databases of runs 11, 13 and 13n the scan shift simulation
+the routed databases of runs 14 and 14n the scan shift simulation
 passes all eight chains, no control output is unknown after reset in the
 four-state run, the AHB power-up runs pass 12,000 seeds with `hready` tied
 to `hreadyout`, and the hand-off views build and pass their checks.
 
 ## What is open
 
-- Base setup (run 13): `g_lane[0].u_lane/conjugate_re[6]` to
-  `g_lane[0].u_lane/term_ri[19]` missed by 4.30 ps at SS. The ECO found no
-  edit: every cell of the path and the launching register were SLVT
-  already, and its longest wire (46.3 ps, at a slew of 140.6 ps) lies under
-  the 50 ps at which a setup repeater is planned. The capturing register
-  was `SDFHx1` in LVT; its SLVT twin gave +2.03 ps on that routed database
-  in an OpenSTA session of its own, and commit 6354f81 lets the ECO plan
-  make such register swaps where hold into and from the register allows.
-  Replayed on run 13's routed base before its ECO, the plan swapped four
-  capturing registers, `term_ri[19]` from -4.54 to +1.79 ps; that is short
-  of the 5 ps at which the plan aims. Run 13's route stage again at commit
-  6354f81 (run 13b, a trial, not a `make signoff`) gave SIGNOFF PASS in the
-  whole sign-off run of the base, with setup +0.3 ps at SS (now on
-  `report_valid` to the report unpacker's input register, whose wires the
-  ECO's routing pass changed) and every own clock report passing.
-- The flow at the present commit has had no whole run: commit 6354f81 came
-  after run 13, so neither revision has been built with the register swap
-  by a `make signoff`; only run 13b, the base's route stage from run 13's
-  global-route database, has run it.
-- The flow's margins: setup and hold close with a few ps at sign-off (run
-  11: base setup +4.5 ps, hold +2.1 ps; run 13n: narrowed setup +2.3 ps,
-  hold +4.2 ps, port skew 42.8 ps against 44.4 ps), and runs of one flow do
-  not repeat across clones (the global placement's database already
-  differs), so a run of the same flow can pass or fail: the base passed in
-  run 11 and failed in run 13, the narrowed revision failed in runs 11n and
-  12n and passed in runs 10n and 13n, each time on what its ECO made or left.
+Nothing is pending: no sign-off check of either revision fails in runs 14
+and 14n. What stays open is the flow's repeatability and margin:
 
-Each has its cause in `runs/closure_base.rst` (sections "Runs 13 and 13n"
-and "Run 13b, the route stage at commit 6354f81";
-the earlier misses in "Runs 11 and 11n", "Runs 12 and 12n", "Run 12g, the
-clock gate swap" and "Run 12h, the route stage at commit 03eaadb").
+- Setup and hold close with a few ps at sign-off (run 14: base setup
+  +2.0 ps, hold +6.6 ps; run 14n: narrowed setup +2.3 ps, hold +4.2 ps,
+  port skew 42.8 ps against 44.4 ps).
+- Runs of one flow do not always repeat across clones: run 14n repeated
+  run 13n exactly, but run 14's placement first differed from run 13's
+  after detailed placement. A run of the same flow can pass or fail on what
+  its ECO makes or leaves: the base passed in runs 11 and 14 and failed in
+  run 13, the narrowed revision failed in runs 11n and 12n and passed in
+  runs 10n, 13n and 14n.
+
+Each earlier miss has its cause in `runs/closure_base.rst` (sections "Runs
+13 and 13n", "Run 13b, the route stage at commit 6354f81", "Runs 11 and
+11n", "Runs 12 and 12n", "Run 12g, the clock gate swap" and "Run 12h, the
+route stage at commit 03eaadb").
 
 ## Release
 
-Release 1.0 is not marked: the base and the narrowed outline have not both
-passed in one `make signoff` at one commit. At commit 625b012 (runs 13 and
-13n) the narrowed outline passed and the base failed; at commit 5a75e24
-(runs 11 and 11n) the base passed and the narrowed outline failed; at
-commit 1e049c0 (runs 10 and 10n) the narrowed outline passed and the base
-failed. Run 13n's final database gave SIGNOFF PASS under `signoff run
-signoff/csi_engine.toml -D variant=narrow --release` (29 checks passed), in
-the run's clone after its figures were recorded, as run 10n's had; the base
-of run 13, which failed, was not run with `--release`.
+**Release 1.0: commit 28f8d00.** One `make signoff` of that commit from a
+fresh clone with an empty build folder (runs 14 and 14n) built and judged
+both revisions and exited with status 0; the figures of the targets table
+and of the first lines were compared with that run's reports and come from
+it. In the run's clone, on
+the same final databases, `signoff run signoff/csi_engine.toml -D
+variant=base --record` and `-D variant=narrow --record` gave SIGNOFF PASS
+(28 checks passed, `record` not applicable while it records), and then
+`signoff run signoff/csi_engine.toml -D variant=base --release` and
+`-D variant=narrow --release`, each with its own output folder, gave SIGNOFF
+PASS with 29 checks passed each (not applicable: lock, as the clone has no
+locked limits beside it; frozen, antenna, levels and faults).
+The commits after 28f8d00 change only records and documents (`runs/`, this
+README, `doc/integration.rst`), no input of the build.
 
 ## RTL freeze
 
@@ -147,19 +126,21 @@ Runs 7 to 10 route the netlist of commit 80e366a.
 
 ## Known weaknesses
 
-- The margins at sign-off are thin in both revisions: setup +4.5 ps and
-  hold +2.1 ps in the base (run 11), setup +2.3 ps, hold +4.2 ps and a port
-  skew of 42.8 ps against 44.4 ps in the narrowed outline (run 13n).
+- The margins at sign-off are thin in both revisions: setup +2.0 ps and
+  hold +6.6 ps in the base (run 14), setup +2.3 ps, hold +4.2 ps and a port
+  skew of 42.8 ps against 44.4 ps in the narrowed outline (run 14n).
   The ECO plan aims 5 ps past zero in its own timing of the routed
   database. The sign-off command's notes on closing report that a block's
   internal hold read 4 to 6 ps worse in flat timing at a top than alone,
-  which is more than either revision keeps (`doc/integration.rst`).
+  which is more than the narrowed outline keeps and about what the base
+  keeps (`doc/integration.rst`).
 - The tree's slew splits (`flow/clock_slew.tcl`) add buffers in series on
   long branches. The tree stage now rebalances the leaves of the port
   registers (`flow/port_clock_balance.tcl`), but no other branch, so the
   skew and the hold buffers still vary from run to run (hold buffers: run 9
-  2,348, run 10 1,828, run 11 1,968, run 13 1,754; port skew of the
-  narrowed outline 21.7 ps in run 12n and 42.8 ps in run 13n), and the
+  2,348, run 10 1,828, run 11 1,968, run 13 1,754, run 14 1,784; port skew
+  of the narrowed outline 21.7 ps in run 12n and 42.8 ps in runs 13n and
+  14n), and the
   slew splits judge the placement estimate, which a routed leaf net
   exceeded by 15 ps in run 10.
 - Two detailed routes, or a detailed route beside a whole sign-off run,
@@ -184,7 +165,8 @@ Runs 7 to 10 route the netlist of commit 80e366a.
   than a timing of the shift mode with the swap made; the second round's
   shift plan then times it, but makes no routed edit. A register swap
   gains about 6 ps and may leave an endpoint short of the plan's 5 ps
-  aim (run 13's replay: +1.79 ps).
+  aim (run 13's replay: +1.79 ps; run 14: +0.88 to +6.90 ps at
+  `term_ri[19]`).
 - The IR check counts each macro's Liberty power (about 3.2 mW at the workload)
   and adds the specification's 3 mW or 2 mW to it, so its drop is pessimistic.
 - The clock gates' clock pins sit 50 to 150 ps ahead of the register mean at
@@ -197,7 +179,7 @@ Runs 7 to 10 route the netlist of commit 80e366a.
   sign-off (-2.08 ps at SS), its gate clocked about 207 ps before the port
   registers that the input delay refers to, with every cell of the path
   already SLVT; the ECO now swaps such a gate to its SLVT twin, whose setup
-  time is shorter (commit 6f72db5). In run 13n the same enable was the
+  time is shorter (commit 6f72db5). In runs 13n and 14n the same enable was the
   worst path at sign-off again, at +2.3 ps, above zero, so the ECO left it.
 - At power-up the core register file can act on random request and
   synchronizer state in its first core edges, before its reset has taken
