@@ -93,16 +93,17 @@ route stage at commit 03eaadb").
 fresh clone with an empty build folder (runs 14 and 14n) built and judged
 both revisions and exited with status 0; the figures of the targets table
 and of the first lines were compared with that run's reports and come from
-it. In the run's clone, on
-the same final databases, `signoff run signoff/csi_engine.toml -D
-variant=base --record` and `-D variant=narrow --record` gave SIGNOFF PASS
-(28 checks passed, `record` not applicable while it records), and then
-`signoff run signoff/csi_engine.toml -D variant=base --release` and
-`-D variant=narrow --release`, each with its own output folder, gave SIGNOFF
-PASS with 29 checks passed each (not applicable: lock, as the clone has no
-locked limits beside it; frozen, antenna, levels and faults).
-The commits after 28f8d00 change only records and documents (`runs/`, this
-README, `doc/integration.rst`), no input of the build.
+it. In the run's clone, on the same final databases, `signoff run
+signoff/csi_engine.toml -D variant=base --record` and `-D variant=narrow
+--record` gave SIGNOFF PASS (28 checks passed, `record` not applicable while
+it records), and then `signoff run signoff/csi_engine.toml -D variant=base
+--release` and `-D variant=narrow --release`, each with its own output
+folder, gave SIGNOFF PASS with 29 checks passed each (not applicable: lock,
+as the clone has no locked limits beside it; frozen, antenna, levels and
+faults). The lock check passed on its own (`signoff run ... --only lock`)
+in the project's working checkout, whose locked limits are those of the
+release commit. The commits after 28f8d00 change only records and documents
+(`runs/`, this README, `doc/integration.rst`), no input of the build.
 
 ## RTL freeze
 
