@@ -98,26 +98,30 @@ SIGNOFF_ARGS ?=
 SIGNOFF_LOGS = build/logs
 
 signoff:
-	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	@mkdir -p $(SIGNOFF_LOGS); status=0; start=$$(date +%s); \
 	$(MAKE) --no-print-directory synth VARIANT=base || exit 1; \
 	$(MAKE) --no-print-directory $(CELL_MODELS) || exit 1; \
 	for revision in $(REVISIONS); do \
-		rm -f $(SIGNOFF_LOGS)/signoff-$$revision.status; \
-		( $(MAKE) --no-print-directory signoff-revision VARIANT=$$revision > $(SIGNOFF_LOGS)/signoff-$$revision.log 2>&1; \
-		  echo $$? > $(SIGNOFF_LOGS)/signoff-$$revision.status ) & \
+		rm -f $(SIGNOFF_LOGS)/signoff-$$revision.status $(SIGNOFF_LOGS)/signoff-$$revision.seconds; \
+		( begin=$$(date +%s); \
+		  $(MAKE) --no-print-directory signoff-revision VARIANT=$$revision > $(SIGNOFF_LOGS)/signoff-$$revision.log 2>&1; \
+		  echo $$? > $(SIGNOFF_LOGS)/signoff-$$revision.status; \
+		  echo $$(( $$(date +%s) - begin )) > $(SIGNOFF_LOGS)/signoff-$$revision.seconds ) & \
 	done; \
 	wait; \
 	for revision in $(REVISIONS); do \
-		echo "== $$revision: $(SIGNOFF_LOGS)/signoff-$$revision.log"; \
+		echo "== $$revision: $(SIGNOFF_LOGS)/signoff-$$revision.log, $$(( $$(cat $(SIGNOFF_LOGS)/signoff-$$revision.seconds) / 60 )) min"; \
 		grep -E "^(SIGNOFF |FAILED make )" $(SIGNOFF_LOGS)/signoff-$$revision.log || echo "no sign-off verdict"; \
 		test "$$(cat $(SIGNOFF_LOGS)/signoff-$$revision.status 2>/dev/null)" = 0 || { echo "FAILED revision $$revision"; status=1; }; \
+		cat build/logs/stage-hashes-$$revision.txt || { echo "FAILED no stage hashes of $$revision"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory pin-compare || { echo "FAILED make pin-compare"; status=1; }; \
 	$(MAKE) --no-print-directory pin-compare-bad || { echo "FAILED make pin-compare-bad"; status=1; }; \
+	echo "wall time $$(( ($$(date +%s) - start) / 60 )) min at $(FLOW_THREADS) threads a revision, $(ROUTE_THREADS) a route"; \
 	exit $$status
 
 # One revision, VARIANT=base or narrow
-signoff-revision: finish eco bumps views
+signoff-revision: finish stage-hashes eco bumps views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) $(SIGNOFF_ARGS) || status=1; \
 	for target in $(OWN_TARGETS); do \

@@ -475,3 +475,28 @@ Timing budgets at the edges
   cycle for the select and the bus north.
 * Flops and clock buffers are LVT, logic off the critical paths RVT, and SLVT is
   at most 28% of the cells.
+
+Closure aims
+============
+
+The sign-off limits are the bars that the block must pass. Each revision is
+closed to two aims above them, so that a rebuild or a small later change
+does not turn a pass into a miss.
+
+* Setup in ``func`` at SS: every endpoint at +5 ps or more. Release 1.0 was
+  rebuilt from the same commit at +0.44 ps, against +2.0 ps in its own run,
+  so a pass on a few picoseconds is a matter of chance. The flow's setup
+  repair after the tree and at global route aims 12 ps above zero. That is
+  the aim plus 7 ps, the 5th percentile of the shift that runs 14 and 14n
+  showed between global route and detailed routing on the endpoints under
+  20 ps (base 6.6 ps worse, narrowed better). The ECO on the routed database
+  takes every endpoint under 7 ps, the aim plus 2 ps for its own timing and
+  the nets that it reroutes.
+* Hold in every mode and corner: +6 ps or more. Hold inside an ASAP7 block
+  has read 4 to 6 ps worse in flat timing at a top than in the block's own
+  timing, so the block keeps that much in hand. The ECO takes every endpoint
+  under 8 ps.
+
+An aim that a revision misses is listed with its figure and cause in the
+README. It does not fail the sign-off, whose limits stay those of the
+requirements.

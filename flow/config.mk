@@ -105,6 +105,15 @@ export CLOCK_PORT_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_SLEW_TARGET = 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# Setup repair after the tree and at global route aims this far above zero
+# (ps). In runs 14 and 14n, timed in func mode at SS, the 327 and 287
+# endpoints under 20 ps at global route came out of detailed routing 6.6 ps
+# worse at the 5th percentile in the base and better in the narrowed
+# outline, and the base's report store controls up to 19 ps worse. The
+# margin is the closure aim of 5 ps plus 7 ps of that shift; the tail is
+# left to the ECO. The floorplan's repair, on ideal clocks, keeps zero.
+export ROUTE_SETUP_MARGIN = 12
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_margin.tcl
 # Run 6's final database, timed at FF with the placement estimate and with
 # the extracted parasitics: on the 6,849 scan inputs the estimate was more
 # optimistic by 5.5 ps at the 95th percentile, 12.4 ps at the 99th and
@@ -120,12 +129,16 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
 # ECO ON THE ROUTED DATABASE
 # In the detailed-route session, after the router's last pass (flow/eco.tcl):
 # a plan per mode from the extracted routed database, then the edits and a
-# second routing pass over the touched nets. The margins are the slack that
-# each planned edit must leave, in ps, for the nets that the edits reroute.
+# second routing pass over the touched nets. Every endpoint under a margin
+# is planned, and each planned edit must leave it above the margin (ps). The
+# margins are the closure aims of the specification (setup 5 ps at SS in
+# func, hold 6 ps in every mode and corner) plus 2 ps for the nets that the
+# edits reroute and for the ECO's own timing, which came within 1 ps of
+# sign-off's on run 5's routed database.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco.tcl
 export ECO_MODES = shift func
-export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = 5
+export ECO_SETUP_MARGIN = 7
+export ECO_HOLD_MARGIN = 8
 export ECO_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export ECO_REPEATER_CELL = BUFx12f_ASAP7_75t_SL
 # A clock net whose routed slew at a load pin exceeds the SDC's clock-path

@@ -274,14 +274,16 @@ proc plan_register_swaps {endpoint points slack margin hold_margin plan mode} {
   return $swapped
 }
 
-# HOLD MISSES
+# HOLD UNDER THE MARGIN
 # repair_timing -hold leaves the last few endpoints; a delay cell on the
-# endpoint pin alone touches no other path. The smallest cell that clears
-# the margin at every corner is taken.
+# endpoint pin alone touches no other path. Every endpoint under the margin
+# takes one, not only those that miss, so that the block keeps its hold aim.
+# The smallest cell that clears the margin at every corner is taken, and the
+# pin is left where the cell would take its setup under the setup margin.
 set delay_cells $::env(ECO_DELAY_CELLS)
 set hold_misses {}
 foreach corner [list $slow_corner $fast_corner] {
-  foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 -slack_max 0] {
+  foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 -slack_max $hold_margin] {
     lappend hold_misses [get_full_name [get_property $path_end endpoint]]
   }
 }
@@ -313,6 +315,11 @@ foreach pin [lsort -unique $hold_misses] {
   }
   # The probe stays: taking it off again crashes the timer, and this
   # session writes no database.
+  set setup_after [get_property [get_pins $pin] slack_max]
+  if {[string is double -strict $setup_after] && $setup_after < $setup_margin} {
+    puts "ECO $mode hold $pin [format %.2f $before] ps: left, $chosen takes its setup to [format %.2f $setup_after] ps"
+    continue
+  }
   puts $plan [list lappend ::eco_delay_cells [list $pin $chosen]]
 }
 
@@ -355,11 +362,12 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
   dict set ::eco_gate_hold $name $hold
 }
 
-# SETUP MISSES
+# SETUP UNDER THE MARGIN
+# Every endpoint under the margin is planned, not only those that miss.
 # Paths are read out first: a later query frees the path objects.
 set setup_misses {}
 set swap_count 0
-foreach path_end [find_timing_paths -path_delay max -scenes $slow_corner -group_path_count 100 -slack_max 0] {
+foreach path_end [find_timing_paths -path_delay max -scenes $slow_corner -group_path_count 200 -slack_max $setup_margin] {
   lappend setup_misses [list [get_full_name [get_property $path_end endpoint]] \
     [get_property $path_end slack] [path_points $path_end]]
 }

@@ -1,7 +1,11 @@
 # FLOW SETTINGS
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build/orfs
-FLOW_THREADS ?= 12
+# Results repeat only at a fixed thread count, so the counts are pinned.
+# make signoff builds both revisions side by side at FLOW_THREADS each, and
+# their detailed routes one after the other at ROUTE_THREADS.
+FLOW_THREADS = 7
+ROUTE_THREADS = 14
 OUTLINE ?= $(VARIANT)
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/csi_engine/$(OUTLINE)
 FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/csi_engine/$(OUTLINE)
@@ -55,8 +59,8 @@ grt: cts
 # that is up to date takes no lock.
 ROUTE_LOCK ?= $(abspath $(FLOW_BUILD))/route.lock
 
-route: cts
-	if ! $(ORFS) -q $(abspath $(FLOW_RESULTS))/5_route.odb; then flock $(ROUTE_LOCK) $(ORFS) route; fi
+route: grt
+	if ! $(ORFS) -q $(abspath $(FLOW_RESULTS))/5_route.odb; then flock $(ROUTE_LOCK) $(ORFS) NUM_CORES=$(ROUTE_THREADS) route; fi
 
 finish: route
 	$(ORFS) finish
@@ -72,6 +76,22 @@ ECO_DIR = $(FLOW_RESULTS)/eco
 eco: route
 	@test -f $(ECO_DIR)/eco.txt || { echo "ECO FAIL no record $(ECO_DIR)/eco.txt"; exit 1; }
 	cat $(ECO_DIR)/eco.txt
+
+# STAGE HASHES
+# The sha1 of each stage's database, to compare one build with another.
+STAGE_DATABASES = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+	3_3_place_gp 3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt eco/5_2_route_before_eco 5_2_route \
+	5_3_fillcell 6_1_fill 6_final
+STAGE_HASHES = build/logs/stage-hashes-$(OUTLINE).txt
+
+.PHONY: stage-hashes
+stage-hashes:
+	mkdir -p $(dir $(STAGE_HASHES))
+	for stage in $(STAGE_DATABASES); do \
+		file=$(FLOW_RESULTS)/$$stage.odb; \
+		if [ -f $$file ]; then echo "$$stage $$(sha1sum < $$file | cut -d' ' -f1)"; else echo "$$stage missing"; fi; \
+	done > $(STAGE_HASHES)
+	cat $(STAGE_HASHES)
 
 # CI PATH
 # Synthesis, floorplan and placement stop on an unmatched constraint, an

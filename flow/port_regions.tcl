@@ -29,6 +29,19 @@ proc drives_macro {inst {depth 0}} {
   return 0
 }
 
+# Members are kept in the order of their names. An odb object's Tcl name
+# is its memory address, so a list sorted on the objects themselves comes
+# out in another order in each run, and the order in which a region or
+# group holds its cells steers the placers (runs 14 and the rebuild of
+# release 1.0 placed the same netlist differently from this stage on).
+proc by_name {insts} {
+  set named {}
+  foreach inst $insts {
+    dict set named [$inst getName] $inst
+  }
+  return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
+}
+
 proc output_nets {inst} {
   set nets {}
   foreach iterm [$inst getITerms] {
@@ -67,7 +80,10 @@ foreach bterm [$block getBTerms] {
           }
         }
       }
-      set front [lsort -unique $next]
+      set front {}
+      foreach load_net [lsort -unique [lmap n $next {$n getName}]] {
+        lappend front [$block findNet $load_net]
+      }
     }
   } else {
     foreach iterm [$net getITerms] {
@@ -94,10 +110,11 @@ set region [odb::dbRegion_create $block north_ports]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {max([$core xMin], $pin_west - $reach)}] [expr {[$core yMax] - $reach}] \
   [expr {min([$core xMax], $pin_east + $reach)}] [$core yMax]
-foreach inst [lsort -unique $members] {
+set members [by_name $members]
+foreach inst $members {
   $region addInst $inst
 }
-puts "North port region: [llength [lsort -unique $members]] flops"
+puts "North port region: [llength $members] flops"
 
 # NORTH PORT FENCE
 # The placers keep a region's members inside only when a group holds them,
@@ -146,7 +163,7 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || [[$bterm getBBox] yMax] != [$die yMax]} continue
   lappend fenced {*}[pin_flops $net]
 }
-set fenced [lsort -unique $fenced]
+set fenced [by_name $fenced]
 set depth [expr {round(8.0 * $dbu_per_micron)}]
 set fence [odb::dbRegion_create $block north_port_fence]
 $fence setRegionType INCLUSIVE
