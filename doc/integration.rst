@@ -69,8 +69,35 @@ session with one corner, because with several corners loaded every view gets
 the slow corner's clock-to-output. They carry setup and hold arcs for every
 input that reaches a register, clock-to-output tables over the load for every
 output, and ``min_clock_tree_path`` and ``max_clock_tree_path`` on both clock
-pins. ``write_timing_model`` leaves out the derates, so the views carry no
-OCV, and it gives one clock-to-output (the late one) for each output.
+pins.
+
+``write_timing_model`` sets every ``set_timing_derate`` aside while it works,
+cell and net, early and late, and it writes one clock-to-output for each
+output edge, the latest one. As the first timing query of its session it
+also leaves the routed wire of each output net out of that clock-to-output
+(9.9 ps at SS on ``weight_valid`` in run 14). We therefore time every port
+first, plainly and with the sign-off derates of ``constraints/derates.sdc``,
+then write the model, and then write the timed figures into it
+(``flow/timing_view.tcl``). Each view serves one check at the top:
+
+=====  ==============================  =========================================
+view   derates in it                   use at the top
+=====  ==============================  =========================================
+SS     sign-off OCV (0.95 early,       setup. Clock-to-output is the late
+       1.05 late, SRAMs 0.90/1.10)     arrival, setup arcs are the derated ones
+FF     sign-off OCV                    hold. Clock-to-output is the early
+                                       arrival, hold arcs are the derated ones
+TT     none                            estimates only, no sign-off check
+=====  ==============================  =========================================
+
+A Liberty arc holds one clock-to-output, so the SS view must not be used for
+hold at the top, nor the FF view for setup. A top that checks hold at SS
+needs a view written like the FF one at SS, which the flow does not build.
+Every setup and hold arc of the model must be found again in the session's
+plain timing within 0.01 ps, and the view is not written if one is missing.
+A clock-to-output table keeps the model's slope over the load and is moved
+so that it gives the timed arrival at the SDC's 10 fF plus the view pin's
+capacitance, which is the load that a top with the same 10 fF reads it at.
 
 Clocks and resets
 =================
@@ -174,12 +201,33 @@ scan out          scan_out[6]    205.5, +211.9   146.3, +271.2    110.9, +306.5
 ================  =============  ==============  ===============  ==============
 
 Input hold is met in every group at every corner, worst +26.3 ps
-(``hwdata[5]``, FF). Note that the views are more lenient than the block's
-sign-off, because they carry no OCV and count from the mean rather than from
-the reference register. The north outputs are the tightest group: at SS
-``query_ready`` keeps +40.3 ps in the view and +33.7 ps in the block's own
+(``hwdata[5]``, FF). The figures above are those of the run 14 views, which
+carried no OCV. The north outputs are the tightest group: at SS
+``query_ready`` kept +40.3 ps in that view and +33.7 ps in the block's own
 timing with its derates (an OpenSTA session of run 14's final database and
-SPEF at SS, mode ``func``).
+SPEF at SS, mode ``func``). Written again from run 14's final database with
+the derates, the SS view leaves ``query_ready`` +11.5 ps, because its late
+clock-to-output is counted from the mean arrival rather than from the
+reference register, and input hold at FF is worst +20.7 ps (``hwdata[5]``).
+
+``make views-check`` also holds each view's clock-to-output to the block's
+own timing at that corner, within 0.5 ps. The reference is the netlist, the
+SPEF and the sign-off constraints with their derates, timed in an OpenSTA
+session of its own (``scripts/port_arrivals.tcl``), without the driving cell
+that the sign-off sets on the clock ports, because the views count from the
+clock pins, where the top's tree takes over. The check takes the latest
+arrival of each output edge over every path group late and the earliest
+early:
+
+* SS: not earlier than the late arrival, for setup at the top;
+* FF: not later than the early arrival, for hold at the top;
+* TT: between the early and the late arrival.
+
+On the views written again from the final databases of runs 14 and 14n,
+every output edge passes at every corner. The check fails on an FF view
+written the way of release 1.0 (no derates, the late clock-to-output, the
+output wires left out), with 252 hold-side failures on run 14's database,
+worst ``hreadyout`` at 151.2 ps against an early arrival of 137.0 ps.
 
 The narrowed revision's views (run 14n) give a mean clock arrival of
 317.4 ps for ``core_clk`` and 118.2 ps for ``hclk`` at SS (239.4 and 89.4 ps

@@ -354,8 +354,9 @@ own-checks-bad: finish
 # its own with one corner loaded, from a copy of the sign-off SDC that sets
 # no driving cell, because write_timing_model counts a port's driver into
 # its arcs and gives every corner the slow clock-to-output when several are
-# loaded. The SPEF is the flow's own, since the kit's extraction rules hold
-# one corner.
+# loaded. The SS and FF views carry the sign-off derates, SS with the late
+# and FF with the early clock-to-output, for setup and hold at the top. The
+# SPEF is the flow's own, since the kit's extraction rules hold one corner.
 VIEWS_DIR = build/views/$(OUTLINE)
 VIEW_CORNERS = SS TT FF
 VIEW_THREADS ?= 2
@@ -437,13 +438,24 @@ VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
 VIEW_CHECK_ENV = NETLIST=$(VIEWS_DIR)/csi_engine.v CONSTRAINTS=constraints TOP_DIR=$(VIEWS_CHECK_DIR) FLOW_HOME=$(FLOW_HOME)
 LEF_CHECK_ENV = NETLIST=$(VIEWS_DIR)/csi_engine.v DEF=$(FLOW_RESULTS)/6_final.def FLOW_HOME=$(FLOW_HOME)
 VIEW_REPORTS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK_DIR)/liberty_$(corner).txt) $(VIEWS_CHECK_DIR)/lef.txt
+ARRIVAL_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK_DIR)/arrivals_$(corner).txt)
 
-views-check: $(VIEW_FILES) $(FLOW_RESULTS)/6_final.def
+# The block's own sign-off timing at one corner, the output arrivals that
+# the views' clock-to-output is held to. The views count from the clock
+# pins, where the top's tree takes over from the driving cell that the
+# sign-off sets on the clock ports, so the arrivals are timed without it.
+$(VIEWS_CHECK_DIR)/arrivals_%.txt: $(VIEWS_DIR)/csi_engine.v $(VIEWS_DIR)/csi_engine.spef $(VIEW_SDC) scripts/port_arrivals.tcl
+	mkdir -p $(@D)
+	NETLIST=$(VIEWS_DIR)/csi_engine.v SPEF=$(VIEWS_DIR)/csi_engine.spef MODE_SDC=$(VIEW_SDC) CORNER=$* ARRIVALS=$@ FLOW_HOME=$(FLOW_HOME) \
+		sta -no_init -exit scripts/port_arrivals.tcl > $(@D)/arrivals_$*.log 2>&1; \
+		test -s $@ || { rm -f $@; grep -v STA-1212 $(@D)/arrivals_$*.log | tail -n 20; echo "FAIL no sign-off arrivals at $*"; exit 1; }
+
+views-check: $(VIEW_FILES) $(ARRIVAL_FILES) $(FLOW_RESULTS)/6_final.def
 	mkdir -p $(VIEWS_CHECK_DIR)
 	rm -f $(VIEW_REPORTS)
 	-for corner in $(VIEW_CORNERS); do \
 		$(VIEW_CHECK_ENV) VIEW_LIB=$(VIEWS_DIR)/csi_engine_func_$$corner.lib LATENCY=$(VIEWS_DIR)/csi_engine_func_$$corner.latency \
-			CORNER=$$corner REPORT=$(VIEWS_CHECK_DIR)/liberty_$$corner.txt \
+			ARRIVALS=$(VIEWS_CHECK_DIR)/arrivals_$$corner.txt CORNER=$$corner REPORT=$(VIEWS_CHECK_DIR)/liberty_$$corner.txt \
 			sta -no_init -exit scripts/views_check.tcl > $(VIEWS_CHECK_DIR)/liberty_$$corner.log 2>&1; \
 	done
 	-$(LEF_CHECK_ENV) VIEW_LEF=$(VIEWS_DIR)/csi_engine.lef REPORT=$(VIEWS_CHECK_DIR)/lef.txt \
@@ -453,29 +465,39 @@ views-check: $(VIEW_FILES) $(FLOW_RESULTS)/6_final.def
 		if ! tail -n 1 $$report 2>/dev/null | grep -q "PASSED$$"; then \
 			grep "^FAIL" $$report || echo "no report, see $${report%.txt}.log"; status=1; \
 		else \
-			grep -E "^(mean |group,|north |west |east |south |test |size |signal |supply |obstructions )" $$report; \
+			grep -E "^(mean |sign-off |group,|north |west |east |south |test |size |signal |supply |obstructions )" $$report; \
 		fi; \
 	done; \
 	if [ $$status = 0 ]; then echo "views check passed, reports in $(VIEWS_CHECK_DIR)"; fi; exit $$status
 
 # The check must fail on a view with the setup arcs of query_valid made
-# 400 ps slower, naming that pin alone, on a view cut short, and on an
-# abstract without the pin weight_ready.
+# 400 ps slower, naming that pin alone, on a view cut short, on an FF view
+# written without the derates and with the late clock-to-output, naming
+# outputs on the hold side, and on an abstract without the pin weight_ready.
 VIEWS_BAD_DIR = $(VIEWS_DIR)/check-bad
 
-views-check-bad: $(VIEW_FILES) $(FLOW_RESULTS)/6_final.def
+views-check-bad: $(VIEW_FILES) $(VIEWS_CHECK_DIR)/arrivals_SS.txt $(VIEWS_CHECK_DIR)/arrivals_FF.txt $(FLOW_RESULTS)/6_final.def
 	mkdir -p $(VIEWS_BAD_DIR)
 	tclsh tests/cases/view_slow_pin.tcl $(VIEWS_DIR)/csi_engine_func_SS.lib $(VIEWS_BAD_DIR)/slow_pin.lib query_valid 400
 	! $(VIEW_CHECK_ENV) TOP_DIR=$(VIEWS_BAD_DIR) VIEW_LIB=$(VIEWS_BAD_DIR)/slow_pin.lib LATENCY=$(VIEWS_DIR)/csi_engine_func_SS.latency \
-		CORNER=SS REPORT=$(VIEWS_BAD_DIR)/slow_pin.txt sta -no_init -exit scripts/views_check.tcl > $(VIEWS_BAD_DIR)/slow_pin.log 2>&1
+		ARRIVALS=$(VIEWS_CHECK_DIR)/arrivals_SS.txt CORNER=SS REPORT=$(VIEWS_BAD_DIR)/slow_pin.txt \
+		sta -no_init -exit scripts/views_check.tcl > $(VIEWS_BAD_DIR)/slow_pin.log 2>&1
 	grep -q "^FAIL query_valid setup: " $(VIEWS_BAD_DIR)/slow_pin.txt
 	test "$$(grep -c '^FAIL' $(VIEWS_BAD_DIR)/slow_pin.txt)" = 1
 	head -n 200 $(VIEWS_DIR)/csi_engine_func_SS.lib > $(VIEWS_BAD_DIR)/cut_short.lib
 	! $(VIEW_CHECK_ENV) TOP_DIR=$(VIEWS_BAD_DIR) VIEW_LIB=$(VIEWS_BAD_DIR)/cut_short.lib LATENCY=$(VIEWS_DIR)/csi_engine_func_SS.latency \
-		CORNER=SS REPORT=$(VIEWS_BAD_DIR)/cut_short.txt sta -no_init -exit scripts/views_check.tcl > $(VIEWS_BAD_DIR)/cut_short.log 2>&1
+		ARRIVALS=$(VIEWS_CHECK_DIR)/arrivals_SS.txt CORNER=SS REPORT=$(VIEWS_BAD_DIR)/cut_short.txt \
+		sta -no_init -exit scripts/views_check.tcl > $(VIEWS_BAD_DIR)/cut_short.log 2>&1
 	grep -q "^FAIL read_liberty " $(VIEWS_BAD_DIR)/cut_short.txt
+	$(VIEW_ENV) MODE_SDC=$(VIEW_SDC) CORNER=FF VIEW_LIB=$(VIEWS_BAD_DIR)/without_ocv_FF.lib \
+		openroad -no_init -exit -threads $(VIEW_THREADS) tests/cases/view_without_ocv.tcl > $(VIEWS_BAD_DIR)/without_ocv_FF_write.log 2>&1
+	! $(VIEW_CHECK_ENV) TOP_DIR=$(VIEWS_BAD_DIR) VIEW_LIB=$(VIEWS_BAD_DIR)/without_ocv_FF.lib LATENCY=$(VIEWS_BAD_DIR)/without_ocv_FF.latency \
+		ARRIVALS=$(VIEWS_CHECK_DIR)/arrivals_FF.txt CORNER=FF REPORT=$(VIEWS_BAD_DIR)/without_ocv_FF.txt \
+		sta -no_init -exit scripts/views_check.tcl > $(VIEWS_BAD_DIR)/without_ocv_FF.log 2>&1
+	grep -q "^FAIL .* clock-to-output: view .* later than the early arrival .* at FF (hold side)" $(VIEWS_BAD_DIR)/without_ocv_FF.txt
+	grep -c "(hold side)" $(VIEWS_BAD_DIR)/without_ocv_FF.txt
 	tclsh tests/cases/lef_missing_pin.tcl $(VIEWS_DIR)/csi_engine.lef $(VIEWS_BAD_DIR)/missing_pin.lef weight_ready
 	! $(LEF_CHECK_ENV) VIEW_LEF=$(VIEWS_BAD_DIR)/missing_pin.lef REPORT=$(VIEWS_BAD_DIR)/missing_pin.txt \
 		openroad -no_init -exit -threads 1 scripts/lef_check.tcl > $(VIEWS_BAD_DIR)/missing_pin.log 2>&1
 	grep -q "^FAIL netlist port weight_ready is not a pin of the abstract" $(VIEWS_BAD_DIR)/missing_pin.txt
-	@echo "views check failed on the slow pin, the cut view and the missing pin, as it must"
+	@echo "views check failed on the slow pin, the cut view, the FF view without derates and the missing pin, as it must"

@@ -25,13 +25,13 @@ proc finish_report {} {
   exit [expr {$failures ? 1 : 0}]
 }
 
-foreach name {VIEW_LIB LATENCY NETLIST CONSTRAINTS CORNER TOP_DIR REPORT FLOW_HOME} {
+foreach name {VIEW_LIB LATENCY ARRIVALS NETLIST CONSTRAINTS CORNER TOP_DIR REPORT FLOW_HOME} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL $name is not set"
     exit 1
   }
 }
-foreach name {VIEW_LIB LATENCY NETLIST} {
+foreach name {VIEW_LIB LATENCY ARRIVALS NETLIST} {
   if {![file exists $::env($name)]} {
     fail "$name $::env($name) does not exist"
     finish_report
@@ -331,6 +331,78 @@ foreach bit $netlist_bits {
       fail [format "%s clock-to-output: %.1f ps, %.1f ps from the mean arrival, budget %.1f ps inside, slack %.1f ps" $name $arc $used $inside $slack]
     }
   }
+}
+
+# CLOCK-TO-OUTPUT AGAINST THE SIGN-OFF
+# The block's own timing at this corner, from its netlist, SPEF and
+# sign-off constraints with their derates, gives the early and the late
+# arrival of each edge at every output. A top reads setup from the SS view,
+# whose clock-to-output must not be earlier than the late arrival, and hold
+# from the FF view, whose clock-to-output must not be later than the early
+# arrival. The TT view carries no derate and must lie between the two.
+set tolerance 0.5
+set arrivals [dict create]
+set file [open $::env(ARRIVALS)]
+foreach text [split [read -nonewline $file] \n] {
+  if {[regexp {^(\S+) (\S+) (rise|fall) (-?[0-9.]+) (-?[0-9.]+)$} $text -> name clock rf early late]} {
+    dict set arrivals $name $rf [list $clock $early $late]
+  } else {
+    fail "unparsed line in $::env(ARRIVALS): $text"
+    finish_report
+  }
+}
+close $file
+
+set bounds [dict get {SS {late} FF {early} TT {early late}} $corner]
+set compared 0
+set offending 0
+set closest ""
+foreach bit $netlist_bits {
+  lassign $bit name direction
+  if {$direction ne "output"} continue
+  foreach rf {rise fall} {
+    if {![dict exists $arrivals $name $rf]} {
+      fail "output $name $rf has no arrival in the sign-off timing"
+      continue
+    }
+    lassign [dict get $arrivals $name $rf] clock early late
+    set side [expr {$corner eq "FF" ? "min" : "max"}]
+    set path_end [lindex [find_timing_paths -${rf}_to [get_ports $name] -path_delay $side -group_path_count 1 -endpoint_path_count 1] 0]
+    if {$path_end eq "" || [$path_end is_unconstrained]} {
+      fail "output $name $rf has no clock-to-output arc in the view"
+      continue
+    }
+    set view [expr {[ps [$path_end data_arrival_time]] + [dict get $latency $clock]}]
+    incr compared
+    foreach bound $bounds {
+      if {$bound eq "late" && $corner eq "TT"} {
+        set margin [expr {$late - $view}]
+        set words "later than the late arrival [format %.1f $late] ps at TT"
+      } elseif {$bound eq "late"} {
+        set margin [expr {$view - $late}]
+        set words "earlier than the late arrival [format %.1f $late] ps at $corner (setup side)"
+      } elseif {$corner eq "TT"} {
+        set margin [expr {$view - $early}]
+        set words "earlier than the early arrival [format %.1f $early] ps at TT"
+      } else {
+        set margin [expr {$early - $view}]
+        set words "later than the early arrival [format %.1f $early] ps at $corner (hold side)"
+      }
+      if {$closest eq "" || $margin < [lindex $closest 0]} {
+        set closest [list $margin "$name $rf $bound"]
+      }
+      if {$margin < -$tolerance} {
+        fail [format "%s %s clock-to-output: view %.1f ps, %s" $name $rf $view $words]
+        incr offending
+      }
+    }
+  }
+}
+if {!$compared} {
+  fail "no output was compared with the sign-off timing"
+} else {
+  line [format "sign-off arrivals at %s: %d output edges against the %s arrival, closest %s %+.1f ps, %d beyond %.1f ps" \
+    $corner $compared [join $bounds " and "] [lindex $closest 1] [lindex $closest 0] $offending $tolerance]
 }
 
 # WORST PORT OF EACH GROUP
