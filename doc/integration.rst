@@ -223,8 +223,17 @@ early:
 * FF: not later than the early arrival, for hold at the top;
 * TT: between the early and the late arrival.
 
-On the views written again from the final databases of runs 14 and 14n,
-every output edge passes at every corner. The check fails on an FF view
+On the views written again from the final databases of runs 14, 14n, 15
+and 15n, every output edge passes at every corner. The derated SS view
+counts the north outputs' late clock-to-output from the mean arrival, and
+on run 15n's database it leaves ``query_ready`` 9.2 ps short of the north
+budget (595.1 ps, 291.1 ps from the mean, against 308.9 ps less the 27 ps
+of uncertainty), so ``make views-check`` fails there. The base of run 15
+keeps +21.2 ps. The block's own sign-off passes that port at +11.8 ps in
+run 15n, because its output delay counts from the register that the SDC
+picks as nearest the mean, clocked 23 ps after the mean at SS. A top that
+balances its tree to the mean and checks setup with the SS view will see
+that miss. The check fails on an FF view
 written the way of release 1.0 (no derates, the late clock-to-output, the
 output wires left out), with 252 hold-side failures on run 14's database,
 worst ``hreadyout`` at 151.2 ps against an early arrival of 137.0 ps.

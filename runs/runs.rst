@@ -109,6 +109,16 @@ run    commit     stage reached     WNS (ps)        TNS (ps)        hold    over
 14n    28f8d00    GDS, narrowed,    +2.3 func       0               +4.2    0         0      9,235 um2
                   whole sign-off,
                   same clone
+15     ecac409    GDS, whole        +9.3 func       0               +3.3    0         0      9,321 um2
+                  sign-off, clean
+                  clone, route
+                  resumed
+15n    ecac409    GDS, narrowed,    +9.0 func       0               +8.1    0         0      9,218 um2
+                  whole sign-off,
+                  same clone
+16n    66dcfb6    GDS, narrowed,    +9.0 func       0               +8.1    0         0      9,218 um2
+                  whole sign-off,
+                  another clone
 =====  =========  ================  ==============  ==============  ======  ========  =====  ==================
 
 Runs 1 and 2 were made from the working tree before the flow was committed,
@@ -180,3 +190,10 @@ Runs 14 and 14n are one ``make signoff`` of commit 28f8d00 in a fresh clone
 with an empty build folder, on 12 threads, with nothing else running; both
 revisions signed off, and their figures in ``signoff.csv`` are recorded from
 them (``closure_base.rst``, "Runs 14 and 14n, release 1.0").
+Runs 15 and 15n are one ``make signoff`` of commit ecac409 in a fresh clone,
+on 7 threads a revision and 14 a route; the base's route was killed for
+memory and resumed from its global-route database in the same clone. Run
+16n is the narrowed revision of a ``make signoff`` of commit 66dcfb6, with
+the same build inputs, in another clone; its design equals run 15n's
+(``repeat.rst``). Both revisions of run 15 signed off, and their figures in
+``signoff.csv`` are recorded from them.

@@ -8,17 +8,17 @@ reconstructed precoders, and streams each user's port weights to the precoder
 weight generator. It is one flat hardened level in ASAP7 at 1.125 GHz, with 20
 SRAM macros.
 
-**Both revisions are signed off by one `make signoff` of commit 28f8d00,
-and release 1.0 is marked at that commit.** The run (runs 14 and 14n, a
-fresh clone with an empty build folder) gave SIGNOFF PASS for the base and
-for the narrowed outline, every own check of both passed with each failing
-case failing as it must, and the pin comparison of the two routed databases
-passed. `signoff run ... --release` on each revision's final database gave
-SIGNOFF PASS. Nothing is pending in `signoff/pending`. The margins are thin
-(setup +2.0 ps in the base, +2.3 ps in the narrowed outline; port skew of
-the narrowed outline 42.8 ps against 44.4 ps): see "Known weaknesses".
+**Release 1.0 (commit 28f8d00) is the signed-off release.** Commit ecac409
+makes the flow repeat from any checkout through detailed routing and closes
+setup with margin: its `make signoff` (runs 15 and 15n) gives SIGNOFF PASS
+for the base and for the narrowed outline, with setup at +9.31 ps and
++8.98 ps and hold at +3.31 ps and +8.1 ps. Release 1.1 is not marked,
+because its conditions are not all met (see "What is open"): the base
+misses the hold aim of +6 ps, the derated timing views of commit 66dcfb6
+fail their port-budget check on the narrowed outline, and the database
+after an ECO that places cells does not yet repeat bit for bit.
 
-| base outline, run 14 | narrowed outline, run 14n |
+| base outline, run 15 | narrowed outline, run 15n |
 |---|---|
 | ![routed layout of the base outline: the report-store array along the south edge, the north band and the east column](runs/layout_base.png) | ![routed layout of the narrowed outline, the east column narrowed](runs/layout_narrow.png) |
 
@@ -28,82 +28,120 @@ The base outline is 230.688 x 144.180 um, the narrowed outline
 ## Targets and results
 
 Every figure names the run that gave it (records in `runs/`, table in
-`runs/runs.rst`). Runs 14 and 14n are one `make signoff` of commit 28f8d00
-in a fresh clone with an empty build folder, on 12 threads, with nothing
-else running (`runs/closure_base.rst`, section "Runs 14 and 14n, release
-1.0"). `runs/signoff.csv` holds their figures, recorded with `signoff run
-... --record` on each revision's final database in the run's clone. The pin
-comparison of the two routed databases of run 14 passes, and fails on its
-damaged copy (one south pin moved) as it must (`runs/pin_compare.txt`).
+`runs/runs.rst`), and each timing figure the sign-off item that gives it,
+by mode, corner and clock. Runs 15 and 15n are one `make signoff` of commit
+ecac409 in a fresh clone with an empty build folder and the locked limits
+beside it, at 7 threads a revision and 14 for each detailed route. The
+base's detailed route was killed for memory in that run and was resumed in
+the same clone from its global-route database (`runs/repeat.rst`).
+`runs/signoff.csv` holds their figures, recorded with `signoff run ...
+--record` on each revision's final database in the run's clone. The pin
+comparison of the two routed databases passes, and fails on its damaged
+copy (one south pin moved) as it must (`runs/pin_compare.txt`).
 
-| target | requirement | base: run 14 (28f8d00) | narrowed: run 14n (28f8d00) |
+| target | requirement | base: run 15 (ecac409) | narrowed: run 15n (ecac409) |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps uncertainty | 888.888 ps, no negative slack | +2.0 ps (func, SS, lane 0's `conjugate_re[12]` to `term_rr[22]`); +91.7 ps at TT, +131.6 ps at FF | +2.3 ps (func, SS, the unpacker's clock gate enable from `report_valid`); +96.0 ps at TT, +139.6 ps at FF |
-| hold at SS and FF, both modes | no negative slack | +6.6 ps worst (FF), +21.9 ps at SS | +4.2 ps worst (shift, TT), +6.7 ps at FF, +10.1 ps at SS |
-| port skew at the port registers, core_clk | at most 44.4 ps at SS (the sign-off bar) | 23.0 ps at SS | 42.8 ps at SS |
+| core clock, 5% OCV, 27 ps uncertainty | 888.888 ps, no negative slack | +9.31 ps (`setup/func/SS`, lane 2's `coef_b_conjugate[15]` to `term_ii[24]`); +110.9 ps at TT, +143.0 ps at FF (`setup/func/TT`, `setup/func/FF`) | +8.98 ps (`setup/func/SS`, the synthesizer's `step[0]` to `lookup_coef[11]`); +99.4 ps at TT, +138.1 ps at FF (`setup/func/TT`, `setup/func/FF`) |
+| hold, both modes, SS, TT and FF | no negative slack | +3.31 ps (`hold/func/FF` and `hold/shift/FF`, `g_bank[1].wdata[61]` to its copy 1 macro's `wd_in[61]`); +13.3 ps at TT, +19.9 ps at SS | +8.1 ps (`hold/func/FF` and `hold/shift/FF`, `g_bank[1].address0[4]` to its macro's `addr_in[4]`); +15.9 ps at TT, +18.9 ps at SS |
+| port skew at the port registers | 5% of the period in `func` (44.4 ps on core_clk, 125 ps on hclk), 500 ps in `shift` | 17.5 ps (`port_skew/func/SS/core_clk`), 47.2 ps (`port_skew/func/SS/hclk`); worst over both modes and clocks 47.3 ps (`port_skew/shift/SS/hclk`, against 500 ps) | 18.1 ps (`port_skew/func/SS/core_clk`), 17.6 ps (`port_skew/func/SS/hclk`); worst over both modes and clocks 45.5 ps (`port_skew/shift/SS/core_clk`, against 500 ps) |
 | query to result without contention | at most 30 cycles | 29 cycles (bench `test=latency`) | same netlist |
 | pair interval x lanes | at most 33 | 11 x 3 = 33 (bench `test=workload`) | same netlist |
-| cells | about 50,000 placed | 72,556 placed standard cells (taps, fill and decap left out), 68,846 at synthesis (LANES = 3) | 71,727 placed |
+| cells | about 50,000 placed | 72,612 placed standard cells (taps, fill and decap left out), 68,846 at synthesis (LANES = 3) | 71,423 placed |
 | SRAM macros | 20 | 20 | 20 |
-| starting utilization, outline 1.6:1 | 46% | 46.19% at the floorplan (die 230.688 x 144.180 um), 49.05% routed (`flow/outline.tcl`, `scripts/cell_mix.tcl`) | |
-| narrowed revision, east 8% removed | about 56% | | 53.31% at the floorplan (die 212.220 x 144.180 um), 56.14% routed |
-| SLVT share | at most 28% of cells | 21.77% (`scripts/cell_mix.tcl`) | 21.64% |
+| starting utilization, outline 1.6:1 | 46% | 46.19% at the floorplan (die 230.688 x 144.180 um), 49.08% routed (`flow/outline.tcl`, `scripts/cell_mix.tcl`) | |
+| narrowed revision, east 8% removed | about 56% | | 53.31% at the floorplan (die 212.220 x 144.180 um), 56.04% routed |
+| SLVT share | at most 28% of cells | 22.43% (`scripts/cell_mix.tcl`) | 22.29% |
 | signal routing M1 to M7, M8 and M9 power | | signal nets on M2 to M7, no global-route overflow, no router marker, no open or short | same |
-| static IR drop | within 3% per rail | 2.29% worst rail (VSS; VDD 1.59%) at 144.3 mW, feed points modelling bumps on M9 | 2.12% worst rail (VDD; VSS 2.10%) at 144.4 mW |
-| slew | the Liberty's 320 ps | 295.4 ps worst at SS | 305.3 ps |
-| clock-pin slew | 60 ps (the SDC's limit, and the kit's at TT) | 45.5 ps at TT (sign-off), 52.2 ps at SS (`make own-checks`) | 53.6 ps at TT, 55.9 ps at SS |
-| SRAM clock advance over its input registers | zero or more | 18.4 to 146.6 ps at SS, 10.2 ps min at FF (`make own-checks`) | 16.7 to 126.5 ps at SS, 10.5 ps min at FF |
-| hold buffers | | 1,784 (742 scan, 991 functional, 50 SRAM, 1 scan enable) (`scripts/hold_buffers.tcl`) | 1,979 (923 scan, 1,035 functional, 21 SRAM) |
+| static IR drop | within 3% per rail | 2.20% worst rail (`ir drop/VSS`; VDD 1.64%) at 144.4 mW, feed points modelling bumps on M9 | 2.10% worst rail (`ir drop/VSS`; VDD 1.72%) at 144.4 mW |
+| slew | the Liberty's 320 ps | 303.5 ps worst (`slew/func/SS`) | 285.5 ps worst (`slew/func/SS`) |
+| clock-pin slew | 60 ps (the SDC's limit, and the kit's at TT) | 44.4 ps (`slew/func/TT`), 51.1 ps at SS (`make own-checks`) | 45.6 ps (`slew/func/TT`), 53.0 ps at SS (`make own-checks`) |
+| SRAM clock advance over its input registers | zero or more | 17.6 to 159.7 ps at SS, 11.0 ps min at FF | 19.5 to 124.5 ps at SS, 11.5 ps min at FF |
+| hold buffers | | 1,812 (750 scan, 1,027 functional, 34 SRAM, 1 scan enable) (`scripts/hold_buffers.tcl`) | 1,646 (828 scan, 803 functional, 15 SRAM) |
 
 The narrowed utilization is derived from the measured netlist, as the
 specification says, and lies below the requirements' "about 56%" because the
 removed strip was free area of 2,100 um2 or so.
 
+### Closure aims
+
+The specification ("Closure aims") sets two aims above the sign-off's bars,
+which stay those of the locked limits.
+
+| aim | base, run 15 | narrowed, run 15n |
+|---|---|---|
+| setup, func, SS: every endpoint +5 ps or more | met, +9.31 ps (`setup/func/SS`) | met, +8.98 ps (`setup/func/SS`) |
+| hold, every mode and corner: +6 ps or more | missed, +3.31 ps (`hold/func/FF`, `hold/shift/FF`) | met, +8.1 ps (`hold/func/FF`, `hold/shift/FF`) |
+
+Release 1.0 kept setup +2.0 ps and hold +6.6 ps in the base (run 14), and
+setup +2.3 ps and hold +4.2 ps in the narrowed outline (run 14n); a rebuild
+of it gave the base +0.44 ps of setup.
+
 The testbench passes its runs on the RTL and, in the sign-off gatesim check,
-on the synthesized and the final netlists of runs 14 and 14n. Coverage
+on the synthesized and the final netlists of runs 15 and 15n. Coverage
 (100% of lines and branches) and the mutant draw pass in the same runs. On
-the routed databases of runs 14 and 14n the scan shift simulation
+the routed databases of runs 15 and 15n the scan shift simulation
 passes all eight chains, no control output is unknown after reset in the
 four-state run, the AHB power-up runs pass 12,000 seeds with `hready` tied
-to `hreadyout`, and the hand-off views build and pass their checks.
+to `hreadyout`, and the hand-off views as commit ecac409 writes them build
+and pass their checks.
 
 ## What is open
 
-Nothing is pending: no sign-off check of either revision fails in runs 14
-and 14n. What stays open is the flow's repeatability and margin:
-
-- Setup and hold close with a few ps at sign-off (run 14: base setup
-  +2.0 ps, hold +6.6 ps; run 14n: narrowed setup +2.3 ps, hold +4.2 ps,
-  port skew 42.8 ps against 44.4 ps).
-- Runs of one flow do not always repeat across clones: run 14n repeated
-  run 13n exactly, but run 14's placement first differed from run 13's
-  after detailed placement. A run of the same flow can pass or fail on what
-  its ECO makes or leaves: the base passed in runs 11 and 14 and failed in
-  run 13, the narrowed revision failed in runs 11n and 12n and passed in
-  runs 10n, 13n and 14n.
+- **Hold aim in the base.** Run 15's ECO put a delay cell on
+  `g_bank[1].u_copy0`'s `wd_in[61]` (+6.63 ps in its plan). Rerouting that
+  write-data net took hold at the copy 1 macro's pin on the same net from
+  over 8 ps (it was not in the plan) to +3.31 ps, and the ECO's second round makes no routed
+  edit, so it left it. Sign-off passes; the aim is missed by 2.7 ps. The
+  second round must time the other loads of each net that a delay cell
+  splits, or plan delay cells there too.
+- **Derated views and the north budget.** Commit 66dcfb6 writes the SS
+  and FF views with the sign-off derates. On run 15n's database its SS
+  view leaves `query_ready` 9.2 ps short of the north budget, counted from
+  the mean clock arrival as the integration notes tell a top to balance
+  its tree, so `make views-check` fails on the narrowed outline (the base
+  keeps +21.2 ps). The block's own sign-off passes the same port at
+  +11.8 ps, because its output delay counts from the register that the
+  SDC's `at_mean_arrival` picks, clocked 23 ps after the mean at SS.
+  `query_ready`'s register is clocked 26.6 ps after the mean, inside the
+  tree stage's 3% band for port registers (`PORT_CLOCK_SHARE`). The north
+  port registers must come nearer the mean.
+- **Repeatability after an ECO.** Two clones of the same build inputs
+  (runs 15n and 16n) gave equal databases through detailed routing and
+  equal ECO plans, and after the ECO an equal DEF, netlist and SPEF, but
+  route databases that differ in 230 bytes of pin-access ids. The base was
+  compared through global routing only (`runs/repeat.rst`).
+- **Release 1.1** needs two clean `make signoff` runs of one commit with
+  these closed. Run 15's base route was killed for memory beside the
+  narrowed revision's sign-off run, a second clone's flow and two view
+  checks; `make signoff` alone keeps one route and one sign-off run at a
+  time.
 
 Each earlier miss has its cause in `runs/closure_base.rst` (sections "Runs
 13 and 13n", "Run 13b, the route stage at commit 6354f81", "Runs 11 and
 11n", "Runs 12 and 12n", "Run 12g, the clock gate swap" and "Run 12h, the
 route stage at commit 03eaadb").
 
-## Release
+## Releases
 
 **Release 1.0: commit 28f8d00.** One `make signoff` of that commit from a
 fresh clone with an empty build folder (runs 14 and 14n) built and judged
-both revisions and exited with status 0; the figures of the targets table
-and of the first lines were compared with that run's reports and come from
-it. In the run's clone, on the same final databases, `signoff run
-signoff/csi_engine.toml -D variant=base --record` and `-D variant=narrow
---record` gave SIGNOFF PASS (28 checks passed, `record` not applicable while
-it records), and then `signoff run signoff/csi_engine.toml -D variant=base
---release` and `-D variant=narrow --release`, each with its own output
-folder, gave SIGNOFF PASS with 29 checks passed each (not applicable: lock,
-as the clone has no locked limits beside it; frozen, antenna, levels and
-faults). The lock check passed on its own (`signoff run ... --only lock`)
-in the project's working checkout, whose locked limits are those of the
-release commit. The commits after 28f8d00 change only records and documents
-(`runs/`, this README, `doc/integration.rst`), no input of the build.
+both revisions and exited with status 0, and `signoff run ... --record` and
+`--release` gave SIGNOFF PASS for both revisions in the run's clone (29
+checks passed each; the lock check, not applicable in the clone, passed on
+its own in the working checkout). The commits after it up to 3b68b25 change
+only records and documents. Its figures:
+
+| figure | base, run 14 | narrowed, run 14n |
+|---|---|---|
+| setup, func, SS | +2.0 ps | +2.3 ps |
+| hold, worst | +6.6 ps (FF) | +4.2 ps (shift, TT) |
+| port skew, func, SS, core_clk | 23.0 ps | 42.8 ps |
+| placed cells | 72,556 | 71,727 |
+| IR drop, worst rail | 2.29% | 2.12% |
+
+A rebuild of it in another clone gave other layouts (the base at +0.44 ps
+of setup), because the north port region took its cells in an order that
+changed from run to run. Commit ecac409 fixed that (`runs/repeat.rst`).
 
 ## RTL freeze
 
@@ -127,26 +165,27 @@ Runs 7 to 10 route the netlist of commit 80e366a.
 
 ## Known weaknesses
 
-- The margins at sign-off are thin in both revisions: setup +2.0 ps and
-  hold +6.6 ps in the base (run 14), setup +2.3 ps, hold +4.2 ps and a port
-  skew of 42.8 ps against 44.4 ps in the narrowed outline (run 14n).
-  The ECO plan aims 5 ps past zero in its own timing of the routed
-  database. The sign-off command's notes on closing report that a block's
-  internal hold read 4 to 6 ps worse in flat timing at a top than alone,
-  which is more than the narrowed outline keeps and about what the base
-  keeps (`doc/integration.rst`).
+- The closure aims are met but for the base's hold (run 15: setup
+  +9.31 ps and +8.98 ps, hold +3.31 ps and +8.1 ps). The ECO plans every
+  endpoint under 7 ps of setup and 8 ps of hold in its own timing, but its
+  routed edits can move the other loads of a net they touch, and its second
+  round makes no routed edit. The sign-off command's notes on closing
+  report that a block's internal hold read 4 to 6 ps worse in flat timing
+  at a top than alone, which is more than the base keeps at that pin.
 - The tree's slew splits (`flow/clock_slew.tcl`) add buffers in series on
   long branches. The tree stage now rebalances the leaves of the port
   registers (`flow/port_clock_balance.tcl`), but no other branch, so the
-  skew and the hold buffers still vary from run to run (hold buffers: run 9
-  2,348, run 10 1,828, run 11 1,968, run 13 1,754, run 14 1,784; port skew
-  of the narrowed outline 21.7 ps in run 12n and 42.8 ps in runs 13n and
-  14n), and the
-  slew splits judge the placement estimate, which a routed leaf net
-  exceeded by 15 ps in run 10.
-- Two detailed routes, or a detailed route beside a whole sign-off run,
-  need more memory than the machine's 47 GB: run 12's base route (26.2 GB)
-  was killed beside a trial's sign-off run.
+  skew and the hold buffers change with every change of the flow (hold
+  buffers: run 9 2,348, run 10 1,828, run 11 1,968, run 13 1,754, run 14
+  1,784, run 15 1,812; port skew of the narrowed outline 21.7 ps in run
+  12n, 42.8 ps in runs 13n and 14n, 18.1 ps in run 15n), and the slew
+  splits judge the placement estimate, which a routed leaf net exceeded by
+  15 ps in run 10.
+- Two detailed routes, or a detailed route beside a whole sign-off run
+  and other work, need more memory than the machine's 47 GB: run 12's base
+  route (26.2 GB) was killed beside a trial's sign-off run, and run 15's
+  (24.7 GB) beside the narrowed revision's sign-off run, a second clone's
+  flow and two view checks.
 - The ECO's second routing pass, in the router's own session, reroutes the
   whole block: 30 minutes on 12 threads for two repeaters in run 8, at a peak
   of 27.4 GB. Two detailed routes at once need more memory than the machine
@@ -188,14 +227,18 @@ Runs 7 to 10 route the netlist of commit 80e366a.
   every register such an access could write, and no check after reset fails,
   but the specification's "the core acts only on a request edge seen after its
   own reset ends" does not strictly allow it.
-- The hand-off views carry no OCV and only the late clock-to-output, so a top
-  timed with them is more lenient than the block's sign-off
-  (`doc/integration.rst`).
+- The hand-off views now carry the sign-off derates (SS with the late, FF
+  with the early clock-to-output). Counted from the mean clock arrival, as
+  the integration notes tell a top to balance its tree, the derated SS view
+  of run 15n leaves `query_ready` 9.2 ps short of its north budget, so
+  `make views-check` fails on the narrowed outline (see "What is open").
+  A Liberty arc has one clock-to-output, so no view serves hold at SS.
 - The scan shift and reset simulations have no cell delays (20 ps on flop
   outputs only).
-- Sign-off in a fresh clone outside the project's folder finds no locked
-  limits to compare, and gives the lock check as not applicable; in the
-  working checkout it passes.
+- Sign-off in a fresh clone compares the locked limits only where they lie
+  beside the clone as beside the working checkout. Runs 15 and 15n had
+  them, and the lock check passed; in runs 14 and 14n it was not
+  applicable.
 
 ## Using it
 
@@ -208,7 +251,7 @@ project needs for every check and which is the project's sign-off. Only a
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model self-check and vectors, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan check and its failing case, and `signoff run --early` on the placed database |
-| `make signoff` | one synthesis, then for each revision (base and narrowed) side by side: every stage to GDS with the ECO inside the detailed-route stage, the hand-off views, the whole `signoff run` and the project's own checks below on the same final database, each revision's log in `build/logs/`; then the pin comparison of both routed databases and its failing case. It fails if any of them fails |
+| `make signoff` | one synthesis, then for each revision (base and narrowed) side by side at 7 threads, their detailed routes one after the other at 14: every stage to GDS with the ECO inside the detailed-route stage, the hand-off views, the whole `signoff run` and the project's own checks below on the same final database, each revision's log and stage hashes (`make stage-hashes`) in `build/logs/`; then the pin comparison of both routed databases and its failing case. It fails if any of them fails |
 | `make eco` | shows the ECO record of the detailed-route stage (`flow/eco.tcl`): the routed database is extracted, each mode is planned in a session of its own (delay cells on hold misses, hold buffers off setup misses where a buffer is the one load of its input net, SLVT twins of the combinational cells on a setup miss where hold allows, then of its capturing and launching registers where hold into and from them allows, the SLVT twin of a clock gate whose enable misses where its registers keep their setup and hold margins, then a repeater halfway along the slowest wire of 50 ps or more of a setup miss that takes the loads nearer to it than to the driver, a repeater on each net with a slew miss, a clone of the driving buffer for the far half of the loads of a clock net whose routed slew passes the clock-path limit less 4 ps), and the edits are applied and routed again in the router's own session, after which a second round extracts and plans the routed result again and makes only its threshold swaps; without a planned edit the database is kept |
 | `make model` | regenerates the bench's vectors in `tests/cases/` from the reference model and runs its self-check |
 | `make sim` | the testbench through `signoff run --only lock,design,bench` |
@@ -217,7 +260,7 @@ project needs for every check and which is the project's sign-off. Only a
 | `make bumps` | regenerates the IR feed points from the floorplan and compares them with `signoff/csi_engine.bumps-base.toml` |
 | `make layout-picture` | the placed layout, density and routing-demand pictures |
 | `make pin-order`, `make pin-compare` | the pin order of a revision from its routed database (`scripts/pin_order.tcl`), and the comparison of both revisions (`scripts/pin_compare.tcl`): north, south and west pins equal by name, layer and coordinates, east pins in the same order on the moved edge; `PIN_STAGE=3_place` compares the placed databases. `pin-compare-bad` must fail on a copy with one south pin moved, naming it alone |
-| `make views` | the hand-off views of the outline from its final database into `build/views/`: GDS, abstract LEF, pin order, Liberty of the functional mode at SS, TT and FF, netlist, SPEF and the SDC of each mode (`doc/integration.rst`). The abstract and pin order of each revision are also committed in `views/`, and the sign-off holds them equal to the rebuilt ones |
+| `make views` | the hand-off views of the outline from its final database into `build/views/`: GDS, abstract LEF, pin order, Liberty of the functional mode at SS and FF with the sign-off derates and at TT without, netlist, SPEF and the SDC of each mode (`doc/integration.rst`). The abstract and pin order of each revision are also committed in `views/`, and the sign-off holds them equal to the rebuilt ones |
 
 The project's own checks cover what the sign-off command does not measure.
 Each has a `-bad` target that builds a damaged input and requires the check
@@ -229,7 +272,7 @@ to fail on it, naming the fault.
 | `scan-shift` | Icarus shift simulation of the final netlist through all eight chains, with the chain order written by the stitching hook |
 | `reset-x` | four-state Icarus run, RTL and final netlist: no control output is unknown after both resets at their minimum length |
 | `ahb-powerup` | Verilator runs of the whole block with `hready` tied to `hreadyout`, 12,000 seeds that each start every register without a reset at a random value, release the resets in one of four orders and run a short AHB sequence; any access that the master did not make fails (`-bad`: the slave of commit 87d39b0) |
-| `views-check` | `scripts/views_check.tcl`: each Liberty view read back in OpenSTA under a one-instance top, its pins against the netlist's ports and its port timing against the port budgets; `scripts/lef_check.tcl`: the abstract's pins, supplies, obstructions and size |
+| `views-check` | `scripts/views_check.tcl`: each Liberty view read back in OpenSTA under a one-instance top, its pins against the netlist's ports, its port timing against the port budgets, and each output's clock-to-output against the block's own timing at that corner (`scripts/port_arrivals.tcl`: not earlier than the late arrival at SS, not later than the early arrival at FF); `scripts/lef_check.tcl`: the abstract's pins, supplies, obstructions and size |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
