@@ -204,9 +204,9 @@ Runs 7 to 10 route the netlist of commit 80e366a.
   register less what the functional mode's timing lost by it: bounds rather
   than a timing of the shift mode with the swap made; the second round's
   shift plan then times it, but makes no routed edit. A register swap
-  gains about 6 ps and may leave an endpoint short of the plan's 5 ps
-  aim (run 13's replay: +1.79 ps; run 14: +0.88 to +6.90 ps at
-  `term_ri[19]`).
+  gains about 6 ps and may leave an endpoint short of the plan's margin
+  (run 13's replay: +1.79 ps; run 14: +0.88 to +6.90 ps at `term_ri[19]`;
+  run 15: -2.38 to +3.44 ps there, and a repeater after it).
 - The IR check counts each macro's Liberty power (about 3.2 mW at the workload)
   and adds the specification's 3 mW or 2 mW to it, so its drop is pessimistic.
 - The clock gates' clock pins sit 50 to 150 ps ahead of the register mean at
