@@ -495,7 +495,16 @@ does not turn a pass into a miss.
 * Hold in every mode and corner: +6 ps or more. Hold inside an ASAP7 block
   has read 4 to 6 ps worse in flat timing at a top than in the block's own
   timing, so the block keeps that much in hand. The ECO takes every endpoint
-  under 8 ps.
+  under 8 ps. A delay cell takes its pin off a net, and the loads that stay
+  on that net lose early arrival once it is rerouted (5.65 ps on an SRAM
+  write-data pin in run 15), so each load that stays on a split net under
+  16 ps takes a delay cell of its own.
+* Output budgets in the flow count from the clock's mean arrival at the
+  slow corner, as a top counts the timing views' budgets. The SDC counts
+  them from the register that ``at_mean_arrival`` picks, which in a session
+  with both corners stood 25.7 ps after the mean at SS in run 15n's tree
+  stage; the tree stage raises each output's ``-max`` delay by that figure
+  plus 10 ps. The sign-off's own port check keeps the SDC's reference.
 
 An aim that a revision misses is listed with its figure and cause in the
 README. It does not fail the sign-off, whose limits stay those of the

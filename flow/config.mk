@@ -101,6 +101,11 @@ export MACRO_CLOCK_TRIES = 4
 export PORT_CLOCK_SHARE = 3
 export PORT_CLOCK_RADIUS = 40
 export PORT_CLOCK_TRIES = 4
+# Each output's -max delay is raised in the tree stage by the time its
+# reference register is clocked after the mean at the slow corner, plus
+# this margin (ps) for the change of that figure to the routed block
+# (flow/port_output_budget.tcl).
+export PORT_OUTPUT_MARGIN = 10
 export CLOCK_PORT_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_SLEW_TARGET = 50
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -139,6 +144,11 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco.tcl
 export ECO_MODES = shift func
 export ECO_SETUP_MARGIN = 7
 export ECO_HOLD_MARGIN = 8
+# A delay cell splits its pin's net, and the loads that stay on it lose
+# early arrival once it is rerouted: 5.65 ps on the copy 1 SRAM's wd_in[61]
+# in run 15 (+8.96 to +3.31 ps at FF). Those under the hold margin plus this
+# window (ps) take a delay cell too.
+export ECO_HOLD_SPLIT_WINDOW = 8
 export ECO_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export ECO_REPEATER_CELL = BUFx12f_ASAP7_75t_SL
 # A clock net whose routed slew at a load pin exceeds the SDC's clock-path

@@ -325,6 +325,25 @@ global_route -end_incremental
 set route_start [clock seconds]
 detailed_route {*}$::all_args
 global_connect
+
+# ACCESS POINTS
+# The router keeps its pin access in the database. In this second pass it
+# makes the access patterns of the new cells' placements in a parallel loop,
+# and they land in the database in the order the threads finish: runs 15n
+# and 16n, from equal databases and equal ECO edits, wrote the same 19,665
+# access points with 14 of HB1xp67_ASAP7_75t_R's in another order, and
+# nothing else differed. The access points are the router's working data,
+# not layout: no later stage reads them, and a router session on this
+# database makes them again. They are dropped here, so that the database
+# repeats; with them dropped, run 15n's and run 16n's routed databases were
+# byte for byte equal.
+set access_points [$block getAccessPoints]
+foreach access_point $access_points {
+  odb::dbAccessPoint_destroy $access_point
+}
+if {[llength [$block getAccessPoints]]} {
+  error "ECO [llength [$block getAccessPoints]] access points are left after dropping them"
+}
 foreach cell $new_cells {
   foreach iterm [[$block findInst $cell] getITerms] {
     if {[$iterm getNet] eq "NULL"} { error "ECO unconnected [$iterm getName]" }
@@ -332,7 +351,7 @@ foreach cell $new_cells {
 }
 check_placement
 eco_note "[llength $new_cells] new cells, [llength [lsort -unique $touched_nets]] nets rerouted,\
-  detailed route [expr {[clock seconds] - $route_start}] s, ECO [expr {[clock seconds] - $eco_start}] s"
+  [llength $access_points] access points dropped, detailed route [expr {[clock seconds] - $route_start}] s, ECO [expr {[clock seconds] - $eco_start}] s"
 
 # SECOND ROUND
 # The rerouted nets and a clock split move timing that the first round's

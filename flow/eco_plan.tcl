@@ -73,6 +73,16 @@ proc new_driver {load_pin} {
   return [[[$net getFirstOutput] getInst] getName]
 }
 
+# An earlier mode's delay cells stand in this session too, as probes, so
+# that this mode's timing sees them and the nets that they split.
+set ::eco_probes {}
+foreach edit $::eco_delay_cells {
+  lassign $edit pin cell
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name eco_probe
+  lappend ::eco_probes [get_full_name [get_cells [new_driver $pin]]]
+}
+
+
 # Path points as pin, direction and arrival in ps
 proc path_points {path_end} {
   set points {}
@@ -276,7 +286,7 @@ proc plan_register_swaps {endpoint points slack margin hold_margin plan mode} {
 
 # HOLD UNDER THE MARGIN
 # repair_timing -hold leaves the last few endpoints; a delay cell on the
-# endpoint pin alone touches no other path. Every endpoint under the margin
+# endpoint pin alone delays no other path through its logic. Every endpoint under the margin
 # takes one, not only those that miss, so that the block keeps its hold aim.
 # The smallest cell that clears the margin at every corner is taken, and the
 # pin is left where the cell would take its setup under the setup margin.
@@ -291,6 +301,35 @@ set planned {}
 foreach edit $::eco_delay_cells {
   lappend planned [lindex $edit 0]
 }
+
+# The delay cell for one pin: the probe cell stays on the pin in this
+# session, and the plan records the pin and cell. Returns 1 if planned.
+proc plan_delay_cell {pin reason} {
+  global delay_cells hold_margin setup_margin plan mode
+  set before [get_property [get_pins $pin] slack_min]
+  insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $pin] -buffer_name eco_probe
+  set probe [get_cells [new_driver $pin]]
+  lappend ::eco_probes [get_full_name $probe]
+  set chosen ""
+  foreach cell $delay_cells {
+    replace_cell $probe [lindex [get_lib_cells $cell] 0]
+    set after [get_property [get_pins $pin] slack_min]
+    puts "ECO $mode hold $pin [format %.2f $before] ps$reason: $cell gives [format %.2f $after] ps"
+    set chosen $cell
+    if {$after >= $hold_margin} { break }
+  }
+  # The probe stays: taking it off again crashes the timer, and this
+  # session writes no database.
+  set setup_after [get_property [get_pins $pin] slack_max]
+  if {[string is double -strict $setup_after] && $setup_after < $setup_margin} {
+    puts "ECO $mode hold $pin [format %.2f $before] ps$reason: left, $chosen takes its setup to [format %.2f $setup_after] ps"
+    return 0
+  }
+  puts $plan [list lappend ::eco_delay_cells [list $pin $chosen]]
+  return 1
+}
+
+set split {}
 foreach pin [lsort -unique $hold_misses] {
   if {[get_pins -quiet $pin] eq ""} { continue }
   if {$swaps_only} {
@@ -302,25 +341,54 @@ foreach pin [lsort -unique $hold_misses] {
     puts "ECO $mode hold $pin: planned by an earlier mode"
     continue
   }
-  set before [get_property [get_pins $pin] slack_min]
-  insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $pin] -buffer_name eco_probe
-  set probe [get_cells [new_driver $pin]]
-  set chosen ""
-  foreach cell $delay_cells {
-    replace_cell $probe [lindex [get_lib_cells $cell] 0]
-    set after [get_property [get_pins $pin] slack_min]
-    puts "ECO $mode hold $pin [format %.2f $before] ps: $cell gives [format %.2f $after] ps"
-    set chosen $cell
-    if {$after >= $hold_margin} { break }
+  if {[plan_delay_cell $pin ""]} {
+    lappend planned $pin
+    lappend split $pin
   }
-  # The probe stays: taking it off again crashes the timer, and this
-  # session writes no database.
-  set setup_after [get_property [get_pins $pin] slack_max]
-  if {[string is double -strict $setup_after] && $setup_after < $setup_margin} {
-    puts "ECO $mode hold $pin [format %.2f $before] ps: left, $chosen takes its setup to [format %.2f $setup_after] ps"
-    continue
+}
+
+# LOADS THAT STAY ON A SPLIT NET
+# A delay cell takes its pin off the net, which the ECO then reroutes for
+# the loads that stay, and their early arrival falls with the net's load:
+# in run 15, a delay cell on the copy 0 SRAM's wd_in[61] took the copy 1
+# SRAM's wd_in[61], on the same write-data net, from +8.96 ps at FF (mode
+# func, before the ECO) to +3.31 ps at sign-off. Each load that stays on a
+# net that a planned delay cell splits, in this mode's plan or an earlier
+# one's, and holds less than the margin plus ECO_HOLD_SPLIT_WINDOW, takes a
+# delay cell of its own, planned as above; the loads of the nets that those
+# split are looked at in turn.
+set split_window $::env(ECO_HOLD_SPLIT_WINDOW)
+if {!$swaps_only} {
+  set queue [lsort -unique $planned]
+  set seen_nets {}
+  while {[llength $queue]} {
+    set pin [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[get_pins -quiet $pin] eq ""} { continue }
+    # The net that the pin left: the input net of its probe
+    set driver [get_cells [new_driver $pin]]
+    if {[get_full_name $driver] ni $::eco_probes} {
+      error "ECO the delay cell planned on $pin has no probe in this session"
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
+    set net_name [get_full_name $net]
+    if {$net_name in $seen_nets} { continue }
+    lappend seen_nets $net_name
+    set loads {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set name [get_full_name $load]
+      if {$name in $planned || [get_full_name [get_cells -of_objects $load]] in $::eco_probes} { continue }
+      lappend loads $name
+    }
+    foreach load [lsort $loads] {
+      set slack [get_property [get_pins $load] slack_min]
+      if {![string is double -strict $slack] || $slack >= $hold_margin + $split_window} { continue }
+      if {[plan_delay_cell $load " on the net that $pin leaves"]} {
+        lappend planned $load
+        lappend queue $load
+      }
+    }
   }
-  puts $plan [list lappend ::eco_delay_cells [list $pin $chosen]]
 }
 
 # HOLD SLACK OF THE FLOW'S HOLD BUFFERS

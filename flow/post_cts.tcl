@@ -21,6 +21,7 @@ unset_case_analysis [get_ports test_mode]
 repair_design_helper
 read_sdc $::env(CSI_SDC)
 estimate_parasitics -placement
+source $::env(FLOW_DIR)/port_output_budget.tcl
 set ::env(SETUP_SLACK_MARGIN) $::env(ROUTE_SETUP_MARGIN)
 repair_timing_helper
 detailed_placement
