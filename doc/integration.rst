@@ -9,13 +9,16 @@ and ``shift``). These notes give what the top needs to hook it up. The ports
 and word formats are in *csi_engine interface*, the function and the plan in
 *csi_engine: Type II CSI reconstructor and correlator*.
 
-Every figure below comes from release 1.0: runs 14 and 14n, one ``make
-signoff`` of commit 28f8d00 in a fresh clone with an empty build folder,
-whose final databases the sign-off (also with ``--release``) and every own
-check pass for both revisions (record ``runs/closure_base.rst``, section
-"Runs 14 and 14n, release 1.0"). Base figures are run 14's, those of the
-narrowed revision (212.220 x 144.180 um), built from the same netlist by the
-same flow, run 14n's. A figure from another run names it.
+Figures below come from release 1.1 where they name runs 17 and 18, two
+``make signoff`` runs of commit ecf236c in fresh clones, which built the
+same databases and whose final databases the sign-off (also with
+``--release``) and every own check pass for both revisions (record
+``runs/repeat.rst``, section "Release 1.1"). Other figures come from
+release 1.0: runs 14 and 14n, one ``make signoff`` of commit 28f8d00 (record
+``runs/closure_base.rst``, section "Runs 14 and 14n, release 1.0"). Base
+figures are the base outline's, those of the narrowed revision
+(212.220 x 144.180 um), built from the same netlist by the same flow, the
+``n`` run's. A figure from another run names it.
 
 Hand-off views
 ==============
@@ -120,16 +123,21 @@ registers, not from the clock pin. The top's tree must therefore feed each
 clock pin of the block ahead of the registers it talks to by the block's mean
 insertion delay:
 
-======  ============================  ==========================  ===========
+======  ============================  ==========================  =================
 corner  core_clk mean (tree min/max)  hclk mean (tree min/max)    from
-======  ============================  ==========================  ===========
+======  ============================  ==========================  =================
+SS      309.1 ps                      133.0 ps                    run 17 views
+TT      233.3 ps                      101.0 ps                    run 17 views
+FF      190.9 ps                      83.4 ps                     run 17 views
 SS      307.2 ps (157.0 / 366.3)      124.2 ps (109.2 / 172.6)    run 14 views
 TT      231.5 ps (120.6 / 277.5)      94.7 ps (83.8 / 130.6)      run 14 views
 FF      189.1 ps (100.1 / 227.8)      78.4 ps (69.7 / 107.5)      run 14 views
-======  ============================  ==========================  ===========
+======  ============================  ==========================  =================
 
 The means are those of the ``.latency`` files and the ranges the views'
-clock tree paths (rising edge), all without a driver at the clock pin.
+clock tree paths (rising edge), all without a driver at the clock pin. The
+ranges of the release 1.1 views were not read out. The narrowed revision's
+means are under Port budgets.
 
 ``core_rst_n`` and ``hresetn`` are asynchronous and active low, and the block
 synchronizes each of them in every domain that uses it. The top must:
@@ -182,33 +190,29 @@ one instance of the block, clocks propagated and the clock pins fed ahead by
 the mean arrival. For an input the setup arc plus the mean arrival is the time
 used, for an output the clock-to-output at 10 fF less the mean arrival. The
 slack is the inside budget less the time used, the 27 ps and, for an input,
-the BUFx2 driver. Worst port of each group in the run 14 views (time used,
-slack), all in ps.
+the BUFx2 driver. Worst port of each group in the views of release 1.1
+(run 17's base; run 18 built the same final database), with the sign-off
+derates at SS and FF (time used, slack), all in ps.
 
 ================  =============  ==============  ===============  ==============
 group             worst port     SS              TT               FF
 ================  =============  ==============  ===============  ==============
-north in, setup   result_ready   205.7, +69.8    144.1, +133.7    114.4, +164.3
-north out         query_ready    241.6, +40.3    159.0, +122.9    111.6, +170.2
-west in, setup    report_valid   392.2, +64.1    283.6, +174.6    218.7, +240.8
-west out          report_ready   189.3, +272.6   129.7, +332.2    96.6, +365.3
-east in, setup    weight_ready   139.5, +331.4   95.8, +388.2     71.8, +419.4
-east out          weight_valid   247.1, +259.2   166.3, +340.1    120.9, +385.5
-south in, setup   hsize[1]       326.0, +894.0   236.1, +984.9    185.2, +1036.4
-south out         hrdata[14]     168.7, +1054.3  114.7, +1108.3   83.7, +1139.3
-scan in, setup    scan_in[2]     184.4, +229.7   124.0, +291.2    91.4, +324.4
-scan out          scan_out[6]    205.5, +211.9   146.3, +271.2    110.9, +306.5
+north in, setup   result_ready   208.9, +65.9    133.3, +143.9    122.3, +156.3
+north out         query_ready    236.6, +45.3    142.1, +139.8    77.6, +204.3
+west in, setup    report_valid   413.1, +43.7    282.5, +176.0    226.0, +233.4
+west out          report_ready   224.8, +237.1   138.4, +323.5    75.6, +386.3
+east in, setup    weight_ready   159.6, +305.4   96.3, +384.1     89.2, +401.0
+east out          weight_valid   299.1, +207.3   182.6, +323.7    104.9, +401.4
+south in, setup   haddr[6]       376.1, +843.6   253.3, +967.5    210.6, +1011.0
+south out         hreadyout      175.9, +1047.1  111.0, +1112.0   66.6, +1156.4
+scan in, setup    scan_in[3]     213.0, +201.5   128.5, +287.0    106.9, +309.0
+scan out          scan_out[6]    234.3, +183.1   148.4, +269.1    88.6, +328.9
 ================  =============  ==============  ===============  ==============
 
-Input hold is met in every group at every corner, worst +26.3 ps
-(``hwdata[5]``, FF). The figures above are those of the run 14 views, which
-carried no OCV. The north outputs are the tightest group: at SS
-``query_ready`` kept +40.3 ps in that view and +33.7 ps in the block's own
-timing with its derates (an OpenSTA session of run 14's final database and
-SPEF at SS, mode ``func``). Written again from run 14's final database with
-the derates, the SS view leaves ``query_ready`` +11.5 ps, because its late
-clock-to-output is counted from the mean arrival rather than from the
-reference register, and input hold at FF is worst +20.7 ps (``hwdata[5]``).
+Input hold is met in every group at every corner, worst +20.2 ps
+(``hwrite``, FF). The mean clock arrival of ``core_clk`` is 309.1 ps at SS,
+233.3 ps at TT and 190.9 ps at FF, that of ``hclk`` 133.0, 101.0 and
+83.4 ps.
 
 ``make views-check`` also holds each view's clock-to-output to the block's
 own timing at that corner, within 0.5 ps. The reference is the netlist, the
@@ -223,42 +227,41 @@ early:
 * FF: not later than the early arrival, for hold at the top;
 * TT: between the early and the late arrival.
 
-On the views written again from the final databases of runs 14, 14n, 15
-and 15n, every output edge passes at every corner. The derated SS view
-counts the north outputs' late clock-to-output from the mean arrival, and
-on run 15n's database it leaves ``query_ready`` 9.2 ps short of the north
-budget (595.1 ps, 291.1 ps from the mean, against 308.9 ps less the 27 ps
-of uncertainty), so ``make views-check`` fails there. The base of run 15
-keeps +21.2 ps. The block's own sign-off passes that port at +11.8 ps in
-run 15n, because its output delay counts from the register that the SDC
-picks as nearest the mean, clocked 23 ps after the mean at SS. A top that
-balances its tree to the mean and checks setup with the SS view will see
-that miss. The check fails on an FF view
-written the way of release 1.0 (no derates, the late clock-to-output, the
-output wires left out), with 252 hold-side failures on run 14's database,
-worst ``hreadyout`` at 151.2 ps against an early arrival of 137.0 ps.
+Every output edge passes at every corner in both revisions of runs 17 and
+18, and the check fails on an FF view written the way of release 1.0 (no
+derates, the late clock-to-output, the output wires left out), with 252
+hold-side failures on run 14's database, worst ``hreadyout`` at 151.2 ps
+against an early arrival of 137.0 ps.
 
-The narrowed revision's views (run 14n) give a mean clock arrival of
-317.4 ps for ``core_clk`` and 118.2 ps for ``hclk`` at SS (239.4 and 89.4 ps
-at TT, 195.8 and 73.4 ps at FF; tree ranges 200.1 to 357.1 ps and 93.0 to
-223.6 ps at SS), and pass the same checks, worst input hold +21.5 ps
-(``hsize[2]``, FF). ``query_ready`` keeps +30.6 ps in the view and +26.5 ps
-in the block's own timing at SS. Its worst ports at SS (time used, slack,
-in ps):
+The block's own sign-off counts its output budgets from the register that
+its SDC picks as nearest the mean (``at_mean_arrival``), which may stand
+20 to 30 ps after the mean at SS, while a top with these views counts them
+from the mean. On run 15n's database the derated SS view left
+``query_ready`` 9.2 ps short of the north budget while the sign-off passed
+it at +11.8 ps. Since release 1.1 the flow's tree stage counts every
+output's ``-max`` budget from the mean arrival at the slow corner, plus
+10 ps (``flow/port_output_budget.tcl``), and the views keep the north
+outputs +45.3 ps (base) and +21.3 ps (narrowed) at SS.
+
+The narrowed revision's views (run 17n; run 18n built the same final
+database) give a mean clock arrival of 304.9 ps for ``core_clk`` and
+129.7 ps for ``hclk`` at SS (231.4 and 99.4 ps at TT, 190.8 and 82.6 ps at
+FF), and pass the same checks, worst input hold +19.2 ps (``hwdata[6]``,
+FF). Its worst ports at SS (time used, slack, in ps):
 
 ================  =============  ==============
 group             worst port     SS
 ================  =============  ==============
-north in, setup   result_ready   200.7, +73.6
-north out         query_ready    251.3, +30.6
-west in, setup    report_valid   406.6, +50.2
-west out          report_ready   189.1, +272.8
-east in, setup    weight_ready   156.4, +332.4
-east out          weight_valid   296.0, +210.3
-south in, setup   hready         331.6, +888.2
-south out         hresp          224.0, +999.0
-scan in, setup    scan_in[3]     197.2, +218.2
-scan out          scan_out[0]    199.3, +218.1
+north in, setup   result_ready   225.3, +51.7
+north out         result_valid   260.6, +21.3
+west in, setup    report_valid   415.6, +42.4
+west out          report_ready   213.4, +248.4
+east in, setup    weight_ready   182.3, +307.9
+east out          weight_valid   343.4, +163.0
+south in, setup   hready         341.9, +876.5
+south out         hreadyout      188.1, +1034.9
+scan in, setup    scan_in[5]     186.0, +228.7
+scan out          scan_out[6]    229.5, +187.9
 ================  =============  ==============
 
 The top's tree must feed each revision's clock pins by that revision's own
@@ -390,22 +393,19 @@ shift    1            1              both 10 ns
 Known weaknesses
 ================
 
-* Runs of the flow do not all pass. Runs 14 and 14n (commit 28f8d00)
-  passed both revisions; before them no single ``make signoff`` had: run 13
-  (commit 625b012) missed setup in the base by 4.3 ps at an endpoint on
-  which run 14's ECO made the register swap of commit 6354f81, and runs 11n
-  and 12n missed
-  setup in the narrowed outline. Only views of databases that passed
-  are a hand-off: those of release 1.0 (runs 14 and 14n).
-* The sign-off margins are thin: setup +2.0 ps at SS and hold +6.6 ps at FF
-  in the base (run 14); setup +2.3 ps at SS, hold +4.2 ps (shift, TT) and a
-  port skew of 42.8 ps against 44.4 ps in the narrowed revision (run 14n).
+* Runs of the flow did not all pass before release 1.0, and release 1.0
+  did not repeat in another clone (base setup +0.44 ps). Release 1.1's two
+  runs built the same databases and passed both revisions. Only views of
+  databases that passed are a hand-off: those of release 1.1 (runs 17 and
+  18), or of release 1.0 (runs 14 and 14n).
+* Release 1.1 keeps setup +9.91 ps at SS and hold +8.0 ps at FF in the base,
+  setup +10.67 ps and hold +8.15 ps in the narrowed revision (runs 17 and
+  18), against the specification's closure aims of +5 and +6 ps.
 * The sign-off command's notes on closing (``signoff help closing``) report
   that, timed flat inside a top, hold inside a block read 4 to 6 ps worse than
-  for the block alone. The base keeps about that (+6.6 ps) and the narrowed
-  revision less (+4.2 ps), so the top's
-  hold check should time the block flat, from its netlist and SPEF, and not
-  from the views alone.
+  for the block alone. Release 1.1 keeps 2 ps more than that, so the top's
+  hold check should still time the block flat, from its netlist and SPEF,
+  where it can.
 * The clock gates sit 50 to 150 ps ahead of the register mean at SS, so every
   enable path loses that time. The tightest keeps +25.7 ps in run 8; in
   run 9 the unpacker's gate enable from ``report_valid`` was the worst path
@@ -419,17 +419,8 @@ Known weaknesses
   14n) with hold buffers.
 * The IR figure is pessimistic, as said under Power.
 * The scan shift and reset simulations have no cell delays.
-* The views carry no OCV and one clock-to-output per output (the late one),
-  so the top's hold check on the block's outputs is optimistic, and its setup
-  check against the views is more lenient than the block's sign-off (see Port
-  budgets).
-* The views have no shift-mode timing and no power. The top's shift timing
-  needs the flat netlist, the SPEF and ``csi_engine_shift.sdc``.
-* The timing views list VDD and VSS as plain inputs without arcs, as
-  ``write_timing_model`` writes them. The netlist has no supply ports, and the
-  abstract gives the supplies as power and ground pins.
-* All SRAM timing and power are estimates from typical-only views, and the
-  GDS has no SRAM layout.
+* The views carry the sign-off derates and one clock-to-output per output
+  (SS the late, FF the early one), so no view serves hold at SS.
 
 Checking the views
 ==================
@@ -444,7 +435,7 @@ abstract's size equal to the layout's die. Inputs that the netlist never reads
 (``query_data[23:18]``, ``hwdata[31:7]``, ``htrans[0]``) have no arc and are
 listed as such.
 
-On runs 14 and 14n every check passed at SS, TT and FF. ``make views-check-bad``
+On runs 14 and 14n, and on both revisions of runs 17 and 18, every check passed at SS, TT and FF. ``make views-check-bad``
 requires the check to fail on a view whose ``query_valid`` setup arcs were
 made 400 ps slower (it fails on that pin alone, slack -283.0 ps at SS in
 run 14), on a view cut short, and on an abstract without the pin

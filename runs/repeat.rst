@@ -140,10 +140,10 @@ access points that the router's incremental pass made for the five new
 delay cells on 14 threads, in the order in which its threads finished; the
 main detailed route, with the same thread count, repeated exactly. This is
 not yet fixed: the design repeats through the final database, but its
-database hash does not repeat after an ECO that places cells. Tries that
-follow from it are pin access for the new cells on one thread ahead of the
-second pass, or the second pass in a session of its own; neither has been
-run.
+database hash does not repeat after an ECO that places cells. Commit
+ecf236c drops the access points after that pass (section "Fixes of commit
+ecf236c"), and runs 17 and 18 repeat through the final database (section
+"Release 1.1").
 
 The sign-off reports of runs 15n and 16n hold the same 107 figures but one,
 the RTL simulation's run time (2.307 and 2.294 s). Run 16 went no further
@@ -283,10 +283,163 @@ clocked at 347.3 ps. That check also left ``views-check-bad`` failing on
 the narrowed outline at its slow-pin case, which expects one FAIL line
 alone, so the case of the old FF view did not run there.
 
+Fixes of commit ecf236c
+-----------------------
+
+Three changes follow from runs 15, 15n and 16n.
+
+Access points after the ECO. A dump of the access points of the two route
+databases (``odb`` in Python: each access point's id, master pin, position
+and layer) gave the same 19,665 access points in both. Only ids 19636 to
+19649 differed, all of them pins of ``HB1xp67_ASAP7_75t_R``, the ECO's delay
+cell, and the same 14 access points stood at those ids in another order; the
+instances' pin-access indices were equal. OpenROAD's public source makes the
+access patterns of placements that are new to the router in a parallel loop
+(``FlexPA::updateDirtyInsts``); the installed build's source was not read.
+The access points are the router's working data: no later stage of the flow
+reads them, and a router session on the database makes them again. The ECO
+now drops them after its second routing pass. Dropped from run 15n's and run
+16n's route databases in a session of their own, the two databases written
+were byte for byte equal (sha1 ``d738bc59ef68907dbcd4``).
+
+Loads that stay on a split net. The ECO plan now gives a delay cell to each
+load that stays on a net that a planned delay cell splits, where that load
+holds less than the hold margin plus ``ECO_HOLD_SPLIT_WINDOW`` (8 ps), and
+each mode's plan is timed with the earlier modes' delay cells in place. Its
+planning was run on run 15's base database before the ECO (both modes, in
+a checkout of this commit, nothing written back): the copy 1 macro's
+``wd_in[61]``, at +8.96 ps at FF in ``func`` before the ECO, read +3.28 ps
+in the plan's own timing once the copy 0 pin's probe cell had split the
+net, and took a delay cell of its own (+24.55 ps with it)::
+
+  ECO shift hold u_report_store/g_bank[1].u_copy1/u_macro/wd_in[61] 3.28 ps on the net that u_report_store/g_bank[1].u_copy0/u_macro/wd_in[61] leaves: HB1xp67_ASAP7_75t_R gives 24.55 ps
+
+Output budgets from the mean. The flow's SDC counts port budgets from the
+register that ``at_mean_arrival`` picks as nearest to the mean over both of
+the session's corners. In run 15n that was
+``u_report_store/g_bank[6].wdata[56]``; timed at SS on the final netlist
+and SPEF with the flow's SDC it was clocked 30.9 ps after the mean (351.5
+against 320.6 ps), so the flow read ``query_ready`` at +19.6 ps, the
+sign-off at +11.8 ps (its reference clocked 23.2 ps after the mean), and
+the views check, which counts from the mean, at -9.2 ps. The path starts
+at a scan flop whose QN drives 19.4 fF with a 247 ps slew (163.6 ps from
+clock to QN). The tree stage now raises each output's ``-max`` delay by
+the time that its reference is clocked after the mean at the slow corner,
+plus ``PORT_OUTPUT_MARGIN`` (10 ps). On run 15n's tree database that read
++25.7 ps for ``core_clk`` and +11.6 ps for ``hclk``, and took
+``query_ready`` from +37.6 to +2.0 ps in the flow's timing, which setup
+repair then raises to its 12 ps aim.
+
+Release 1.1
+-----------
+
+Runs 17 and 18 are two ``make signoff`` runs of commit ecf236c, in two
+fresh clones at different paths (``/var/cache/csi_engine/r17/repo`` and
+``.../r18/repo``), each with an empty build folder and the locked limits
+beside it, at 7 threads a revision and 14 a route, with one route lock for
+both. Run 17 started at 20:59 and run 18 at 22:04. Run 17's base route was
+killed by the kernel's out-of-memory killer at 22:32, at 26.5 GB, while run
+18's two global routes and run 17n's sign-off run ran beside it; it was
+resumed at 22:34 with ``make signoff-revision VARIANT=base`` in the same
+clone, from its global-route database. A 32 GB swap file was then added to
+the machine (it is not part of the project); run 18's base route later used
+up to 15 GB of it while two sign-off runs ran beside it, and finished.
+
+The first 20 hex digits of each stage database's sha1, as ``make
+stage-hashes`` wrote them in each run (full hashes in ``stage_hashes.txt``):
+
+==========================  =========  ========================  ========================  =======
+stage                       revision   run 17                    run 18                    result 
+==========================  =========  ========================  ========================  =======
+1_synth                     base       ``e0999527e78cdb647109``  ``e0999527e78cdb647109``  equal
+2_1_floorplan               base       ``d04110555d1b9b7368dd``  ``d04110555d1b9b7368dd``  equal
+2_2_floorplan_macro         base       ``7c167d24787b2bfa9f6d``  ``7c167d24787b2bfa9f6d``  equal
+2_3_floorplan_tapcell       base       ``88e3879d1f3f60ee4f7d``  ``88e3879d1f3f60ee4f7d``  equal
+2_4_floorplan_pdn           base       ``4e79b596dc8f359a7ad4``  ``4e79b596dc8f359a7ad4``  equal
+3_3_place_gp                base       ``e5cf2503595c009b93f8``  ``e5cf2503595c009b93f8``  equal
+3_4_place_resized           base       ``dd4f30de885292aec27e``  ``dd4f30de885292aec27e``  equal
+3_5_place_dp                base       ``a0ce8816c12fe730deaf``  ``a0ce8816c12fe730deaf``  equal
+4_1_cts                     base       ``fbd2377f78e3c07c6e02``  ``fbd2377f78e3c07c6e02``  equal
+5_1_grt                     base       ``05096f179e90694c8023``  ``05096f179e90694c8023``  equal
+eco/5_2_route_before_eco    base       ``6965c7d9fe634f29f912``  ``6965c7d9fe634f29f912``  equal
+5_2_route                   base       ``2313021134a219123abe``  ``2313021134a219123abe``  equal
+5_3_fillcell                base       ``e8387c8d7a682af1a359``  ``e8387c8d7a682af1a359``  equal
+6_1_fill                    base       ``e8387c8d7a682af1a359``  ``e8387c8d7a682af1a359``  equal
+6_final                     base       ``ac47fee4937745642f94``  ``ac47fee4937745642f94``  equal
+1_synth                     narrow     ``e0999527e78cdb647109``  ``e0999527e78cdb647109``  equal
+2_1_floorplan               narrow     ``97cfff8e259ac3b64b40``  ``97cfff8e259ac3b64b40``  equal
+2_2_floorplan_macro         narrow     ``03dc0a44d98e4f2e19a1``  ``03dc0a44d98e4f2e19a1``  equal
+2_3_floorplan_tapcell       narrow     ``be4e5e7c37ff3f054fe5``  ``be4e5e7c37ff3f054fe5``  equal
+2_4_floorplan_pdn           narrow     ``59b9f01cddffd129181f``  ``59b9f01cddffd129181f``  equal
+3_3_place_gp                narrow     ``8a680a721f07227f69f4``  ``8a680a721f07227f69f4``  equal
+3_4_place_resized           narrow     ``2ecae089e78c575075d5``  ``2ecae089e78c575075d5``  equal
+3_5_place_dp                narrow     ``05fcc8069d58ae27a638``  ``05fcc8069d58ae27a638``  equal
+4_1_cts                     narrow     ``d705dbb8b261ed77d45a``  ``d705dbb8b261ed77d45a``  equal
+5_1_grt                     narrow     ``fa735f0c49a042ffe1f0``  ``fa735f0c49a042ffe1f0``  equal
+eco/5_2_route_before_eco    narrow     ``adad7cc3c9672dcbe936``  ``adad7cc3c9672dcbe936``  equal
+5_2_route                   narrow     ``f9a1c129c9d2ed5c5add``  ``f9a1c129c9d2ed5c5add``  equal
+5_3_fillcell                narrow     ``c531de4e88693a2d85b7``  ``c531de4e88693a2d85b7``  equal
+6_1_fill                    narrow     ``c531de4e88693a2d85b7``  ``c531de4e88693a2d85b7``  equal
+6_final                     narrow     ``4bc5e7678580e9f81bca``  ``4bc5e7678580e9f81bca``  equal
+==========================  =========  ========================  ========================  =======
+
+Every stage database is equal between the two runs in both revisions,
+through the routed database after the ECO and the final database. Each
+ECO made the same edits (the records differ only in run times), and the
+sign-off reports of the two runs hold the same figures but the RTL
+simulation's run time (107 figures each). In runs 15n and 16n the route
+database after the ECO differed in the order of 14 access points; with the
+access points dropped after the ECO's second pass, it repeats.
+
+The narrowed revision's databases equal run 15n's through detailed
+placement: the tree stage is the first that commit ecf236c changes.
+
+Both runs gave SIGNOFF PASS for both revisions (30 checks passed each,
+lock included; not applicable: frozen, antenna, levels, faults), and every
+own check and its failing case passed as it must, the views check among
+them. Run 18's ``make signoff`` exited with status 0 (wall time 219 minutes, with run 17 and its resumed base beside it for most of it; the base revision 216 minutes, the narrowed 175). Run 17's
+make exited with status 2 because its base had failed; the resumed base's
+``make signoff-revision`` exited with status 0, and the pin comparison and
+its failing case were then run in that clone and passed as they must.
+``signoff run ... --release`` gave SIGNOFF PASS on both revisions of run 17
+(its base's first try was stopped by hand to free memory for run 18's
+route, and run again) and of run 18, where it followed ``--record``, whose
+figures are in ``signoff.csv`` (``--release`` refuses to run together with
+``--record``).
+
+====================================  ===================  ===================  ===================  ===================
+figure                                run 15 (base)        runs 17, 18 (base)   run 15n (narrowed)   runs 17n, 18n
+====================================  ===================  ===================  ===================  ===================
+ECO edits                             1 register swap, 1   10 swaps, 19 delay   2 swaps, 5 delay     1 swap, 5 delay
+                                      repeater, 10 delay   cells, 3 hold        cells                cells
+                                      cells                buffers removed, 1
+                                                           repeater
+setup/func/SS                         +9.31 ps             +9.91 ps             +8.98 ps             +10.67 ps
+hold, worst (FF)                      +3.31 ps             +8.0 ps              +8.1 ps              +8.15 ps
+port_skew/func/SS/core_clk            17.5 ps              24.7 ps              18.1 ps              18.6 ps
+port skew, worst of modes and clocks  47.3 ps              47.1 ps              45.5 ps              46.6 ps
+IR drop, worst rail                   2.20%                2.19%                2.10%                2.10%
+placed cells                          72,612               72,619               71,423               71,423
+SLVT share                            22.43%               22.21%               22.29%               22.29%
+hold buffers, final                   1,812                1,805                1,646                1,646
+north outputs, derated SS view        +21.2 ps             +45.3 ps             -9.2 ps              +21.3 ps
+(slack from the mean arrival)         (query_ready)        (query_ready)        (query_ready)        (result_valid)
+====================================  ===================  ===================  ===================  ===================
+
+The base ECO of runs 17 and 18 planned the copy 1 macro's ``wd_in[61]`` as
+a load that stays on a split net (+3.53 ps in its timing once the copy 0
+pin's cell took it off) and gave it its own delay cell. Its second round
+left ``u_overlap_kernel/tag[3]`` at +8.00 ps, which sign-off reads at
++8.0 ps (``hold/func/FF`` +7.997 ps), the base's worst hold. The base's
+setup miss before the ECO, lane 0's ``term_ri[19]`` at -15.03 ps, took a
+register swap and a repeater; the worst setup after it is +9.91 ps on
+``term_ir[18]`` of the same lane.
+
 What was not run
 ----------------
 
-- A second clean ``make signoff`` of one commit through the base's
-  detailed routing, so the base's repeat is shown through global routing.
-- Any of the tries for the ECO's pin-access order.
+- A second uninterrupted ``make signoff`` of commit ecf236c: run 17's base
+  was resumed from its global route.
+- Pin access for the new cells on one thread, or the ECO's second pass in
+  a session of its own: the access points are dropped instead.
 - ``--release`` on runs 15 and 15n.

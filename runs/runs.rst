@@ -119,6 +119,19 @@ run    commit     stage reached     WNS (ps)        TNS (ps)        hold    over
 16n    66dcfb6    GDS, narrowed,    +9.0 func       0               +8.1    0         0      9,218 um2
                   whole sign-off,
                   another clone
+17     ecf236c    GDS, whole        +9.9 func       0               +8.0    0         0      9,323 um2
+                  sign-off, clean
+                  clone, route
+                  resumed
+17n    ecf236c    GDS, narrowed,    +10.7 func      0               +8.2    0         0      9,218 um2
+                  whole sign-off,
+                  same clone
+18     ecf236c    GDS, whole        +9.9 func       0               +8.0    0         0      9,323 um2
+                  sign-off, second
+                  clean clone
+18n    ecf236c    GDS, narrowed,    +10.7 func      0               +8.2    0         0      9,218 um2
+                  whole sign-off,
+                  same clone
 =====  =========  ================  ==============  ==============  ======  ========  =====  ==================
 
 Runs 1 and 2 were made from the working tree before the flow was committed,
@@ -197,3 +210,11 @@ memory and resumed from its global-route database in the same clone. Run
 the same build inputs, in another clone; its design equals run 15n's
 (``repeat.rst``). Both revisions of run 15 signed off, and their figures in
 ``signoff.csv`` are recorded from them.
+Runs 17 and 17n are one ``make signoff`` of commit ecf236c in a fresh clone,
+on 7 threads a revision and 14 a route; the base's route was killed for
+memory beside a second clone's flow and the narrowed sign-off run, and
+resumed from its global-route database in the same clone. Runs 18 and 18n
+are a second ``make signoff`` of the same commit in another fresh clone,
+which ran through. Both runs built the same databases, stage by stage, and
+both revisions of both signed off; ``signoff.csv`` holds run 18's figures,
+and release 1.1 rests on the two runs (``repeat.rst``, "Release 1.1").

@@ -8,17 +8,17 @@ reconstructed precoders, and streams each user's port weights to the precoder
 weight generator. It is one flat hardened level in ASAP7 at 1.125 GHz, with 20
 SRAM macros.
 
-**Release 1.0 (commit 28f8d00) is the signed-off release.** Commit ecac409
-makes the flow repeat from any checkout through detailed routing and closes
-setup with margin: its `make signoff` (runs 15 and 15n) gives SIGNOFF PASS
-for the base and for the narrowed outline, with setup at +9.31 ps and
-+8.98 ps and hold at +3.31 ps and +8.1 ps. Release 1.1 is not marked,
-because its conditions are not all met (see "What is open"): the base
-misses the hold aim of +6 ps, the derated timing views of commit 66dcfb6
-fail their port-budget check on the narrowed outline, and the database
-after an ECO that places cells does not yet repeat bit for bit.
+**Release 1.1 (commit ecf236c) is the signed-off release.** Two `make
+signoff` runs of that commit in two fresh clones at different paths (runs
+17 and 18; run 17's base route was killed for memory and resumed from its
+global route in the same clone) gave SIGNOFF PASS for the base and the
+narrowed outline, equal stage databases from synthesis to the final
+database in both revisions, and equal sign-off figures; `signoff run ...
+--release` passed on both revisions of both runs. Both revisions keep the closure aims: setup
++9.91 ps and +10.67 ps, hold +8.0 ps and +8.15 ps. Release 1.0 (commit
+28f8d00) is kept in the release history below.
 
-| base outline, run 15 | narrowed outline, run 15n |
+| base outline, run 18 | narrowed outline, run 18n |
 |---|---|
 | ![routed layout of the base outline: the report-store array along the south edge, the north band and the east column](runs/layout_base.png) | ![routed layout of the narrowed outline, the east column narrowed](runs/layout_narrow.png) |
 
@@ -29,34 +29,38 @@ The base outline is 230.688 x 144.180 um, the narrowed outline
 
 Every figure names the run that gave it (records in `runs/`, table in
 `runs/runs.rst`), and each timing figure the sign-off item that gives it,
-by mode, corner and clock. Runs 15 and 15n are one `make signoff` of commit
-ecac409 in a fresh clone with an empty build folder and the locked limits
-beside it, at 7 threads a revision and 14 for each detailed route. The
-base's detailed route was killed for memory in that run and was resumed in
-the same clone from its global-route database (`runs/repeat.rst`).
-`runs/signoff.csv` holds their figures, recorded with `signoff run ...
---record` on each revision's final database in the run's clone. The pin
-comparison of the two routed databases passes, and fails on its damaged
-copy (one south pin moved) as it must (`runs/pin_compare.txt`).
+by mode, corner and clock. Runs 17 and 18 are two `make signoff` runs of
+commit ecf236c in two fresh clones at different paths, each with an empty
+build folder and the locked limits beside it, at 7 threads a revision and
+14 for each detailed route. Run 17's base route was killed for memory (a
+second clone's flow and the narrowed sign-off run beside it) and was
+resumed in the same clone from its global-route database; run 18 ran
+through. Both gave the same stage databases and the same sign-off figures
+but the RTL simulation's run time (`runs/repeat.rst`, "Release 1.1"), so
+one column serves each revision. `runs/signoff.csv` holds run 18's
+figures, recorded with `signoff run ... --record` on each revision's final
+database in its clone; `signoff run ... --release` then passed on each. The pin comparison of the two
+routed databases passes in both runs, and fails on its damaged copy (one
+south pin moved) as it must (`runs/pin_compare.txt`).
 
-| target | requirement | base: run 15 (ecac409) | narrowed: run 15n (ecac409) |
+| target | requirement | base: runs 17 and 18 (ecf236c) | narrowed: runs 17n and 18n (ecf236c) |
 |---|---|---|---|
-| core clock, 5% OCV, 27 ps uncertainty | 888.888 ps, no negative slack | +9.31 ps (`setup/func/SS`, lane 2's `coef_b_conjugate[15]` to `term_ii[24]`); +110.9 ps at TT, +143.0 ps at FF (`setup/func/TT`, `setup/func/FF`) | +8.98 ps (`setup/func/SS`, the synthesizer's `step[0]` to `lookup_coef[11]`); +99.4 ps at TT, +138.1 ps at FF (`setup/func/TT`, `setup/func/FF`) |
-| hold, both modes, SS, TT and FF | no negative slack | +3.31 ps (`hold/func/FF` and `hold/shift/FF`, `g_bank[1].wdata[61]` to its copy 1 macro's `wd_in[61]`); +13.3 ps at TT, +19.9 ps at SS | +8.1 ps (`hold/func/FF` and `hold/shift/FF`, `g_bank[1].address0[4]` to its macro's `addr_in[4]`); +15.9 ps at TT, +18.9 ps at SS |
-| port skew at the port registers | 5% of the period in `func` (44.4 ps on core_clk, 125 ps on hclk), 500 ps in `shift` | 17.5 ps (`port_skew/func/SS/core_clk`), 47.2 ps (`port_skew/func/SS/hclk`); worst over both modes and clocks 47.3 ps (`port_skew/shift/SS/hclk`, against 500 ps) | 18.1 ps (`port_skew/func/SS/core_clk`), 17.6 ps (`port_skew/func/SS/hclk`); worst over both modes and clocks 45.5 ps (`port_skew/shift/SS/core_clk`, against 500 ps) |
+| core clock, 5% OCV, 27 ps uncertainty | 888.888 ps, no negative slack | +9.91 ps (`setup/func/SS`, lane 0's `conjugate_im[9]` to `term_ir[18]`); +104.3 ps at TT, +138.2 ps at FF (`setup/func/TT`, `setup/func/FF`) | +10.67 ps (`setup/func/SS`, the unpacker's `user_valid[51]` to the synthesizer's `candidate_user[4]`); +98.0 ps at TT, +138.8 ps at FF (`setup/func/TT`, `setup/func/FF`) |
+| hold, both modes, SS, TT and FF | no negative slack | +8.0 ps (`hold/func/FF` +7.997 ps and `hold/shift/FF` +8.001 ps, the front end's `align_tag[4][3]` to the overlap kernel's `tag[3]`); +14.4 ps at TT, +20.4 ps at SS | +8.15 ps (`hold/func/FF` and `hold/shift/FF`, `skid_data[3]` to `head_data[3]` in the report store); +13.3 ps at TT, +16.9 ps at SS |
+| port skew at the port registers | 5% of the period in `func` (44.4 ps on core_clk, 125 ps on hclk), 500 ps in `shift` | 24.7 ps (`port_skew/func/SS/core_clk`), 47.0 ps (`port_skew/func/SS/hclk`); worst over both modes and clocks 47.1 ps (`port_skew/shift/SS/hclk`, against 500 ps) | 18.6 ps (`port_skew/func/SS/core_clk`), 17.5 ps (`port_skew/func/SS/hclk`); worst over both modes and clocks 46.6 ps (`port_skew/shift/SS/core_clk`, against 500 ps) |
 | query to result without contention | at most 30 cycles | 29 cycles (bench `test=latency`) | same netlist |
 | pair interval x lanes | at most 33 | 11 x 3 = 33 (bench `test=workload`) | same netlist |
-| cells | about 50,000 placed | 72,612 placed standard cells (taps, fill and decap left out), 68,846 at synthesis (LANES = 3) | 71,423 placed |
+| cells | about 50,000 placed | 72,619 placed standard cells (taps, fill and decap left out), 68,846 at synthesis (LANES = 3) | 71,423 placed |
 | SRAM macros | 20 | 20 | 20 |
-| starting utilization, outline 1.6:1 | 46% | 46.19% at the floorplan (die 230.688 x 144.180 um), 49.08% routed (`flow/outline.tcl`, `scripts/cell_mix.tcl`) | |
+| starting utilization, outline 1.6:1 | 46% | 46.19% at the floorplan (die 230.688 x 144.180 um), 49.10% routed (`flow/outline.tcl`, `scripts/cell_mix.tcl`) | |
 | narrowed revision, east 8% removed | about 56% | | 53.31% at the floorplan (die 212.220 x 144.180 um), 56.04% routed |
-| SLVT share | at most 28% of cells | 22.43% (`scripts/cell_mix.tcl`) | 22.29% |
+| SLVT share | at most 28% of cells | 22.21% (`scripts/cell_mix.tcl`) | 22.29% |
 | signal routing M1 to M7, M8 and M9 power | | signal nets on M2 to M7, no global-route overflow, no router marker, no open or short | same |
-| static IR drop | within 3% per rail | 2.20% worst rail (`ir drop/VSS`; VDD 1.64%) at 144.4 mW, feed points modelling bumps on M9 | 2.10% worst rail (`ir drop/VSS`; VDD 1.72%) at 144.4 mW |
-| slew | the Liberty's 320 ps | 303.5 ps worst (`slew/func/SS`) | 285.5 ps worst (`slew/func/SS`) |
-| clock-pin slew | 60 ps (the SDC's limit, and the kit's at TT) | 44.4 ps (`slew/func/TT`), 51.1 ps at SS (`make own-checks`) | 45.6 ps (`slew/func/TT`), 53.0 ps at SS (`make own-checks`) |
-| SRAM clock advance over its input registers | zero or more | 17.6 to 159.7 ps at SS, 11.0 ps min at FF | 19.5 to 124.5 ps at SS, 11.5 ps min at FF |
-| hold buffers | | 1,812 (750 scan, 1,027 functional, 34 SRAM, 1 scan enable) (`scripts/hold_buffers.tcl`) | 1,646 (828 scan, 803 functional, 15 SRAM) |
+| static IR drop | within 3% per rail | 2.19% worst rail (`ir drop/VSS`; VDD 1.64%) at 144.4 mW, feed points modelling bumps on M9 | 2.10% worst rail (`ir drop/VSS`; VDD 1.72%) at 144.4 mW |
+| slew | the Liberty's 320 ps | 292.2 ps worst (`slew/func/SS`) | 287.2 ps worst (`slew/func/SS`) |
+| clock-pin slew | 60 ps (the SDC's limit, and the kit's at TT) | 45.4 ps (`slew/func/TT`), 52.0 ps at SS (`make own-checks`) | 44.9 ps (`slew/func/TT`), 52.2 ps at SS (`make own-checks`) |
+| SRAM clock advance over its input registers | zero or more | 19.3 to 143.7 ps at SS, 11.5 ps min at FF | 19.6 to 124.7 ps at SS, 11.4 ps min at FF |
+| hold buffers | | 1,805 (751 scan, 1,019 functional, 34 SRAM, 1 scan enable) (`scripts/hold_buffers.tcl`) | 1,646 (828 scan, 803 functional, 15 SRAM) |
 
 The narrowed utilization is derived from the measured netlist, as the
 specification says, and lies below the requirements' "about 56%" because the
@@ -67,54 +71,48 @@ removed strip was free area of 2,100 um2 or so.
 The specification ("Closure aims") sets two aims above the sign-off's bars,
 which stay those of the locked limits.
 
-| aim | base, run 15 | narrowed, run 15n |
+| aim | base, runs 17 and 18 | narrowed, runs 17n and 18n |
 |---|---|---|
-| setup, func, SS: every endpoint +5 ps or more | met, +9.31 ps (`setup/func/SS`) | met, +8.98 ps (`setup/func/SS`) |
-| hold, every mode and corner: +6 ps or more | missed, +3.31 ps (`hold/func/FF`, `hold/shift/FF`) | met, +8.1 ps (`hold/func/FF`, `hold/shift/FF`) |
+| setup, func, SS: every endpoint +5 ps or more | met, +9.91 ps (`setup/func/SS`) | met, +10.67 ps (`setup/func/SS`) |
+| hold, every mode and corner: +6 ps or more | met, +8.0 ps (`hold/func/FF`, `hold/shift/FF`) | met, +8.15 ps (`hold/func/FF`, `hold/shift/FF`) |
 
 Release 1.0 kept setup +2.0 ps and hold +6.6 ps in the base (run 14), and
 setup +2.3 ps and hold +4.2 ps in the narrowed outline (run 14n); a rebuild
-of it gave the base +0.44 ps of setup.
+of it gave the base +0.44 ps of setup. Run 15 of commit ecac409 missed the
+hold aim in the base (+3.31 ps), because a delay cell's reroute took early
+arrival from another SRAM pin on the same net; the ECO now gives that pin
+a delay cell of its own (in run 17, the copy 1 macro's `wd_in[61]`, +3.53 ps
+in the ECO's timing once the copy 0 pin's cell split the net).
 
 The testbench passes its runs on the RTL and, in the sign-off gatesim check,
-on the synthesized and the final netlists of runs 15 and 15n. Coverage
+on the synthesized and the final netlists of runs 17 and 18. Coverage
 (100% of lines and branches) and the mutant draw pass in the same runs. On
-the routed databases of runs 15 and 15n the scan shift simulation
+the routed databases of both runs the scan shift simulation
 passes all eight chains, no control output is unknown after reset in the
 four-state run, the AHB power-up runs pass 12,000 seeds with `hready` tied
-to `hreadyout`, and the hand-off views as commit ecac409 writes them build
-and pass their checks.
+to `hreadyout`, and the hand-off views build and pass their checks, the
+derated SS view keeping the north outputs +45.3 ps (base, `query_ready`)
+and +21.3 ps (narrowed, `result_valid`) inside their budget counted from
+the mean clock arrival.
 
 ## What is open
 
-- **Hold aim in the base.** Run 15's ECO put a delay cell on
-  `g_bank[1].u_copy0`'s `wd_in[61]` (+6.63 ps in its plan). Rerouting that
-  write-data net took hold at the copy 1 macro's pin on the same net from
-  over 8 ps (it was not in the plan) to +3.31 ps, and the ECO's second round makes no routed
-  edit, so it left it. Sign-off passes; the aim is missed by 2.7 ps. The
-  second round must time the other loads of each net that a delay cell
-  splits, or plan delay cells there too.
-- **Derated views and the north budget.** Commit 66dcfb6 writes the SS
-  and FF views with the sign-off derates. On run 15n's database its SS
-  view leaves `query_ready` 9.2 ps short of the north budget, counted from
-  the mean clock arrival as the integration notes tell a top to balance
-  its tree, so `make views-check` fails on the narrowed outline (the base
-  keeps +21.2 ps). The block's own sign-off passes the same port at
-  +11.8 ps, because its output delay counts from the register that the
-  SDC's `at_mean_arrival` picks, clocked 23 ps after the mean at SS.
-  `query_ready`'s register is clocked 26.6 ps after the mean, inside the
-  tree stage's 3% band for port registers (`PORT_CLOCK_SHARE`). The north
-  port registers must come nearer the mean.
-- **Repeatability after an ECO.** Two clones of the same build inputs
-  (runs 15n and 16n) gave equal databases through detailed routing and
-  equal ECO plans, and after the ECO an equal DEF, netlist and SPEF, but
-  route databases that differ in 230 bytes of pin-access ids. The base was
-  compared through global routing only (`runs/repeat.rst`).
-- **Release 1.1** needs two clean `make signoff` runs of one commit with
-  these closed. Run 15's base route was killed for memory beside the
-  narrowed revision's sign-off run, a second clone's flow and two view
-  checks; `make signoff` alone keeps one route and one sign-off run at a
-  time.
+- **Run 17's base was resumed.** Its detailed route was killed by the
+  kernel's out-of-memory killer at 26.5 GB, while the second clone's two
+  global routes and run 17's narrowed sign-off run ran beside it; it was
+  resumed from its global-route database in the same clone. Its databases
+  from there on equal those of run 18, which ran through, but the release
+  rests on one uninterrupted `make signoff` and one resumed one. A 32 GB
+  swap file was then added to the machine (not part of the project); with
+  it, run 18's route and two sign-off runs beside it used up to 15 GB of
+  swap and finished.
+- **Access points.** The ECO drops the router's access points from the
+  routed database after its second routing pass, because that pass wrote
+  them in another order from run to run (`runs/repeat.rst`). No stage of
+  the flow or the sign-off reads them; a router session on the final
+  database makes them again (1 min 46 s of pin access at 14 threads in
+  run 15n's route stage). The order itself is the router's and is not
+  fixed here.
 
 Each earlier miss has its cause in `runs/closure_base.rst` (sections "Runs
 13 and 13n", "Run 13b, the route stage at commit 6354f81", "Runs 11 and
@@ -122,6 +120,16 @@ Each earlier miss has its cause in `runs/closure_base.rst` (sections "Runs
 route stage at commit 03eaadb").
 
 ## Releases
+
+**Release 1.1: commit ecf236c.** Two `make signoff` runs of that commit in
+two fresh clones at different paths (runs 17 and 18; run 17's base resumed
+from its global route after a kill for memory) gave equal stage databases
+through the final database and equal sign-off figures for both revisions,
+SIGNOFF PASS for both, every own check and its failing case as it must, and
+the pin comparison and its failing case. `signoff run ... --release` gave
+SIGNOFF PASS on both revisions of both runs, and `--record` wrote run 18's
+figures to `runs/signoff.csv`. Its figures are those of "Targets and
+results" above.
 
 **Release 1.0: commit 28f8d00.** One `make signoff` of that commit from a
 fresh clone with an empty build folder (runs 14 and 14n) built and judged
@@ -165,27 +173,39 @@ Runs 7 to 10 route the netlist of commit 80e366a.
 
 ## Known weaknesses
 
-- The closure aims are met but for the base's hold (run 15: setup
-  +9.31 ps and +8.98 ps, hold +3.31 ps and +8.1 ps). The ECO plans every
-  endpoint under 7 ps of setup and 8 ps of hold in its own timing, but its
-  routed edits can move the other loads of a net they touch, and its second
-  round makes no routed edit. The sign-off command's notes on closing
+- The closure aims are met with 2 to 5 ps to spare (runs 17 and 18: setup
+  +9.91 ps and +10.67 ps, hold +8.0 ps and +8.15 ps). The ECO plans every
+  endpoint under 7 ps of setup and 8 ps of hold in its own timing, and the
+  loads that stay on a net that a delay cell splits under 16 ps, but its
+  other routed edits (hold buffer removals, repeaters, clock splits) can
+  move loads on the nets they touch, and its second round makes no routed
+  edit: in run 17 it left `u_overlap_kernel/tag[3]` at +8.00 ps in its own
+  timing (+8.0 ps at sign-off). The sign-off command's notes on closing
   report that a block's internal hold read 4 to 6 ps worse in flat timing
-  at a top than alone, which is more than the base keeps at that pin.
+  at a top than alone, which the hold aim covers with 2 ps to spare.
+- The flow's output budgets count from the slow corner's mean clock
+  arrival in the tree stage's estimate, plus 10 ps (`flow/port_output_budget.tcl`).
+  The sign-off's own port check counts from the register that its SDC picks
+  (`at_mean_arrival`, timed before the SPEF is read), so it reads outputs
+  more leniently than a top with the views does: in run 15n by 21 ps. The
+  views check holds the views to the mean.
 - The tree's slew splits (`flow/clock_slew.tcl`) add buffers in series on
   long branches. The tree stage now rebalances the leaves of the port
   registers (`flow/port_clock_balance.tcl`), but no other branch, so the
   skew and the hold buffers change with every change of the flow (hold
   buffers: run 9 2,348, run 10 1,828, run 11 1,968, run 13 1,754, run 14
-  1,784, run 15 1,812; port skew of the narrowed outline 21.7 ps in run
-  12n, 42.8 ps in runs 13n and 14n, 18.1 ps in run 15n), and the slew
+  1,784, run 15 1,812, run 17 1,805; port skew of the narrowed outline
+  21.7 ps in run 12n, 42.8 ps in runs 13n and 14n, 18.1 ps in run 15n,
+  18.6 ps in run 17n), and the slew
   splits judge the placement estimate, which a routed leaf net exceeded by
   15 ps in run 10.
 - Two detailed routes, or a detailed route beside a whole sign-off run
   and other work, need more memory than the machine's 47 GB: run 12's base
-  route (26.2 GB) was killed beside a trial's sign-off run, and run 15's
+  route (26.2 GB) was killed beside a trial's sign-off run, run 15's
   (24.7 GB) beside the narrowed revision's sign-off run, a second clone's
-  flow and two view checks.
+  flow and two view checks, and run 17's (26.5 GB) beside run 17n's
+  sign-off run and a second clone's two global routes. The sign-off run's
+  routing check starts several OpenROAD sessions of up to 5 GB each.
 - The ECO's second routing pass, in the router's own session, reroutes the
   whole block: 30 minutes on 12 threads for two repeaters in run 8, at a peak
   of 27.4 GB. Two detailed routes at once need more memory than the machine
@@ -206,7 +226,8 @@ Runs 7 to 10 route the netlist of commit 80e366a.
   shift plan then times it, but makes no routed edit. A register swap
   gains about 6 ps and may leave an endpoint short of the plan's margin
   (run 13's replay: +1.79 ps; run 14: +0.88 to +6.90 ps at `term_ri[19]`;
-  run 15: -2.38 to +3.44 ps there, and a repeater after it).
+  run 15: -2.38 to +3.44 ps there, and a repeater after it; run 17:
+  -15.03 to -9.08 ps there, and a repeater after it).
 - The IR check counts each macro's Liberty power (about 3.2 mW at the workload)
   and adds the specification's 3 mW or 2 mW to it, so its drop is pessimistic.
 - The clock gates' clock pins sit 50 to 150 ps ahead of the register mean at
@@ -227,16 +248,13 @@ Runs 7 to 10 route the netlist of commit 80e366a.
   every register such an access could write, and no check after reset fails,
   but the specification's "the core acts only on a request edge seen after its
   own reset ends" does not strictly allow it.
-- The hand-off views now carry the sign-off derates (SS with the late, FF
-  with the early clock-to-output). Counted from the mean clock arrival, as
-  the integration notes tell a top to balance its tree, the derated SS view
-  of run 15n leaves `query_ready` 9.2 ps short of its north budget, so
-  `make views-check` fails on the narrowed outline (see "What is open").
-  A Liberty arc has one clock-to-output, so no view serves hold at SS.
+- The hand-off views carry the sign-off derates (SS with the late, FF
+  with the early clock-to-output). A Liberty arc has one clock-to-output,
+  so no view serves hold at SS.
 - The scan shift and reset simulations have no cell delays (20 ps on flop
   outputs only).
 - Sign-off in a fresh clone compares the locked limits only where they lie
-  beside the clone as beside the working checkout. Runs 15 and 15n had
+  beside the clone as beside the working checkout. Runs 15, 17 and 18 had
   them, and the lock check passed; in runs 14 and 14n it was not
   applicable.
 
@@ -252,7 +270,7 @@ project needs for every check and which is the project's sign-off. Only a
 |---|---|
 | `make ci` | the test command: model self-check and vectors, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan check and its failing case, and `signoff run --early` on the placed database |
 | `make signoff` | one synthesis, then for each revision (base and narrowed) side by side at 7 threads, their detailed routes one after the other at 14: every stage to GDS with the ECO inside the detailed-route stage, the hand-off views, the whole `signoff run` and the project's own checks below on the same final database, each revision's log and stage hashes (`make stage-hashes`) in `build/logs/`; then the pin comparison of both routed databases and its failing case. It fails if any of them fails |
-| `make eco` | shows the ECO record of the detailed-route stage (`flow/eco.tcl`): the routed database is extracted, each mode is planned in a session of its own (delay cells on hold misses, hold buffers off setup misses where a buffer is the one load of its input net, SLVT twins of the combinational cells on a setup miss where hold allows, then of its capturing and launching registers where hold into and from them allows, the SLVT twin of a clock gate whose enable misses where its registers keep their setup and hold margins, then a repeater halfway along the slowest wire of 50 ps or more of a setup miss that takes the loads nearer to it than to the driver, a repeater on each net with a slew miss, a clone of the driving buffer for the far half of the loads of a clock net whose routed slew passes the clock-path limit less 4 ps), and the edits are applied and routed again in the router's own session, after which a second round extracts and plans the routed result again and makes only its threshold swaps; without a planned edit the database is kept |
+| `make eco` | shows the ECO record of the detailed-route stage (`flow/eco.tcl`): the routed database is extracted, each mode is planned in a session of its own, with the earlier modes' delay cells in place (delay cells on every endpoint under the hold margin, and on each load that stays on a net that such a cell splits and holds under the margin plus 8 ps, hold buffers off setup misses where a buffer is the one load of its input net, SLVT twins of the combinational cells on a setup miss where hold allows, then of its capturing and launching registers where hold into and from them allows, the SLVT twin of a clock gate whose enable misses where its registers keep their setup and hold margins, then a repeater halfway along the slowest wire of 50 ps or more of a setup miss that takes the loads nearer to it than to the driver, a repeater on each net with a slew miss, a clone of the driving buffer for the far half of the loads of a clock net whose routed slew passes the clock-path limit less 4 ps), and the edits are applied and routed again in the router's own session, whose access points are then dropped from the database (they are the router's working data, and its parallel pass wrote them in another order from run to run), after which a second round extracts and plans the routed result again and makes only its threshold swaps; without a planned edit the database is kept |
 | `make model` | regenerates the bench's vectors in `tests/cases/` from the reference model and runs its self-check |
 | `make sim` | the testbench through `signoff run --only lock,design,bench` |
 | `make synth` ... `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow stages, for `VARIANT=base` (default) or `VARIANT=narrow` |
