@@ -66,6 +66,9 @@ module ahb_slave
   logic        source_unsupported;
   logic        source_capability;
 
+  logic [31:0] write_data;              // hwdata of the first data-phase edge
+  logic [1:0]  write_data_age;          // edges since then, up to 2
+  logic        write_data_ready;
   logic        request_start;
   logic        request_end;
 
@@ -172,7 +175,7 @@ module ahb_slave
           if (core_in_reset) begin
             state <= STATE_ERROR_FIRST;
             hresp <= 1'b1;
-          end else if (!ack_seen) begin
+          end else if (!ack_seen && write_data_ready) begin
             state <= STATE_WAIT_ACK;
           end
         end
@@ -200,10 +203,33 @@ module ahb_slave
     end
   end
 
+  // WRITE DATA
+  // hwdata is taken at the first edge of the data phase, and a write starts
+  // its request no earlier than the second edge after it. By then rst_port
+  // shows whether hresetn was low at the edge that took the data or at the
+  // edge before it, so a write whose master was already in reset meets the
+  // slave's reset and is never requested. A read starts at once, because no
+  // core register changes on a read.
+  always_ff @(posedge hclk) begin
+    if (state != STATE_REQUEST) begin
+      write_data_age <= 2'd0;
+    end else if (write_data_age != 2'd2) begin
+      write_data_age <= write_data_age + 2'd1;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (state == STATE_REQUEST && write_data_age == 2'd0) begin
+      write_data <= hwdata;
+    end
+  end
+
+  assign write_data_ready = !capture_write || write_data_age == 2'd2;
+
   // REQUEST
   // Address, direction and write data are loaded only as the request rises
   // and stay unchanged until the next request.
-  assign request_start = !rst_port && state == STATE_REQUEST && !core_in_reset && !ack_seen;
+  assign request_start = !rst_port && state == STATE_REQUEST && !core_in_reset && !ack_seen && write_data_ready;
   assign request_end = !rst_port && state == STATE_WAIT_ACK && (ack_seen || core_in_reset);
 
   always_ff @(posedge hclk) begin
@@ -220,7 +246,7 @@ module ahb_slave
     if (request_start) begin
       reg_addr <= capture_addr[11:2];
       reg_write <= capture_write;
-      reg_wdata <= hwdata;
+      reg_wdata <= write_data;
     end
   end
 

@@ -82,8 +82,7 @@ module csi_engine
   logic [USERS-1:0] user_valid;
   logic [USERS-1:0] user_updating;
   logic [USERS-1:0] user_rank2;
-  logic             report_done;
-  logic [5:0]       report_done_user;
+  logic [5:0]       completing_user;
   logic             update_start;
   logic [5:0]       update_start_user;
 
@@ -139,8 +138,7 @@ module csi_engine
     .user_valid        (user_valid),
     .user_updating     (user_updating),
     .user_rank2        (user_rank2),
-    .report_done       (report_done),
-    .report_done_user  (report_done_user),
+    .completing_user   (completing_user),
     .update_start      (update_start),
     .update_start_user (update_start_user),
     .ev_report_done    (ev_report_done),
@@ -372,8 +370,8 @@ module csi_engine
     .user_valid        (user_valid),
     .user_updating     (user_updating),
     .user_rank2        (user_rank2),
-    .report_done       (report_done),
-    .report_done_user  (report_done_user),
+    .report_complete      (write_done),
+    .report_complete_user (completing_user),
     .update_start      (update_start),
     .update_start_user (update_start_user),
     .synth_enable      (synth_enable),

@@ -9,8 +9,8 @@ module eigen_synthesizer
   input  logic [63:0] user_valid,
   input  logic [63:0] user_updating,
   input  logic [63:0] user_rank2,
-  input  logic        report_done,
-  input  logic [5:0]  report_done_user,
+  input  logic        report_complete,
+  input  logic [5:0]  report_complete_user,
   input  logic        update_start,
   input  logic [5:0]  update_start_user,
   input  logic        synth_enable,
@@ -191,7 +191,7 @@ module eigen_synthesizer
 
   clock_gate u_clock_gate_control (
     .clk         (clk),
-    .enable      (rst_port | rst | synth_busy | ev_weight | report_done | (|eligible)),
+    .enable      (rst_port | rst | synth_busy | ev_weight | report_complete | (|eligible)),
     .test_enable (test_enable),
     .gclk        (control_clk)
   );
@@ -280,12 +280,14 @@ module eigen_synthesizer
 
   assign start = ~synth_busy & synth_enable & candidate_valid & eligible[candidate_user];
 
+  // A completion sets the pending flag at the edge that sets the user's valid
+  // flag, so a start, which needs both, never meets the completion it reads.
   always_ff @(posedge control_clk) begin
     if (rst) begin
       pending <= '0;
     end else begin
       pending <= (pending & ~(start ? (64'd1 << candidate_user) : 64'd0))
-               | (report_done ? (64'd1 << report_done_user) : 64'd0);
+               | (report_complete ? (64'd1 << report_complete_user) : 64'd0);
     end
   end
 

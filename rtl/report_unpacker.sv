@@ -31,8 +31,7 @@ module report_unpacker
   output logic [USERS-1:0] user_valid,
   output logic [USERS-1:0] user_updating,
   output logic [USERS-1:0] user_rank2,
-  output logic             report_done,
-  output logic [5:0]       report_done_user,
+  output logic [5:0]       completing_user,
   output logic             update_start,
   output logic [5:0]       update_start_user,
   output logic             ev_report_done,
@@ -90,6 +89,7 @@ module report_unpacker
   logic [2:0]   strongest1;
   logic         pending_valid;
   logic [5:0]   pending_user;
+  logic         report_done;
   write_item_t  emit_item;
   write_item_t  output_item;
   write_item_t  skid_item;
@@ -482,13 +482,9 @@ module report_unpacker
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (write_done) begin
-      report_done_user <= pending_user;
-    end
-  end
-
   assign ev_report_done = report_done;
+  // The user whose report completes when write_done is high.
+  assign completing_user = pending_user;
   assign unpacker_busy = (state != IDLE) | pending_valid;
 
 endmodule
