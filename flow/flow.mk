@@ -109,18 +109,26 @@ CHECK_ENV = FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb \
 floorplan-check: place
 	$(CHECK_ENV) openroad -no_init -exit scripts/check_floorplan.tcl
 
-# The check must fail on a damaged copy of the placed design, and name each
-# of the three faults planted in it.
+# The check must fail on damaged copies of the floorplan, the placed design
+# and the flow settings of the base outline, and name each of the five
+# faults planted in them.
 BAD_ODB = $(FLOW_BUILD)/floorplan_bad/3_place.odb
+BAD_FLOORPLAN_ODB = $(FLOW_BUILD)/floorplan_bad/2_floorplan.odb
+BAD_FLOW_CONFIG = $(FLOW_BUILD)/floorplan_bad/config.mk
 
 floorplan-check-bad: place
 	mkdir -p $(dir $(BAD_ODB))
-	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb BAD_ODB=$(BAD_ODB) openroad -no_init -exit tests/cases/floorplan_bad.tcl
-	! $(CHECK_ENV) PLACED_ODB=$(BAD_ODB) BASE_ODB= openroad -no_init -exit scripts/check_floorplan.tcl > $(dir $(BAD_ODB))/check.log 2>&1
+	FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb PLACED_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_CONFIG=flow/config.mk \
+		BAD_ODB=$(BAD_ODB) BAD_FLOORPLAN_ODB=$(BAD_FLOORPLAN_ODB) BAD_FLOW_CONFIG=$(BAD_FLOW_CONFIG) \
+		openroad -no_init -exit tests/cases/floorplan_bad.tcl
+	! $(CHECK_ENV) FLOORPLAN_ODB=$(BAD_FLOORPLAN_ODB) PLACED_ODB=$(BAD_ODB) FLOW_CONFIG=$(BAD_FLOW_CONFIG) BASE_ODB= \
+		openroad -no_init -exit scripts/check_floorplan.tcl > $(dir $(BAD_ODB))/check.log 2>&1
 	grep -q "FAIL macro .*g_bank.*3.*u_copy1/u_macro is in R90" $(dir $(BAD_ODB))/check.log
 	grep -q "FAIL port query_valid lies in the east 8%" $(dir $(BAD_ODB))/check.log
 	grep -q "FAIL scan chain 2 breaks" $(dir $(BAD_ODB))/check.log
-	@echo "floorplan check failed on the damaged copy, as it must"
+	grep -q "FAIL floorplan utilization .*% is off the specification's 46%" $(dir $(BAD_ODB))/check.log
+	grep -q "FAIL TARGET_UTILIZATION is 52, not the specification's 46%" $(dir $(BAD_ODB))/check.log
+	@echo "floorplan check failed on the damaged copies, as it must"
 
 # PICTURES
 # Placed layout, cell density and routing demand, as PNG files.

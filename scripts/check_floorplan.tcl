@@ -101,13 +101,19 @@ set utilization [expr {100.0 * [cell_area] / $free_area}]
 figure die_um "[format %.3f $die_width] x [format %.3f $die_height]"
 figure core_um "[format %.3f [um [$core dx]]] x [format %.3f [um [$core dy]]]"
 figure floorplan_utilization_pct [format %.2f $utilization]
+# The base outline is held to the specification's figures, not to the flow
+# setting that sized it.
 set base_width [expr {1.6 * $die_height}]
+set base_utilization 46.0
 if {$::env(OUTLINE) eq "base"} {
   if {abs($die_width - $base_width) > 0.2} {
     fail "die is [format %.3f $die_width] um wide, not 1.6 times its height"
   }
-  if {abs($utilization - [dict get $settings TARGET_UTILIZATION]) > 1.0} {
-    fail "floorplan utilization [format %.2f $utilization]% is off the target [dict get $settings TARGET_UTILIZATION]%"
+  if {abs($utilization - $base_utilization) > 1.0} {
+    fail "floorplan utilization [format %.2f $utilization]% is off the specification's [format %.0f $base_utilization]%"
+  }
+  if {[dict get $settings TARGET_UTILIZATION] != $base_utilization} {
+    fail "TARGET_UTILIZATION is [dict get $settings TARGET_UTILIZATION], not the specification's [format %.0f $base_utilization]%"
   }
 } elseif {$::env(OUTLINE) eq "narrow"} {
   if {abs($die_width - 0.92 * $base_width) > 0.2} {

@@ -28,3 +28,26 @@ foreach iterm [[$scan_in getNet] getITerms] {
 }
 
 write_db $::env(BAD_ODB)
+
+# FLOORPLAN FOR ANOTHER UTILIZATION
+# One standard cell in six removed, as a die sized for a lower figure would
+# show, and a flow setting off the specification's.
+set database [odb::dbDatabase_create]
+odb::read_db $database $::env(FLOORPLAN_ODB)
+set count 0
+foreach inst [[[$database getChip] getBlock] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  if {[incr count] % 6 == 0} {
+    odb::dbInst_destroy $inst
+  }
+}
+odb::write_db $database $::env(BAD_FLOORPLAN_ODB)
+
+set config [open $::env(FLOW_CONFIG)]
+set text [read $config]
+close $config
+regsub -line {^(export\s+TARGET_UTILIZATION\s*\??=\s*).*$} $text {\152} text
+set config [open $::env(BAD_FLOW_CONFIG) w]
+puts -nonewline $config $text
+close $config

@@ -274,7 +274,7 @@ project needs for every check and which is the project's sign-off. Only a
 | `make model` | regenerates the bench's vectors in `tests/cases/` from the reference model and runs its self-check |
 | `make sim` | the testbench through `signoff run --only lock,design,bench` |
 | `make synth` ... `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow stages, for `VARIANT=base` (default) or `VARIANT=narrow` |
-| `make floorplan-check` | holds the placed design to the floorplan and scan targets (`scripts/check_floorplan.tcl`) |
+| `make floorplan-check` | holds the floorplan, the placed design and the flow's settings to the floorplan and scan targets (`scripts/check_floorplan.tcl`), the base outline's utilization and `TARGET_UTILIZATION` to the specification's 46% and its die to 1.6:1; `floorplan-check-bad` must fail on damaged copies and name each of their five faults |
 | `make bumps` | regenerates the IR feed points from the floorplan and compares them with `signoff/csi_engine.bumps-base.toml` |
 | `make layout-picture` | the placed layout, density and routing-demand pictures |
 | `make pin-order`, `make pin-compare` | the pin order of a revision from its routed database (`scripts/pin_order.tcl`), and the comparison of both revisions (`scripts/pin_compare.tcl`): north, south and west pins equal by name, layer and coordinates, east pins in the same order on the moved edge; `PIN_STAGE=3_place` compares the placed databases. `pin-compare-bad` must fail on a copy with one south pin moved, naming it alone |
