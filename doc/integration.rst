@@ -150,6 +150,14 @@ synchronizes each of them in every domain that uses it. The top must:
   core-in-reset flag clears, up to three ``hclk`` cycles after ``core_rst_n``
   rises.
 
+The core does not use ``hclk``, which clocks only the AHB slave, the
+core-in-reset flag and the acknowledge synchronizer. The top may stop
+``hclk``, without glitches, while no register access is in progress (the data
+phase of the last one has ended) and ``hresetn`` is high, and the core keeps
+running. An access in progress when ``hclk`` stops waits until it runs again,
+and a core reset during such a stop leaves the access waiting until an
+``hclk`` reset.
+
 The views give the resets setup arcs to their synchronizers' clocks
 (at SS in run 14: ``core_rst_n`` -150.2 ps to ``core_clk`` and 12.3 ps to
 ``hclk``, ``hresetn`` 7.4 ps to ``hclk``) but

@@ -161,6 +161,14 @@ is 13 or more, 1 when user A or user B is not valid or is updating, 2 when a
 layer 1 is named for a rank-1 user, else 0. User A may equal user B. Every
 accepted query gets exactly one result, in query order.
 
+``query_ready`` is never high in two consecutive cycles, because
+``query_valid`` is seen only after the pin register. While the front end is
+idle it is high in every other cycle, so a query can wait one cycle, and after
+a transfer it is next high for the edge N cycles later. The result of a query
+presented to an idle block is therefore accepted at most L + 1 edges after the
+first edge at which ``query_valid`` is high (N and L as in the specification,
+Pipeline and the two bounds).
+
 Port weight word
 ================
 
@@ -182,8 +190,10 @@ Registers
 =========
 
 Word accesses only (``hsize`` = 3'b010, ``haddr[1:0]`` = 0). Any other size or
-alignment ends with the two-cycle ERROR response. Unmapped addresses read zero
-and ignore writes, with OKAY. Writes to read-only registers are ignored.
+alignment ends with the two-cycle ERROR response, with no wait state before it.
+Unmapped addresses read zero and ignore writes, with OKAY. Writes to read-only
+registers are ignored. Bits that a register's row does not list read zero and
+ignore writes.
 
 =======  ================  ======  ======  =====================================================
 offset   name              domain  access  fields (reset value)
@@ -193,9 +203,13 @@ offset   name              domain  access  fields (reset value)
 0x004    CONTROL           core    RW      [0] query_enable (1), [1] ingest_enable (1),
                                            [2] synth_enable (1)
 0x008    STATUS            core    RO      [0] synthesizer busy, [1] unpacker in a report,
-                                           [2] result buffer empty, [25:16] results outstanding
+                                           [2] result buffer empty (FIFO, its read pipeline,
+                                           skid buffer and result register, not results still
+                                           in the correlator pipeline), [25:16] results
+                                           outstanding
 0x00C    ERROR             core    W1C     [0] truncated report, [1] malformed report,
-                                           [2] word discarded, [3] subband out of range (all 0)
+                                           [2] word discarded, [3] subband out of range, set at
+                                           the second edge after the query is accepted (all 0)
 0x010    VALID_LO          core    RO      valid flags of users 31..0 (0)
 0x014    VALID_HI          core    RO      valid flags of users 63..32 (0)
 0x018    UPDATING_LO       core    RO      updating flags of users 31..0 (0)
@@ -227,8 +241,33 @@ its reset value; an hclk reset changes none of them.
 Access timing
 -------------
 
-A core register access is held for four to five hclk wait states. The
-capability register answers with no wait state. An access to a core register
+A core register access is held for the hclk wait states below. They were
+taken from simulation over 100 phases of hclk against ``core_clk``, at the
+nominal clocks and with either clock 1.5% off (``core_clk`` at 902 ps or
+``hclk`` at 2.463 ns).
+
+===============================================  =======  ================
+core register access                             nominal  one clock off
+===============================================  =======  ================
+read, isolated                                   4 or 5   4 or 5
+read, address phase in the last data cycle of    5 or 6   5 to 7
+the previous core register access
+read, address phase in the cycle after that      4 or 5   4 to 6
+data phase
+write, at any spacing                            6 or 7   6 or 7
+===============================================  =======  ================
+
+A write raises its request later than a read (see the specification, Register
+access across the clocks), and no request starts until the acknowledge of the
+previous one is seen low. The previous request falls one edge before its data
+phase ends, and its acknowledge is seen low at most four hclk edges later,
+after three core cycles through the request synchronizer and the acknowledge
+flop and two hclk cycles through the acknowledge synchronizer. A read that
+follows that closely waits for it and a write never does, so an access is
+isolated when at least one idle hclk cycle lies between the previous core
+register access's data phase and its own address phase.
+
+The capability register answers with no wait state. An access to a core register
 that finds the core-in-reset flag set gets one wait state and then the
 two-cycle ERROR. The flag clears up to three hclk cycles after ``core_rst_n``
 rises, so an access in that window also gets ERROR. If the acknowledge and the
@@ -236,8 +275,8 @@ flag are seen in the same hclk cycle, the acknowledge wins and the access ends
 with OKAY.
 
 An hclk reset that arrives during a data phase drops that transfer. The core
-may still perform a write that it has already taken, so a dropped write can
-take effect.
+may still perform a write that it has already taken (``hresetn`` high at the
+first edge of its data phase), with the data that the master drove for it.
 
 Where requests meet
 ===================

@@ -157,6 +157,23 @@ Each user has three state flops: ``valid``, ``updating`` and ``rank2``.
   decode cycle, one cycle before the table read. The result still passes through
   the pipeline, so every result keeps the fixed latency and query order.
 
+A query is decoded in the cycle after the edge that accepts it, so a query
+accepted at or after the edge that changes the state sees the change. Counted
+in ``core_clk`` edges from the edge W that transfers a word on the west port:
+
+* A header changes its user's state at W + 2, or up to two edges later while it
+  waits in the unpacker's two-word input buffer behind the word ahead. A header
+  of a user whose previous report has not yet completed waits for that
+  completion and changes the state two edges after the edge that sets
+  ``valid``, so a query accepted several edges after the header can still read
+  the previous report.
+* The last word of a report sets ``valid`` at W + 4 in a rank-1 report and at
+  W + 5 in a rank-2 report, whose last word takes two cycles. A wait behind the
+  word ahead adds one edge, and so does each cycle in which a write of the
+  report waits for a query read.
+* A discarded word is counted at W + 2, or up to two edges later behind the
+  word ahead.
+
 Report framing and errors
 -------------------------
 
@@ -216,10 +233,15 @@ Eigenvector synthesizer
 
 The synthesizer keeps a pending flag for each user, set when a report for the
 user completes. It starts the next pending user in round-robin order after the
-last one started, provided that the user is valid and not updating, and clears
-the flag. For each layer of the user (one or two), each subband 0..12 and each
-port 0..31 it sends one weight word, one weight every four cycles when
-``weight_ready`` is high. If an update of the user begins during its rebuild,
+last one started, from user 0 after a core reset, provided that the user is
+valid and not updating, and clears the flag. For each layer of the user (one or
+two), each subband 0..12 and each port 0..31 it sends one weight word. While
+``weight_ready`` stays high the words of one rebuild leave exactly four cycles
+apart, also while queries and writes contend for the tables, because each
+report-store word is fetched while the one before it is in use. A word that
+waited for ``weight_ready`` can be followed two cycles after it is taken, and
+the words after that are four cycles apart again. The gap between two rebuilds
+is not fixed. If an update of the user begins during its rebuild,
 the rebuild stops after the word on the port has been taken, and the user is
 started again when that update completes. ``synth_enable`` clear lets a running
 rebuild finish and starts no other.
@@ -316,7 +338,12 @@ An access to a core register raises a request, with its address, direction and
 write data held stable, into a four-phase handshake with two-flop synchronizers
 in both directions. The core performs the access on the request's rising edge,
 holds its read data stable, and raises the acknowledge. The AHB data phase is
-held in wait states until the acknowledge is seen.
+held in wait states until the acknowledge is seen. The slave takes a write's
+``hwdata`` at the first edge of the data phase and raises its request two
+hclk edges later, when its reset synchronizer shows whether ``hresetn`` was low
+at that edge or the one before. A write is therefore requested only if
+``hresetn`` was high at both edges, and then with the data that the master
+drove for it. A read raises its request at the first edge.
 
 * hclk keeps a core-in-reset flag, a two-flop reset synchronizer of
   ``core_rst_n``. An access that is waiting on the handshake while the flag is
@@ -329,7 +356,9 @@ held in wait states until the acknowledge is seen.
   masters drive IDLE while in reset. A transfer whose address phase is sampled
   while the slave is still held by its reset synchronizer is kept, held in wait
   states with ``hreadyout`` low, and served once the slave leaves reset. So the
-  first transfer after ``hresetn`` is never accepted and lost.
+  first transfer after ``hresetn`` is never accepted and lost. A held transfer
+  is judged against the core-in-reset flag when it is served, not at its
+  address phase.
 * A transfer is held over at most two reset cycles, the two edges at which the
   synchronizer releases. The held state has no reset, so without that bound a
   slave that powers up in it with ``hready`` tied to ``hreadyout`` would stall
@@ -385,9 +414,15 @@ Result buffer
 
 Entry i of the FIFO is at address i / 2 of macro i mod 2. When a write and a
 read meet on one macro, the write wins and the read waits a cycle. A 4-entry
-skid buffer sits ahead of the result register, so the port can still send a
-result in every cycle. The occupancy that decides between the direct path and
-the FIFO counts the words in flight between the FIFO and the result register.
+skid buffer sits ahead of the result register. The FIFO is read at most once a
+cycle, so while results wait in the FIFO and ``result_ready`` stays high, the
+port sends a result in every cycle but one after each read that waited for a
+write. Results are written at most once a query, so that is at most one cycle
+in every N. A result that arrives while the result register is full, with
+nothing else held, goes through the FIFO and reaches the result register five
+cycles later than on the direct path. The occupancy that decides between the
+direct path and the FIFO counts the words in flight between the FIFO and the
+result register.
 ``query_ready`` falls while 512 results are outstanding, so the FIFO never
 overflows.
 
