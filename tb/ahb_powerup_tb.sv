@@ -12,8 +12,9 @@ module ahb_powerup_tb;
   // BOUNDS
   // The reset chain has acted by the fourth edge of its clock, so that the
   // checks of each domain start there. A data phase may wait at most
-  // STALL_LIMIT edges, which covers a core access (five wait states) behind
-  // a transfer held through the release of the slave's reset.
+  // STALL_LIMIT edges, which covers a transfer held through the release of
+  // the slave's reset (three wait states) and then served as a core access
+  // (seven wait states at most, for a write).
   localparam int RESET_ACTED_EDGES = 4;
   localparam int STALL_LIMIT = 16;
   localparam int CORE_SETTLE_HCLK = 4;         // core-in-reset flag clears within three hclk cycles

@@ -16,9 +16,11 @@ module csi_engine_tb;
   localparam int FAILURE_LIMIT = 8;
   localparam int NEVER = 32'h7fff_ffff;
 
-  // A report completes at the end of the write pipeline, some cycles after its last word is taken, so a query
-  // taken within this many cycles of the last word may still see the state before the report. The specification
-  // gives no count of cycles, so this is only a bound, and the order of the results is checked exactly.
+  // A report completes at the end of the write pipeline, COMPLETION_EDGES edges after its last word is taken, or
+  // one more for rank 2, with one more behind the word ahead and one for each cycle that a write waits for a query
+  // read. Random traffic leaves those waits uncounted, so there a query taken within COMPLETION_WINDOW cycles of
+  // the last word may still see the state before the report, and the order of the results is checked exactly.
+  localparam int COMPLETION_EDGES = 4;
   localparam int COMPLETION_WINDOW = 100;
 
   // Words of an interrupted rebuild that were already in flight when the update was seen may still leave.
@@ -125,6 +127,7 @@ module csi_engine_tb;
   // Interconnect: the slave's own ready during its data phase, else that of another slave on the bus
   logic bus_data_phase;
   logic other_slave_wait;
+  bit fabric_outside_reset;                       // master and fabric not reset with the slave
 
   assign hready = bus_data_phase ? hreadyout : !other_slave_wait;
 
@@ -1105,7 +1108,7 @@ module csi_engine_tb;
   end
 
   always @(posedge hclk) begin
-    if (!hresetn) begin
+    if (!hresetn && !fabric_outside_reset) begin
       bus_data_phase <= 0;
     end else if (bus_ready_sample) begin
       bus_data_phase <= hsel && htrans[1];
@@ -2244,6 +2247,261 @@ module csi_engine_tb;
           "core reset run checked too little");
   endtask
 
+  // WRITES CUT BY AN HCLK RESET
+  // An hclk reset changes no core register, and a write that the core has already taken may be performed only with
+  // the data that the master drove for it (interface notes, Registers and Access timing).
+  localparam logic [11:0] REG_UNMAPPED = 12'h100;
+  localparam int FALL_WINDOWS = 3;
+  localparam int FALL_POINTS = 7;
+
+  // A write whose address phase is taken at the edge that ends a core access ahead of it, so that it waits in the
+  // slave on that access's acknowledge. With cut, hresetn falls fall_ns after the write's data edge (before it where
+  // negative), and from then the master drives IDLE and reset_wdata, as AHB-Lite allows a master in reset.
+  task automatic write_behind_access(input logic [11:0] lead_address, input logic [11:0] address,
+                                     input logic [31:0] wdata, input bit cut, input real fall_ns,
+                                     input logic [31:0] reset_wdata);
+    int guard;
+    hclk_step();
+    #(DRIVE_DELAY_NS - CHECK_DELAY_NS);
+
+    // lead access
+    hsel = 1;
+    htrans = 2'b10;
+    haddr = lead_address;
+    hwrite = 0;
+    hsize = 3'b010;
+    guard = 0;
+    do begin
+      hclk_step();
+      guard = guard + 1;
+    end while (!bus_ready_sample && guard < AHB_TIMEOUT);
+
+    // write address phase
+    #(DRIVE_DELAY_NS - CHECK_DELAY_NS);
+    haddr = address;
+    hwrite = 1;
+    guard = 0;
+    do begin
+      hclk_step();
+      guard = guard + 1;
+    end while (!bus_ready_sample && guard < AHB_TIMEOUT);
+    check(guard < AHB_TIMEOUT && !bus_resp_sample,
+          $sformatf("read of %03h ahead of a write hangs or ends with ERROR", lead_address));
+    if (lead_address == REG_UNMAPPED) begin
+      check(bus_rdata_sample == 0, $sformatf("unmapped offset %03h reads %08h", lead_address, bus_rdata_sample));
+    end
+
+    // write data phase
+    #(DRIVE_DELAY_NS - CHECK_DELAY_NS);
+    bus_idle();
+    hwdata = wdata;
+    if (cut) begin
+      if (fall_ns < 0.0) begin
+        #(HCLK_PERIOD_NS + fall_ns - DRIVE_DELAY_NS);
+      end else begin
+        hclk_step();
+        #(fall_ns - CHECK_DELAY_NS);
+      end
+      assert_hclk_reset();
+      hwdata = reset_wdata;
+      #(safe_delay(minimum_reset_ns));
+      release_hclk_reset();
+    end else begin
+      guard = 0;
+      do begin
+        hclk_step();
+        guard = guard + 1;
+      end while (!bus_ready_sample && guard < AHB_TIMEOUT);
+      check(guard < AHB_TIMEOUT && !bus_resp_sample,
+            $sformatf("write of %08h to %03h behind a read of %03h hangs or ends with ERROR", wdata, address,
+                      lead_address));
+    end
+  endtask
+
+  // Idle ports with query_enable and ingest_enable set: query_ready rises, report_ready stays high
+  task automatic expect_ports_enabled(input string name);
+    bit query_ready_high;
+    bit report_ready_low;
+    query_ready_high = 0;
+    report_ready_low = 0;
+    repeat (8) begin
+      core_step();
+      if (sample_query_ready) query_ready_high = 1;
+      if (!sample_report_ready) report_ready_low = 1;
+    end
+    check(query_ready_high && !report_ready_low,
+          $sformatf("query_ready %s and report_ready %s at idle ports after %s",
+                    query_ready_high ? string'("rises") : string'("stays low"),
+                    report_ready_low ? string'("is low") : string'("stays high"), name));
+  endtask
+
+  // Fall windows: the lead access of each, and the fall times from the write's data edge
+  function automatic logic [11:0] window_lead(int window);
+    return (window == 1) ? REG_STATUS : REG_UNMAPPED;
+  endfunction
+
+  function automatic real window_fall(int window, int point);
+    case (window)
+      0: return 0.05 + 0.9 * point / (FALL_POINTS - 1);
+      1: return 0.1 + 2.3 * point / (FALL_POINTS - 1);
+      default: return -2.4 + 2.3 * point / (FALL_POINTS - 1);
+    endcase
+  endfunction
+
+  function automatic string fall_text(real fall_ns);
+    return $sformatf("%0.2f ns %s", (fall_ns < 0.0) ? -fall_ns : fall_ns,
+                     (fall_ns < 0.0) ? string'("before") : string'("after"));
+  endfunction
+
+  // From a quiet bench with weight_ready low, so that every counter holds still
+  task automatic cut_write_trials(input int reload_user);
+    logic [11:0] lead;
+    logic [31:0] data;
+    int resets_before;
+    real fall_ns;
+    string name;
+    resets_before = hclk_resets;
+    check(bench_count[COUNT_REPORTS_DONE] != 0, "no report completed ahead of the counter clears");
+
+    // writes not cut take effect with their data
+    for (int window = 0; window < 2; window++) begin
+      lead = window_lead(window);
+      write_behind_access(lead, REG_CONTROL, 32'h3, 0, 0.0, 32'h0);
+      expect_register(REG_CONTROL, 32'h3, '1);
+      write_behind_access(lead, REG_CONTROL, 32'h7, 0, 0.0, 32'h0);
+      expect_register(REG_CONTROL, 32'h7, '1);
+      expect_ports_enabled($sformatf("a write of 7 to CONTROL behind a read of %03h", lead));
+    end
+
+    // CONTROL write of 7 cut, 0 on hwdata in reset
+    for (int window = 0; window < FALL_WINDOWS; window++) begin
+      for (int point = 0; point < FALL_POINTS; point++) begin
+        lead = window_lead(window);
+        fall_ns = window_fall(window, point);
+        name = $sformatf("an hclk reset %s the data edge of a write of 7 to CONTROL behind a read of %03h",
+                         fall_text(fall_ns), lead);
+        write_behind_access(lead, REG_CONTROL, 32'h7, 1, fall_ns, 32'h0);
+        ahb_read(REG_CONTROL, data);
+        check(data == 32'h7, $sformatf("CONTROL reads %08h after %s", data, name));
+        expect_ports_enabled(name);
+        if (data != 32'h7) ahb_write(REG_CONTROL, 32'h7);
+      end
+    end
+
+    // COUNTER_CLEAR write of 0 cut, all ones on hwdata in reset
+    for (int window = 0; window < FALL_WINDOWS; window++) begin
+      for (int point = 0; point < FALL_POINTS; point++) begin
+        lead = window_lead(window);
+        fall_ns = window_fall(window, point);
+        name = $sformatf("an hclk reset %s the data edge of a write of 0 to COUNTER_CLEAR behind a read of %03h",
+                         fall_text(fall_ns), lead);
+        write_behind_access(lead, REG_COUNTER_CLEAR, 32'h0, 1, fall_ns, 32'hFFFF_FFFF);
+        ahb_read(REG_COUNTERS + 12'(4 * COUNT_REPORTS_DONE), data);
+        check(data == bench_count[COUNT_REPORTS_DONE],
+              $sformatf("REPORTS_DONE reads %0d after %s, expected %0d", data, name, bench_count[COUNT_REPORTS_DONE]));
+
+        // The counters are taken as they read, and REPORTS_DONE is made nonzero again for the next trial
+        if (data != bench_count[COUNT_REPORTS_DONE]) begin
+          for (int counter = 0; counter < COUNTERS; counter++) begin
+            ahb_read(REG_COUNTERS + 12'(4 * counter), data);
+            bench_count[counter] = data;
+          end
+          send_good(reload_user, next_version(reload_user));
+          wait_reports();
+        end
+      end
+    end
+    check_counters(1);
+
+    // a clear not cut
+    write_behind_access(REG_UNMAPPED, REG_COUNTER_CLEAR, 32'd1 << COUNT_REPORTS_DONE, 0, 0.0, 32'hFFFF_FFFF);
+    bench_count[COUNT_REPORTS_DONE] = 0;
+    check_counters(1);
+
+    quiesce(1);
+    check_counters(1);
+    check_error_register();
+    check_user_registers();
+    expect_register(REG_CONTROL, 32'h7, '1);
+    check(hclk_resets == resets_before + 2 * FALL_WINDOWS * FALL_POINTS, "cut write trials checked too little");
+  endtask
+
+  // TRANSFERS MADE DURING AN HCLK RESET
+  localparam int HELD_RESET_CYCLES = 16;
+  localparam int HELD_WAITS_MAX = 3;
+  int held_waits_min;
+  int held_waits_max;
+
+  // The master drives a transfer while hresetn is low. It stands for a master and fabric that are not reset with
+  // the slave, or for a slave that powers up holding a transfer with hready tied to hreadyout. The slave holds it
+  // over at most two reset cycles, so the data phase ends in reset after at most three wait states (the two held
+  // cycles and the edge that leaves them), and the transfer is never served.
+  task automatic held_transfer_trial(input int address_edge, input bit write);
+    int fall_edge;
+    int waits;
+    bit ended;
+    bit ended_in_reset;
+    logic [31:0] data;
+    string name;
+    name = $sformatf("%s CONTROL sampled at hclk edge %0d of an hclk reset",
+                     write ? string'("a write of 3 to") : string'("a read of"), address_edge);
+    hclk_step();
+    #(DRIVE_DELAY_NS - CHECK_DELAY_NS);
+    fabric_outside_reset = 1;
+    assert_hclk_reset();
+    fall_edge = hclk_cycle;
+    while (hclk_cycle < fall_edge + address_edge - 1) hclk_step();
+    #(DRIVE_DELAY_NS - CHECK_DELAY_NS);
+
+    // address phase
+    hsel = 1;
+    htrans = 2'b10;
+    haddr = REG_CONTROL;
+    hwrite = write;
+    hsize = 3'b010;
+    hclk_step();
+    #(DRIVE_DELAY_NS - CHECK_DELAY_NS);
+    bus_idle();
+    hwdata = 32'h3;
+
+    // data phase, hresetn released after HELD_RESET_CYCLES edges
+    waits = 0;
+    ended = 0;
+    ended_in_reset = 0;
+    while (!ended && waits < HELD_RESET_CYCLES + AHB_TIMEOUT) begin
+      hclk_step();
+      if (bus_ready_sample) begin
+        ended = 1;
+        ended_in_reset = !hresetn;
+      end else begin
+        waits = waits + 1;
+      end
+      if (!hresetn && hclk_cycle >= fall_edge + HELD_RESET_CYCLES) begin
+        #(DRIVE_DELAY_NS - CHECK_DELAY_NS);
+        release_hclk_reset();
+      end
+    end
+    if (waits < held_waits_min) held_waits_min = waits;
+    if (waits > held_waits_max) held_waits_max = waits;
+    check(ended, $sformatf("%s hangs after %0d wait states", name, waits));
+    check(!ended || (ended_in_reset && waits <= HELD_WAITS_MAX),
+          $sformatf("%s ends after %0d wait states with hresetn %s, expected at most %0d with hresetn low", name, waits,
+                    ended_in_reset ? string'("low") : string'("high"), HELD_WAITS_MAX));
+    while (!hresetn) begin
+      hclk_step();
+      if (hclk_cycle >= fall_edge + HELD_RESET_CYCLES) begin
+        #(DRIVE_DELAY_NS - CHECK_DELAY_NS);
+        release_hclk_reset();
+      end
+    end
+    fabric_outside_reset = 0;
+
+    // dropped: CONTROL keeps its value
+    ahb_read(REG_CONTROL, data);
+    check(data == 32'h7, $sformatf("CONTROL reads %08h after %s", data, name));
+    if (data != 32'h7) ahb_write(REG_CONTROL, 32'h7);
+  endtask
+
   // TEST: HCLK RESET
   task automatic test_hclk_reset();
     int users [$];
@@ -2316,6 +2574,16 @@ module csi_engine_tb;
       wait_cycles(random_range(20, 100));
     end
 
+    // transfers made with hresetn low, each dropped within the reset
+    held_waits_min = NEVER;
+    held_waits_max = 0;
+    for (int address_edge = 3; address_edge <= HELD_RESET_CYCLES - 4; address_edge++) begin
+      held_transfer_trial(address_edge, 1);
+      held_transfer_trial(address_edge, 0);
+    end
+    $display("transfers made in an hclk reset: %0d, data phases ended after %0d..%0d wait states",
+             2 * (HELD_RESET_CYCLES - 6), held_waits_min, held_waits_max);
+
     // an hclk reset alone changes no core register
     background_run = 0;
     quiesce(1);
@@ -2331,7 +2599,10 @@ module csi_engine_tb;
     check_counters(1);
     check_user_registers();
     ahb_write(REG_CONTROL, 32'h7);
-    check(hclk_resets == 22 && results_checked >= 200, "hclk reset run checked too little");
+    check(hclk_resets == 22 + 2 * (HELD_RESET_CYCLES - 6) && results_checked >= 200,
+          "hclk reset run checked too little");
+
+    cut_write_trials(users[0]);
   endtask
 
   // TEST: BOTH RESETS
@@ -2861,6 +3132,11 @@ module csi_engine_tb;
         check(last_stale[rank] < first_new[rank],
               $sformatf("user %0d: a query %0d cycles after the last word of a rank-%0d report is stale, one %0d is not",
                         user, last_stale[rank], rank + 1, first_new[rank]));
+
+        // one query in flight, so at most one write waits for a read
+        check(last_stale[rank] < COMPLETION_EDGES + rank + 2,
+              $sformatf("user %0d: a query %0d cycles after the last word of a rank-%0d report is stale, beyond %0d",
+                        user, last_stale[rank], rank + 1, COMPLETION_EDGES + rank + 1));
       end
     end
   endtask
@@ -2924,6 +3200,108 @@ module csi_engine_tb;
     check_error_register();
     check_user_registers();
     check(results_checked >= 400 && reports_completed >= 250, "report edges run checked too little");
+  endtask
+
+  // REPEATED REPORTS OF ONE USER
+  localparam int REPEAT_USER = 15;
+  localparam int REPEAT_QUIET_CYCLES = 5000;
+
+  // Report second_id of the user right behind report first_id, its header presented gap edges after the first
+  // report's last word is taken. Each completed report gets exactly one rebuild that reads it (specification,
+  // Eigenvector synthesizer), so one rebuild, of the second report, leaves east and no other follows.
+  task automatic repeat_trial(input int first_id, input int second_id, input int gap);
+    logic [47:0] words [$];
+    logic [47:0] expected_word;
+    int expected;
+    int headers;
+    int last_word_cycle;
+    int header_cycle;
+    int end_cycle;
+    int waited;
+    int starts;
+    bit gap_set;
+    string name;
+    name = $sformatf("report %0d (rank %0d) then report %0d (rank %0d) of user %0d, gap %0d", first_id,
+                     report_rank2[first_id] + 1, second_id, report_rank2[second_id] + 1, REPEAT_USER, gap);
+    expected = report_words_of(second_id);
+    weight_ready_mode = READY_HIGH;
+    report_gap_max = 0;
+    send_report(first_id);
+    send_report(second_id);
+    headers = 0;
+    gap_set = 0;
+    last_word_cycle = -1;
+    header_cycle = -1;
+    end_cycle = NEVER - REPEAT_QUIET_CYCLES;
+    waited = 0;
+    while (core_cycle < end_cycle + REPEAT_QUIET_CYCLES && waited < 3 * 4 * WEIGHTS_PER_REPORT + REPEAT_QUIET_CYCLES) begin
+      core_step();
+      waited = waited + 1;
+
+      // the driver presents the next word gap edges after this one is taken
+      if (!gap_set && report_valid && report_jobs.size() == 1 && report_job_position == report_length[first_id] - 1) begin
+        report_gap = gap;
+        gap_set = 1;
+      end
+      if (report_fire && report_first) begin
+        headers = headers + 1;
+        if (headers == 2) header_cycle = core_cycle;
+      end
+      if (report_fire && report_last && headers == 1) last_word_cycle = core_cycle;
+
+      if (weight_fire) begin
+        words.push_back(sample_weight_data);
+        if (words.size() == expected) end_cycle = core_cycle;
+      end
+    end
+    check(gap_set && header_cycle > last_word_cycle && last_word_cycle >= 0,
+          $sformatf("%s: reports not sent as planned", name));
+
+    // one rebuild, the second report's words in order
+    starts = 0;
+    foreach (words[index]) if (words[index][41:32] == 10'd0) starts = starts + 1;
+    $display("%s: header taken %0d edges after the last word, %0d weight words in %0d rebuilds", name,
+             header_cycle - last_word_cycle, words.size(), starts);
+    check(words.size() == expected && starts == 1,
+          $sformatf("%s: %0d weight words in %0d rebuilds, expected one rebuild of %0d words", name, words.size(),
+                    starts, expected));
+    foreach (words[index]) begin
+      expected_word = (index < expected) ? weight_table[second_id * WEIGHTS_PER_REPORT + index] : 48'd0;
+      if (words[index] != expected_word) begin
+        fail($sformatf("%s: weight word %0d is %012h (user %0d, layer %0d, subband %0d, port %0d), expected %s", name,
+                       index, words[index], words[index][47:42], words[index][41], words[index][40:37],
+                       words[index][36:32], (index < expected) ? $sformatf("%012h", expected_word) : string'("none")));
+        break;
+      end
+    end
+    check_counters(1);
+  endtask
+
+  task automatic repeat_report_trials();
+    int rank1_id;
+    int rank2_id;
+    int trials;
+    int resets_before;
+    int weights_before;
+    rank1_id = report_of_rank(REPEAT_USER, 0);
+    rank2_id = report_of_rank(REPEAT_USER, 1);
+    check(!report_rank2[rank1_id] && report_rank2[rank2_id], $sformatf("user %0d lacks a report of each rank", REPEAT_USER));
+    trials = 0;
+    resets_before = core_resets;
+    weights_before = weights_checked;
+    for (int first_rank = 0; first_rank < 2; first_rank++) begin
+      for (int gap = 0; gap < 4; gap++) begin
+        // clean start: no user valid, no rebuild pending
+        core_step();
+        core_reset_pulse(minimum_reset_ns);
+        first_access_after_core_reset();
+        repeat_trial(first_rank ? rank2_id : rank1_id, rank1_id, gap);
+        trials = trials + 1;
+      end
+    end
+    check_error_register();
+    check(trials == 8 && core_resets == resets_before + 8 && weights_checked >= weights_before + 8 * WEIGHTS_PER_LAYER,
+          "repeat report trials checked too little");
   endtask
 
   // TEST: REBUILD ORDER
@@ -3014,6 +3392,8 @@ module csi_engine_tb;
     check_error_register();
     check_user_registers();
     check(rebuild_starts_checked >= 5 * USERS && rebuilds_completed >= 1, "rebuild order run checked too little");
+
+    repeat_report_trials();
   endtask
 
   // TEST: AHB ACCESS AROUND A CORE RESET
@@ -3219,6 +3599,7 @@ module csi_engine_tb;
     bus_ready_sample = 0;
     bus_data_phase = 0;
     other_slave_wait = 0;
+    fabric_outside_reset = 0;
     bus_resp_sample = 0;
     bus_rdata_sample = 0;
     sample_query_ready = 0;
@@ -3272,11 +3653,11 @@ module csi_engine_tb;
       "updates": watchdog_ns = 120000;
       "errors": watchdog_ns = 100000;
       "core_reset": watchdog_ns = 60000;
-      "hclk_reset": watchdog_ns = 40000;
+      "hclk_reset": watchdog_ns = 60000;
       "both_resets": watchdog_ns = 40000;
       "registers": watchdog_ns = 100000;
       "ahb_core_reset": watchdog_ns = 60000;
-      "rebuild_order": watchdog_ns = 100000;
+      "rebuild_order": watchdog_ns = 160000;
       "report_edges": watchdog_ns = 100000;
       default: watchdog_ns = 1000;
     endcase
