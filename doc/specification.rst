@@ -166,7 +166,9 @@ in ``core_clk`` edges from the edge W that transfers a word on the west port:
   of a user whose previous report has not yet completed waits for that
   completion and changes the state two edges after the edge that sets
   ``valid``, so a query accepted several edges after the header can still read
-  the previous report.
+  the previous report. A header that waits in the input buffer behind such a
+  waiting header changes its own user's state one edge after that header
+  does, even where that is later than W + 4.
 * The last word of a report sets ``valid`` at W + 4 in a rank-1 report and at
   W + 5 in a rank-2 report, whose last word takes two cycles. A wait behind the
   word ahead adds one edge, and so does each cycle in which a write of the
