@@ -169,10 +169,11 @@ Mutation testing
 ================
 
 The sign-off draw catches 30 of 30 mutants over all modules and 19 of 20 in
-control logic. The one survivor leaves the valid flop of a correlator lane's
-first product stage out of the core reset. We added a run that resets the core
-in each cycle of a query's lane phase and checks the first results after it
-exactly, and the mutant still survives. By reasoning it cannot change an output:
+control logic (the recording runs of release 1.2, at commit 3e7ecf3). The
+one survivor leaves the valid flop of a correlator lane's first product stage
+out of the core reset. The bench has a run that resets the core in each cycle
+of a query's lane phase and checks the first results after it exactly, and
+the mutant still survives it. By reasoning it cannot change an output:
 the stale valid reaches the lane's sum three cycles after the reset ends, and
 the first term of every query replaces the sum rather than adding to it, at
 least nine cycles after the earliest query that can follow a reset. It is kept

@@ -9,11 +9,13 @@ and ``shift``). These notes give what the top needs to hook it up. The ports
 and word formats are in *csi_engine interface*, the function and the plan in
 *csi_engine: Type II CSI reconstructor and correlator*.
 
-Figures below come from release 1.1 where they name runs 17 and 18, two
-``make signoff`` runs of commit ecf236c in fresh clones, which built the
-same databases and whose final databases the sign-off (also with
-``--release``) and every own check pass for both revisions (record
-``runs/repeat.rst``, section "Release 1.1"). Other figures come from
+Figures below come from release 1.2 where they name run 19, one ``make
+signoff`` of commit 6345f22 in a fresh clone, whose final databases the
+sign-off (also with ``--release``) and every own check pass for both
+revisions (record ``runs/release_1_2.rst``). Figures that name runs 17 and
+18 come from release 1.1 (commit ecf236c, record ``runs/repeat.rst``,
+section "Release 1.1"), whose RTL lacks the two mends of commit 6345f22.
+Other figures come from
 release 1.0: runs 14 and 14n, one ``make signoff`` of commit 28f8d00 (record
 ``runs/closure_base.rst``, section "Runs 14 and 14n, release 1.0"). Base
 figures are the base outline's, those of the narrowed revision
@@ -78,7 +80,7 @@ pins.
 cell and net, early and late, and it writes one clock-to-output for each
 output edge, the latest one. As the first timing query of its session it
 also leaves the routed wire of each output net out of that clock-to-output
-(9.9 ps at SS on ``weight_valid`` in run 14). We therefore time every port
+(9.9 ps at SS on ``weight_valid`` in run 14). The view script therefore times every port
 first, plainly and with the sign-off derates of ``constraints/derates.sdc``,
 then write the model, and then write the timed figures into it
 (``flow/timing_view.tcl``). Each view serves one check at the top:
@@ -126,9 +128,9 @@ insertion delay:
 ======  ============================  ==========================  =================
 corner  core_clk mean (tree min/max)  hclk mean (tree min/max)    from
 ======  ============================  ==========================  =================
-SS      309.1 ps                      133.0 ps                    run 17 views
-TT      233.3 ps                      101.0 ps                    run 17 views
-FF      190.9 ps                      83.4 ps                     run 17 views
+SS      314.1 ps                      130.2 ps                    run 19 views
+TT      237.2 ps                      98.8 ps                     run 19 views
+FF      194.1 ps                      81.7 ps                     run 19 views
 SS      307.2 ps (157.0 / 366.3)      124.2 ps (109.2 / 172.6)    run 14 views
 TT      231.5 ps (120.6 / 277.5)      94.7 ps (83.8 / 130.6)      run 14 views
 FF      189.1 ps (100.1 / 227.8)      78.4 ps (69.7 / 107.5)      run 14 views
@@ -136,7 +138,7 @@ FF      189.1 ps (100.1 / 227.8)      78.4 ps (69.7 / 107.5)      run 14 views
 
 The means are those of the ``.latency`` files and the ranges the views'
 clock tree paths (rising edge), all without a driver at the clock pin. The
-ranges of the release 1.1 views were not read out. The narrowed revision's
+ranges of the release 1.2 views were not read out. The narrowed revision's
 means are under Port budgets.
 
 ``core_rst_n`` and ``hresetn`` are asynchronous and active low, and the block
@@ -159,8 +161,8 @@ and a core reset during such a stop leaves the access waiting until an
 ``hclk`` reset.
 
 The views give the resets setup arcs to their synchronizers' clocks
-(at SS in run 14: ``core_rst_n`` -150.2 ps to ``core_clk`` and 12.3 ps to
-``hclk``, ``hresetn`` 7.4 ps to ``hclk``) but
+(at SS in run 19: ``core_rst_n`` -98.0 ps to ``core_clk`` and 63.2 ps to
+``hclk``, ``hresetn`` -1.6 ps to ``hclk``) but
 no port budget. In ``shift`` the resets bypass the synchronizers and are data
 with half the 10 ns cycle outside.
 
@@ -198,29 +200,29 @@ one instance of the block, clocks propagated and the clock pins fed ahead by
 the mean arrival. For an input the setup arc plus the mean arrival is the time
 used, for an output the clock-to-output at 10 fF less the mean arrival. The
 slack is the inside budget less the time used, the 27 ps and, for an input,
-the BUFx2 driver. Worst port of each group in the views of release 1.1
-(run 17's base; run 18 built the same final database), with the sign-off
-derates at SS and FF (time used, slack), all in ps.
+the BUFx2 driver. Worst port of each group at SS in the views of release
+1.2 (run 19's base), with the sign-off derates at SS and FF (time used,
+slack), all in ps. At TT or FF another port of the group can be the worst.
 
-================  =============  ==============  ===============  ==============
-group             worst port     SS              TT               FF
-================  =============  ==============  ===============  ==============
-north in, setup   result_ready   208.9, +65.9    133.3, +143.9    122.3, +156.3
-north out         query_ready    236.6, +45.3    142.1, +139.8    77.6, +204.3
-west in, setup    report_valid   413.1, +43.7    282.5, +176.0    226.0, +233.4
-west out          report_ready   224.8, +237.1   138.4, +323.5    75.6, +386.3
-east in, setup    weight_ready   159.6, +305.4   96.3, +384.1     89.2, +401.0
-east out          weight_valid   299.1, +207.3   182.6, +323.7    104.9, +401.4
-south in, setup   haddr[6]       376.1, +843.6   253.3, +967.5    210.6, +1011.0
-south out         hreadyout      175.9, +1047.1  111.0, +1112.0   66.6, +1156.4
-scan in, setup    scan_in[3]     213.0, +201.5   128.5, +287.0    106.9, +309.0
-scan out          scan_out[6]    234.3, +183.1   148.4, +269.1    88.6, +328.9
-================  =============  ==============  ===============  ==============
+================  ===============  ==============  ===============  ==============
+group             worst port       SS              TT               FF
+================  ===============  ==============  ===============  ==============
+north in, setup   result_ready     217.1, +57.2    134.1, +142.7    119.8, +158.6
+north out         result_data[7]   232.5, +49.4    140.6, +141.3    79.2, +202.6
+west in, setup    report_valid     382.5, +71.0    273.8, +182.2    228.9, +228.2
+west out          report_ready     265.1, +196.8   160.6, +301.3    91.0, +370.9
+east in, setup    weight_ready     189.2, +306.8   118.8, +380.8    104.7, +396.6
+east out          weight_valid     333.7, +172.6   203.6, +302.7    114.9, +391.4
+south in, setup   hsize[0]         403.0, +817.7   268.3, +953.1    222.1, +999.7
+south out         hreadyout        199.0, +1024.0  128.5, +1094.5   79.1, +1143.9
+scan in, setup    scan_in[3]       208.7, +206.8   118.5, +297.3    100.0, +316.2
+scan out          scan_out[4]      303.0, +114.4   183.7, +233.8    106.7, +310.8
+================  ===============  ==============  ===============  ==============
 
-Input hold is met in every group at every corner, worst +20.2 ps
-(``hwrite``, FF). The mean clock arrival of ``core_clk`` is 309.1 ps at SS,
-233.3 ps at TT and 190.9 ps at FF, that of ``hclk`` 133.0, 101.0 and
-83.4 ps.
+Input hold is met in every group at every corner, worst +16.5 ps
+(``hwdata[5]``, FF). The mean clock arrival of ``core_clk`` is 314.1 ps at
+SS, 237.2 ps at TT and 194.1 ps at FF, that of ``hclk`` 130.2, 98.8 and
+81.7 ps.
 
 ``make views-check`` also holds each view's clock-to-output to the block's
 own timing at that corner, within 0.5 ps. The reference is the netlist, the
@@ -235,8 +237,8 @@ early:
 * FF: not later than the early arrival, for hold at the top;
 * TT: between the early and the late arrival.
 
-Every output edge passes at every corner in both revisions of runs 17 and
-18, and the check fails on an FF view written the way of release 1.0 (no
+Every output edge passes at every corner in both revisions of run 19, as
+it did in runs 17 and 18, and the check fails on an FF view written the way of release 1.0 (no
 derates, the late clock-to-output, the output wires left out), with 252
 hold-side failures on run 14's database, worst ``hreadyout`` at 151.2 ps
 against an early arrival of 137.0 ps.
@@ -248,29 +250,29 @@ from the mean. On run 15n's database the derated SS view left
 ``query_ready`` 9.2 ps short of the north budget while the sign-off passed
 it at +11.8 ps. Since release 1.1 the flow's tree stage counts every
 output's ``-max`` budget from the mean arrival at the slow corner, plus
-10 ps (``flow/port_output_budget.tcl``), and the views keep the north
-outputs +45.3 ps (base) and +21.3 ps (narrowed) at SS.
+10 ps (``flow/port_output_budget.tcl``), and the views of run 19 keep the
+north outputs +49.4 ps (base) and +29.0 ps (narrowed) at SS.
 
-The narrowed revision's views (run 17n; run 18n built the same final
-database) give a mean clock arrival of 304.9 ps for ``core_clk`` and
-129.7 ps for ``hclk`` at SS (231.4 and 99.4 ps at TT, 190.8 and 82.6 ps at
-FF), and pass the same checks, worst input hold +19.2 ps (``hwdata[6]``,
-FF). Its worst ports at SS (time used, slack, in ps):
+The narrowed revision's views (run 19n) give a mean clock arrival of
+299.9 ps for ``core_clk`` and 132.3 ps for ``hclk`` at SS (225.5 and
+101.8 ps at TT, 184.1 and 84.7 ps at FF), and pass the same checks, worst
+input hold +16.9 ps (``hwdata[0]``, FF). Its worst ports at SS (time used,
+slack, in ps):
 
-================  =============  ==============
-group             worst port     SS
-================  =============  ==============
-north in, setup   result_ready   225.3, +51.7
-north out         result_valid   260.6, +21.3
-west in, setup    report_valid   415.6, +42.4
-west out          report_ready   213.4, +248.4
-east in, setup    weight_ready   182.3, +307.9
-east out          weight_valid   343.4, +163.0
-south in, setup   hready         341.9, +876.5
-south out         hreadyout      188.1, +1034.9
-scan in, setup    scan_in[5]     186.0, +228.7
-scan out          scan_out[6]    229.5, +187.9
-================  =============  ==============
+================  ===============  ==============
+group             worst port       SS
+================  ===============  ==============
+north in, setup   result_ready     227.1, +47.9
+north out         result_data[23]  252.9, +29.0
+west in, setup    report_valid     383.3, +75.3
+west out          report_ready     271.4, +190.5
+east in, setup    weight_ready     206.7, +294.4
+east out          weight_valid     416.5, +89.8
+south in, setup   hsize[2]         366.3, +854.0
+south out         hreadyout        186.8, +1036.2
+scan in, setup    scan_in[6]       200.7, +214.6
+scan out          scan_out[0]      255.0, +162.5
+================  ===============  ==============
 
 The top's tree must feed each revision's clock pins by that revision's own
 mean arrival.
@@ -327,9 +329,9 @@ of its net within a 16 um pad footprint (``scripts/bump_sources.tcl``,
 ``signoff/csi_engine.bumps-base.toml``, grid in ``flow/pdn.tcl``). In the
 base outline that is 24 VDD bumps at (15.344 + 40 i, 12.09 + 40 j) um and
 15 VSS bumps at (35.344 + 40 i, 32.09 + 40 j) um, in block coordinates. With
-these feeds run 14 reads a static drop of 2.29% on VSS and 1.59% on VDD at
-144.3 mW (TT, sustained workload), and run 14n 2.10% on VSS and 2.12% on VDD
-at 144.4 mW on its own feeds. The figure is pessimistic, because the
+these feeds run 19 reads a static drop of 2.24% on VSS and 1.89% on VDD at
+144.6 mW (TT, sustained workload), and run 19n 2.11% on VSS and 2.63% on VDD
+at 144.1 mW on its own feeds. The figure is pessimistic, because the
 check adds the specification's macro powers to each macro's own Liberty
 power. The drop from the bumps outward belongs to the chip and adds to the
 block's, so the 3% limit per rail is divided between the levels. A chip bump
@@ -367,8 +369,8 @@ is served that was never made. The fabric must keep its masters idle while
 
 That rule came into ``rtl/ahb_slave.sv`` with commit 80e366a, and every run
 from run 7 on routes it. The power-up bench (``make ahb-powerup``) ties
-``hready`` to ``hreadyout`` and passes 12,000 seeds on the RTL in runs 14
-and 14n, and
+``hready`` to ``hreadyout`` and passes 12,000 seeds on the RTL in runs 14,
+14n, 19 and 19n, and
 ``make ahb-powerup-bad`` requires it to find a transfer that was never made
 on the slave of commit 87d39b0, which kept a held transfer through the whole
 reset.
@@ -384,13 +386,13 @@ shift    1            1              both 10 ns
 =======  ===========  =============  ================================
 
 * There are eight chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6
-  shift on ``core_clk`` (968 flops each in runs 14 and 14n) and chain 7 on ``hclk``
-  (75 flops). The order is in ``scan_chains.txt``. Each scan input drives
-  one BUFx2 at its pin.
+  shift on ``core_clk`` (967 flops each in chains 0 to 5 and 968 in chain 6
+  in runs 19 and 19n) and chain 7 on ``hclk`` (84 flops). The order is in
+  ``scan_chains.txt``. Each scan input drives one BUFx2 at its pin.
 * The scan flops (SDFH) have only an inverted output, so a chain may invert
-  (in runs 14 and 14n chain 7 does). The shift simulation (``make
-  scan-shift``) accounts for it and passed on the final netlists of runs 14
-  and 14n.
+  (in runs 19 and 19n chains 0 to 5 do). The shift simulation (``make
+  scan-shift``) accounts for it and passed on the final netlists of runs 19
+  and 19n.
 * ``scan_en`` is also the test enable of the clock gates. ``test_mode``
   bypasses the reset synchronizers, so in ``shift`` the resets drive the logic
   directly.
@@ -403,15 +405,18 @@ Known weaknesses
 
 * Runs of the flow did not all pass before release 1.0, and release 1.0
   did not repeat in another clone (base setup +0.44 ps). Release 1.1's two
-  runs built the same databases and passed both revisions. Only views of
-  databases that passed are a hand-off: those of release 1.1 (runs 17 and
-  18), or of release 1.0 (runs 14 and 14n).
-* Release 1.1 keeps setup +9.91 ps at SS and hold +8.0 ps at FF in the base,
-  setup +10.67 ps and hold +8.15 ps in the narrowed revision (runs 17 and
-  18), against the specification's closure aims of +5 and +6 ps.
+  runs built the same databases and passed both revisions. Release 1.2 was
+  built once (run 19), and no second clone repeated it. Only views of
+  release 1.2 (runs 19 and 19n) are a hand-off: the RTL of releases 1.1
+  and 1.0 performs a register write cut by an ``hclk`` reset with the data
+  of a master in reset, and rebuilds a user twice after two back-to-back
+  reports.
+* Release 1.2 keeps setup +14.88 ps at SS and hold +8.23 ps at FF in the
+  base, setup +11.68 ps and hold +8.68 ps in the narrowed revision (run
+  19), against the specification's closure aims of +5 and +6 ps.
 * The sign-off command's notes on closing (``signoff help closing``) report
   that, timed flat inside a top, hold inside a block read 4 to 6 ps worse than
-  for the block alone. Release 1.1 keeps 2 ps more than that, so the top's
+  for the block alone. Release 1.2 keeps 2 ps more than that, so the top's
   hold check should still time the block flat, from its netlist and SPEF,
   where it can.
 * The clock gates sit 50 to 150 ps ahead of the register mean at SS, so every
@@ -421,10 +426,10 @@ Known weaknesses
   misses after routing; in run 12n it missed by 2.1 ps at SS, which the
   ECO's swap of the gate to its SLVT twin mends (run 12g); in runs 13n and
   14n it is the narrowed revision's worst path at sign-off, +2.3 ps.
-* The SRAM clock lead is 10.2 to 88.7 ps at FF in run 14 (10.5 to 74.7 ps
-  in run 14n), and the specification holds it only to be positive. Hold on
-  every SRAM input is met (worst +7.2 ps at FF in run 14, +6.7 ps in run
-  14n) with hold buffers.
+* The SRAM clock lead is 12.5 to 80.2 ps at FF in run 19 (11.5 to 73.6 ps
+  in run 19n), and the specification holds it only to be positive. Hold on
+  every SRAM input is met (worst +8.2 ps at FF in run 19, +8.7 ps in run
+  19n) with hold buffers.
 * The IR figure is pessimistic, as said under Power.
 * The scan shift and reset simulations have no cell delays.
 * The views carry the sign-off derates and one clock-to-output per output
@@ -443,7 +448,8 @@ abstract's size equal to the layout's die. Inputs that the netlist never reads
 (``query_data[23:18]``, ``hwdata[31:7]``, ``htrans[0]``) have no arc and are
 listed as such.
 
-On runs 14 and 14n, and on both revisions of runs 17 and 18, every check passed at SS, TT and FF. ``make views-check-bad``
+On runs 14 and 14n, on both revisions of runs 17 and 18, and on runs 19
+and 19n, every check passed at SS, TT and FF. ``make views-check-bad``
 requires the check to fail on a view whose ``query_valid`` setup arcs were
 made 400 ps slower (it fails on that pin alone, slack -283.0 ps at SS in
 run 14), on a view cut short, and on an abstract without the pin

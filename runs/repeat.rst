@@ -19,7 +19,7 @@ address, so the sort gave another order in each run, and the region and the
 group held the same cells in another order. The global placer takes a
 group's cells in that order, so every stage from there on differed.
 
-We showed it by running the macro placement stage twice, side by side, from
+It was shown by running the macro placement stage twice, side by side, from
 run 14's own floorplan database of the base outline (``2_1_floorplan.odb``,
 sha1 ``d04110555d1b9b7368dd``), at commit 3b68b25:
 
@@ -49,7 +49,7 @@ The hook now orders the members, and the nets that it walks, by name
 (commit ecac409). The same two repeats then gave one database,
 ``7c167d24787b2bfa9f6d``.
 
-Other sources that we tested:
+Other sources that were tested:
 
 - The clone's location. Synthesis writes ``src`` attributes with the
   source path (8,746 of them in ``1_2_yosys.v``), so the netlist file
@@ -135,7 +135,7 @@ run times), and the final DEF (1,697,817 lines), the final netlist and the
 extracted SPEF (but for its date) are equal. The two route databases are of
 one size and differ in 230 bytes, in three places, each a short list of
 4-byte ids in another order (for example ``0x4cbb 0x4cba 0x4cb9 0x4cb8``
-against ``0x4ccb 0x4cca 0x4cbb 0x4cba``). We read them as the ids of pin
+against ``0x4ccb 0x4cca 0x4cbb 0x4cba``). They read as the ids of pin
 access points that the router's incremental pass made for the five new
 delay cells on 14 threads, in the order in which its threads finished; the
 main detailed route, with the same thread count, repeated exactly. This is

@@ -167,7 +167,7 @@ The project's own checks
   (skew 91.4 ps), 161.1 to 237.1 ps at FF; hclk 77.3 to 79.2 ps at SS.
 - SRAM clock advance over each macro's input registers: 15.4 to 67.9 ps at SS
   and 14.2 to 51.4 ps at FF (mean 35.2 and 29.5 ps), short of the plan's 40 ps
-  at FF for 13 of the 20 macros. We believe the cause is that the tree's
+  at FF for 13 of the 20 macros. The likely cause is that the tree's
   levels are only about 25 ps apart at SS, and the macro's own buffer takes one
   level back.
 - Hold on every SRAM input pin at FF: 1,380 pins, 34 tied to constants, worst

@@ -132,6 +132,13 @@ run    commit     stage reached     WNS (ps)        TNS (ps)        hold    over
 18n    ecf236c    GDS, narrowed,    +10.7 func      0               +8.2    0         0      9,218 um2
                   whole sign-off,
                   same clone
+19     6345f22    GDS, whole        +14.9 func      0               +8.2    0         0      9,291 um2
+                  sign-off, clean
+                  clone, own
+                  checks run again
+19n    6345f22    GDS, narrowed,    +11.7 func      0               +8.7    0         0      9,209 um2
+                  whole sign-off,
+                  same clone
 =====  =========  ================  ==============  ==============  ======  ========  =====  ==================
 
 Runs 1 and 2 were made from the working tree before the flow was committed,
@@ -218,3 +225,9 @@ are a second ``make signoff`` of the same commit in another fresh clone,
 which ran through. Both runs built the same databases, stage by stage, and
 both revisions of both signed off; ``signoff.csv`` holds run 18's figures,
 and release 1.1 rests on the two runs (``repeat.rst``, "Release 1.1").
+Runs 19 and 19n are one ``make signoff`` of commit 6345f22, the RTL change
+of release 1.2, in a fresh clone, on 7 threads a revision and 14 a route.
+Both revisions signed off; the session ended during the base's own checks,
+which were then run in the same clone on the same final database, with the
+pin comparison. ``signoff.csv`` holds their figures, recorded at commit
+3e7ecf3 (``release_1_2.rst``).

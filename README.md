@@ -8,17 +8,20 @@ reconstructed precoders, and streams each user's port weights to the precoder
 weight generator. It is one flat hardened level in ASAP7 at 1.125 GHz, with 20
 SRAM macros.
 
-**Release 1.1 (commit ecf236c) is the signed-off release.** Two `make
-signoff` runs of that commit in two fresh clones at different paths (runs
-17 and 18; run 17's base route was killed for memory and resumed from its
-global route in the same clone) gave SIGNOFF PASS for the base and the
-narrowed outline, equal stage databases from synthesis to the final
-database in both revisions, and equal sign-off figures; `signoff run ...
---release` passed on both revisions of both runs. Both revisions keep the closure aims: setup
-+9.91 ps and +10.67 ps, hold +8.0 ps and +8.15 ps. Release 1.0 (commit
-28f8d00) is kept in the release history below.
+**Release 1.2 is the signed-off release: the design of commit 6345f22,
+built and judged in run 19.** One `make signoff` of that commit in a fresh
+clone with an empty build folder (runs 19 and 19n) gave SIGNOFF PASS for
+the base and the narrowed outline, every own check and its failing case as
+it must, and the pin comparison; the session that ran it ended while the
+base's own checks ran, and they and the pin comparison were run again on
+the same final database with the same make targets. `signoff run ...
+--record` and `--release` then passed on both revisions at commit 3e7ecf3,
+whose design, constraints and flow stage inputs equal those of 6345f22.
+Both revisions keep the closure aims: setup +14.88 ps and +11.68 ps, hold
++8.23 ps and +8.68 ps. Releases 1.1 (commit ecf236c) and 1.0 (commit
+28f8d00) are kept in the release history below.
 
-| base outline, run 18 | narrowed outline, run 18n |
+| base outline, run 19 | narrowed outline, run 19n |
 |---|---|
 | ![routed layout of the base outline: the report-store array along the south edge, the north band and the east column](runs/layout_base.png) | ![routed layout of the narrowed outline, the east column narrowed](runs/layout_narrow.png) |
 
@@ -29,38 +32,33 @@ The base outline is 230.688 x 144.180 um, the narrowed outline
 
 Every figure names the run that gave it (records in `runs/`, table in
 `runs/runs.rst`), and each timing figure the sign-off item that gives it,
-by mode, corner and clock. Runs 17 and 18 are two `make signoff` runs of
-commit ecf236c in two fresh clones at different paths, each with an empty
-build folder and the locked limits beside it, at 7 threads a revision and
-14 for each detailed route. Run 17's base route was killed for memory (a
-second clone's flow and the narrowed sign-off run beside it) and was
-resumed in the same clone from its global-route database; run 18 ran
-through. Both gave the same stage databases and the same sign-off figures
-but the RTL simulation's run time (`runs/repeat.rst`, "Release 1.1"), so
-one column serves each revision. `runs/signoff.csv` holds run 18's
-figures, recorded with `signoff run ... --record` on each revision's final
-database in its clone; `signoff run ... --release` then passed on each. The pin comparison of the two
-routed databases passes in both runs, and fails on its damaged copy (one
-south pin moved) as it must (`runs/pin_compare.txt`).
+by mode, corner and clock. Runs 19 and 19n are one `make signoff` of commit
+6345f22 in a fresh clone with an empty build folder and the locked limits
+beside it, at 7 threads a revision and 14 for each detailed route
+(`runs/release_1_2.rst`). `runs/signoff.csv` holds their figures, recorded
+with `signoff run ... --record` on each revision's final database; `signoff
+run ... --release` then passed on each. The pin comparison of the two
+routed databases passes, and fails on its damaged copy (one south pin
+moved) as it must (`runs/pin_compare.txt`).
 
-| target | requirement | base: runs 17 and 18 (ecf236c) | narrowed: runs 17n and 18n (ecf236c) |
+| target | requirement | base: run 19 (6345f22) | narrowed: run 19n (6345f22) |
 |---|---|---|---|
-| core clock, 5% OCV, 27 ps uncertainty | 888.888 ps, no negative slack | +9.91 ps (`setup/func/SS`, lane 0's `conjugate_im[9]` to `term_ir[18]`); +104.3 ps at TT, +138.2 ps at FF (`setup/func/TT`, `setup/func/FF`) | +10.67 ps (`setup/func/SS`, the unpacker's `user_valid[51]` to the synthesizer's `candidate_user[4]`); +98.0 ps at TT, +138.8 ps at FF (`setup/func/TT`, `setup/func/FF`) |
-| hold, both modes, SS, TT and FF | no negative slack | +8.0 ps (`hold/func/FF` +7.997 ps and `hold/shift/FF` +8.001 ps, the front end's `align_tag[4][3]` to the overlap kernel's `tag[3]`); +14.4 ps at TT, +20.4 ps at SS | +8.15 ps (`hold/func/FF` and `hold/shift/FF`, `skid_data[3]` to `head_data[3]` in the report store); +13.3 ps at TT, +16.9 ps at SS |
-| port skew at the port registers | 5% of the period in `func` (44.4 ps on core_clk, 125 ps on hclk), 500 ps in `shift` | 24.7 ps (`port_skew/func/SS/core_clk`), 47.0 ps (`port_skew/func/SS/hclk`); worst over both modes and clocks 47.1 ps (`port_skew/shift/SS/hclk`, against 500 ps) | 18.6 ps (`port_skew/func/SS/core_clk`), 17.5 ps (`port_skew/func/SS/hclk`); worst over both modes and clocks 46.6 ps (`port_skew/shift/SS/core_clk`, against 500 ps) |
+| core clock, 5% OCV, 27 ps uncertainty | 888.888 ps, no negative slack | +14.88 ps (`setup/func/SS`, the unpacker's `user_updating[56]` to the synthesizer's `out_layer`); +102.0 ps at TT, +141.8 ps at FF (`setup/func/TT`, `setup/func/FF`) | +11.68 ps (`setup/func/SS`, lane 0's `conjugate_re[9]` to `term_ri[19]`); +95.6 ps at TT, +135.7 ps at FF (`setup/func/TT`, `setup/func/FF`) |
+| hold, both modes, SS, TT and FF | no negative slack | +8.23 ps (`hold/func/FF` and `hold/shift/FF`, the report store's `g_bank[2].wdata[50]` to the copy 1 macro's `wd_in[50]`); +15.3 ps at TT, +26.9 ps at SS | +8.68 ps (`hold/func/FF` and `hold/shift/FF`, the report store's `g_bank[2].enable0` to the copy 0 macro's `ce_in`); +11.6 ps at TT, +10.9 ps at SS |
+| port skew at the port registers | 5% of the period in `func` (44.4 ps on core_clk, 125 ps on hclk), 500 ps in `shift` | 35.4 ps (`port_skew/func/SS/core_clk`), 15.6 ps (`port_skew/func/SS/hclk`); worst over both modes and clocks 60.4 ps (`port_skew/shift/SS/hclk`, against 500 ps) | 19.6 ps (`port_skew/func/SS/core_clk`), 11.8 ps (`port_skew/func/SS/hclk`); worst over both modes and clocks 43.6 ps (`port_skew/shift/SS/hclk`, against 500 ps) |
 | query to result without contention | at most 30 cycles | 29 cycles (bench `test=latency`) | same netlist |
 | pair interval x lanes | at most 33 | 11 x 3 = 33 (bench `test=workload`) | same netlist |
-| cells | about 50,000 placed | 72,619 placed standard cells (taps, fill and decap left out), 68,846 at synthesis (LANES = 3) | 71,423 placed |
+| cells | about 50,000 placed | 72,094 placed standard cells (taps, fill and decap left out), 68,861 at synthesis (LANES = 3) | 71,476 placed |
 | SRAM macros | 20 | 20 | 20 |
-| starting utilization, outline 1.6:1 | 46% | 46.19% at the floorplan (die 230.688 x 144.180 um), 49.10% routed (`flow/outline.tcl`, `scripts/cell_mix.tcl`) | |
-| narrowed revision, east 8% removed | about 56% | | 53.31% at the floorplan (die 212.220 x 144.180 um), 56.04% routed |
-| SLVT share | at most 28% of cells | 22.21% (`scripts/cell_mix.tcl`) | 22.29% |
+| starting utilization, outline 1.6:1 | 46% | 46.14% at the floorplan (die 230.688 x 144.180 um), 48.93% routed (`flow/outline.tcl`, `scripts/cell_mix.tcl`) | |
+| narrowed revision, east 8% removed | about 56% | | 53.25% at the floorplan (die 212.220 x 144.180 um), 55.98% routed |
+| SLVT share | at most 28% of cells | 22.58% (`scripts/cell_mix.tcl`) | 22.43% |
 | signal routing M1 to M7, M8 and M9 power | | signal nets on M2 to M7, no global-route overflow, no router marker, no open or short | same |
-| static IR drop | within 3% per rail | 2.19% worst rail (`ir drop/VSS`; VDD 1.64%) at 144.4 mW, feed points modelling bumps on M9 | 2.10% worst rail (`ir drop/VSS`; VDD 1.72%) at 144.4 mW |
-| slew | the Liberty's 320 ps | 292.2 ps worst (`slew/func/SS`) | 287.2 ps worst (`slew/func/SS`) |
-| clock-pin slew | 60 ps (the SDC's limit, and the kit's at TT) | 45.4 ps (`slew/func/TT`), 52.0 ps at SS (`make own-checks`) | 44.9 ps (`slew/func/TT`), 52.2 ps at SS (`make own-checks`) |
-| SRAM clock advance over its input registers | zero or more | 19.3 to 143.7 ps at SS, 11.5 ps min at FF | 19.6 to 124.7 ps at SS, 11.4 ps min at FF |
-| hold buffers | | 1,805 (751 scan, 1,019 functional, 34 SRAM, 1 scan enable) (`scripts/hold_buffers.tcl`) | 1,646 (828 scan, 803 functional, 15 SRAM) |
+| static IR drop | within 3% per rail | 2.24% worst rail (`ir drop/VSS`; VDD 1.89%) at 144.6 mW, feed points modelling bumps on M9 | 2.63% worst rail (`ir drop/VDD`; VSS 2.11%) at 144.1 mW |
+| slew | the Liberty's 320 ps | 301.9 ps worst (`slew/func/SS`) | 310.6 ps worst (`slew/func/SS`) |
+| clock-pin slew | 60 ps (the SDC's limit, and the kit's at TT) | 45.9 ps (`slew/func/TT`), 52.8 ps at SS (`make own-checks`) | 43.4 ps (`slew/func/TT`), 56.8 ps at SS (`make own-checks`) |
+| SRAM clock advance over its input registers | zero or more | 22.6 to 134.7 ps at SS, 12.5 ps min at FF | 20.9 to 122.9 ps at SS, 11.5 ps min at FF |
+| hold buffers | | 1,743 (823 scan, 879 functional, 41 SRAM) (`scripts/hold_buffers.tcl`) | 1,603 (835 scan, 763 functional, 5 SRAM) |
 
 The narrowed utilization is derived from the measured netlist, as the
 specification says, and lies below the requirements' "about 56%" because the
@@ -71,41 +69,44 @@ removed strip was free area of 2,100 um2 or so.
 The specification ("Closure aims") sets two aims above the sign-off's bars,
 which stay those of the locked limits.
 
-| aim | base, runs 17 and 18 | narrowed, runs 17n and 18n |
+| aim | base, run 19 | narrowed, run 19n |
 |---|---|---|
-| setup, func, SS: every endpoint +5 ps or more | met, +9.91 ps (`setup/func/SS`) | met, +10.67 ps (`setup/func/SS`) |
-| hold, every mode and corner: +6 ps or more | met, +8.0 ps (`hold/func/FF`, `hold/shift/FF`) | met, +8.15 ps (`hold/func/FF`, `hold/shift/FF`) |
+| setup, func, SS: every endpoint +5 ps or more | met, +14.88 ps (`setup/func/SS`) | met, +11.68 ps (`setup/func/SS`) |
+| hold, every mode and corner: +6 ps or more | met, +8.23 ps (`hold/func/FF`, `hold/shift/FF`) | met, +8.68 ps (`hold/func/FF`, `hold/shift/FF`) |
 
-Release 1.0 kept setup +2.0 ps and hold +6.6 ps in the base (run 14), and
-setup +2.3 ps and hold +4.2 ps in the narrowed outline (run 14n); a rebuild
-of it gave the base +0.44 ps of setup. Run 15 of commit ecac409 missed the
-hold aim in the base (+3.31 ps), because a delay cell's reroute took early
-arrival from another SRAM pin on the same net; the ECO now gives that pin
-a delay cell of its own (in run 17, the copy 1 macro's `wd_in[61]`, +3.53 ps
-in the ECO's timing once the copy 0 pin's cell split the net).
+Release 1.1 kept setup +9.91 ps and hold +8.0 ps in the base, and setup
++10.67 ps and hold +8.15 ps in the narrowed outline (runs 17 and 18);
+release 1.0 kept setup +2.0 ps and hold +6.6 ps in the base (run 14), and
+setup +2.3 ps and hold +4.2 ps in the narrowed outline (run 14n).
 
-The testbench passes its runs on the RTL and, in the sign-off gatesim check,
-on the synthesized and the final netlists of runs 17 and 18. Coverage
-(100% of lines and branches) and the mutant draw pass in the same runs. On
-the routed databases of both runs the scan shift simulation
-passes all eight chains, no control output is unknown after reset in the
-four-state run, the AHB power-up runs pass 12,000 seeds with `hready` tied
-to `hreadyout`, and the hand-off views build and pass their checks, the
-derated SS view keeping the north outputs +45.3 ps (base, `query_ready`)
-and +21.3 ps (narrowed, `result_valid`) inside their budget counted from
-the mean clock arrival.
+The testbench passes its runs on the RTL, and in the sign-off gatesim check
+on the synthesized and the final netlists, in run 19's sign-off at commit
+6345f22 and in the recording runs at commit 3e7ecf3, whose bench adds the
+cut-write and back-to-back report cases. Coverage (100% of lines and
+branches) and the mutant draw pass in the same runs. On the routed
+databases of run 19 the scan shift simulation passes all eight chains, no
+control output is unknown after reset in the four-state run, the AHB
+power-up runs pass 12,000 seeds with `hready` tied to `hreadyout`, and the
+hand-off views build and pass their checks, the derated SS view keeping
+the north outputs +49.4 ps (base, `result_data[7]`) and +29.0 ps
+(narrowed, `result_data[23]`) inside their budget counted from the mean
+clock arrival.
 
 ## What is open
 
-- **Run 17's base was resumed.** Its detailed route was killed by the
-  kernel's out-of-memory killer at 26.5 GB, while the second clone's two
-  global routes and run 17's narrowed sign-off run ran beside it; it was
-  resumed from its global-route database in the same clone. Its databases
-  from there on equal those of run 18, which ran through, but the release
-  rests on one uninterrupted `make signoff` and one resumed one. A 32 GB
-  swap file was then added to the machine (not part of the project); with
-  it, run 18's route and two sign-off runs beside it used up to 15 GB of
-  swap and finished.
+- **One build of release 1.2.** Release 1.1 rested on two `make signoff`
+  runs in two clones that built equal databases. Release 1.2 rests on one
+  (run 19): the design change was built once, and no second clone
+  repeated it. The flow's stage inputs other than the RTL are those of
+  release 1.1, whose repeat runs built equal databases, but that the new
+  netlist builds the same layouts again was not run.
+- **Run 19's base own checks were run twice.** The session that ran `make
+  signoff` ended after the base's SIGNOFF PASS, during its own clock
+  reports; the narrowed revision had ended with status 0. The base's own
+  checks and failing cases and the pin comparison were then run in the
+  same clone with the same make targets, on the same final database, and
+  passed. One step of `make finish` ran again then: the GDS merge, whose
+  output the recording and release runs of the sign-off judged again.
 - **Access points.** The ECO drops the router's access points from the
   routed database after its second routing pass, because that pass wrote
   them in another order from run to run (`runs/repeat.rst`). No stage of
@@ -121,6 +122,18 @@ route stage at commit 03eaadb").
 
 ## Releases
 
+**Release 1.2: commit 3e7ecf3, the layout of commit 6345f22.** Commit
+6345f22 changes the RTL for two defects (see "RTL freeze"); the commits
+after it up to 3e7ecf3 add the bench's cases for them and change documents
+and the floorplan check, and no input of a flow stage. One `make signoff`
+of commit 6345f22 (runs 19 and 19n) gave SIGNOFF PASS for both revisions,
+every own check and its failing case as it must, and the pin comparison
+and its failing case (the base's own checks run again after a session
+stop, see "What is open"). At commit 3e7ecf3, on the same final databases,
+`signoff run ... --record` wrote both revisions' figures to
+`runs/signoff.csv` and `signoff run ... --release` gave SIGNOFF PASS on
+both. Its figures are those of "Targets and results" above.
+
 **Release 1.1: commit ecf236c.** Two `make signoff` runs of that commit in
 two fresh clones at different paths (runs 17 and 18; run 17's base resumed
 from its global route after a kill for memory) gave equal stage databases
@@ -128,8 +141,16 @@ through the final database and equal sign-off figures for both revisions,
 SIGNOFF PASS for both, every own check and its failing case as it must, and
 the pin comparison and its failing case. `signoff run ... --release` gave
 SIGNOFF PASS on both revisions of both runs, and `--record` wrote run 18's
-figures to `runs/signoff.csv`. Its figures are those of "Targets and
-results" above.
+figures to `runs/signoff.csv` (since replaced by run 19's). Its RTL has
+the two defects that release 1.2 mends.
+
+| figure | base, runs 17 and 18 | narrowed, runs 17n and 18n |
+|---|---|---|
+| setup, func, SS | +9.91 ps | +10.67 ps |
+| hold, worst | +8.0 ps (FF) | +8.15 ps (FF) |
+| port skew, func, SS, core_clk | 24.7 ps | 18.6 ps |
+| placed cells | 72,619 | 71,423 |
+| IR drop, worst rail | 2.19% | 2.10% |
 
 **Release 1.0: commit 28f8d00.** One `make signoff` of that commit from a
 fresh clone with an empty build folder (runs 14 and 14n) built and judged
@@ -154,8 +175,8 @@ changed from run to run. Commit ecac409 fixed that (`runs/repeat.rst`).
 ## RTL freeze
 
 The RTL was frozen at commit 0569688, and from there an RTL change needs a
-reason from a report, a review or a failing test. Two changes have been made
-since. In commit 7fafd37 the AHB slave's state register got
+reason from a report, a review or a failing test. Three changes have been
+made since. In commit 7fafd37 the AHB slave's state register got
 `fsm_encoding = "none"`, because the sign-off `rtl` check of run 5 could not
 pair its one-hot recoding with the RTL. In commit 80e366a a transfer that the
 AHB slave holds over its reset waits at most two reset cycles, because a
@@ -163,7 +184,16 @@ slave that powered up in its held state with `hready` tied to `hreadyout`
 stalled itself through the reset and then served a transfer that was never
 made. The new power-up bench failed 477 of 12,000 seeds on the old slave (8
 of them reached the core register file) and passes 40,000 on the new one.
-Runs 7 to 10 route the netlist of commit 80e366a.
+Runs 7 to 18 route the RTL of commit 80e366a.
+
+In commit 6345f22 the AHB slave takes a write's data at the first edge of
+the data phase and starts its request no earlier than two edges later,
+because a register write cut by an `hclk` reset was performed with the data
+of a master in reset; and the synthesizer sets a user's pending flag at the
+edge that sets its valid flag, because two back-to-back reports of one user
+were rebuilt twice. The bench's `hclk_reset` and `rebuild_order` runs fail
+on the earlier RTL and pass on this one. Runs 19 and 19n route it
+(`runs/release_1_2.rst`).
 
 | frozen netlist, base outline | run 8 |
 |---|---|
@@ -171,10 +201,13 @@ Runs 7 to 10 route the netlist of commit 80e366a.
 | standard cells at the floorplan, scan flops swapped, taps included | 8,918 um2 (8,760 um2 of cells and 158 um2 of taps, the outline script's count) |
 | die for 46% at 1.6:1 | 230.688 x 144.180 um, core 228.528 x 139.860 um (46.19%) |
 
+The netlist of commit 6345f22 has 68,861 cells in the sign-off count (run
+19) and fills the same die to 46.14% at the floorplan.
+
 ## Known weaknesses
 
-- The closure aims are met with 2 to 5 ps to spare (runs 17 and 18: setup
-  +9.91 ps and +10.67 ps, hold +8.0 ps and +8.15 ps). The ECO plans every
+- The closure aims are met with 2 to 10 ps to spare (run 19: setup
+  +14.88 ps and +11.68 ps, hold +8.23 ps and +8.68 ps). The ECO plans every
   endpoint under 7 ps of setup and 8 ps of hold in its own timing, and the
   loads that stay on a net that a delay cell splits under 16 ps, but its
   other routed edits (hold buffer removals, repeaters, clock splits) can
@@ -194,9 +227,9 @@ Runs 7 to 10 route the netlist of commit 80e366a.
   registers (`flow/port_clock_balance.tcl`), but no other branch, so the
   skew and the hold buffers change with every change of the flow (hold
   buffers: run 9 2,348, run 10 1,828, run 11 1,968, run 13 1,754, run 14
-  1,784, run 15 1,812, run 17 1,805; port skew of the narrowed outline
+  1,784, run 15 1,812, run 17 1,805, run 19 1,743; port skew of the narrowed outline
   21.7 ps in run 12n, 42.8 ps in runs 13n and 14n, 18.1 ps in run 15n,
-  18.6 ps in run 17n), and the slew
+  18.6 ps in run 17n, 19.6 ps in run 19n), and the slew
   splits judge the placement estimate, which a routed leaf net exceeded by
   15 ps in run 10.
 - Two detailed routes, or a detailed route beside a whole sign-off run
@@ -228,6 +261,11 @@ Runs 7 to 10 route the netlist of commit 80e366a.
   (run 13's replay: +1.79 ps; run 14: +0.88 to +6.90 ps at `term_ri[19]`;
   run 15: -2.38 to +3.44 ps there, and a repeater after it; run 17:
   -15.03 to -9.08 ps there, and a repeater after it).
+- A write to a core register takes 6 or 7 `hclk` wait states at any
+  spacing (interface notes, "Access timing"), because the slave waits two
+  edges after taking the write data before it starts the core request;
+  reads take 4 to 7. Software that writes in bursts sees the cost on every
+  write.
 - The IR check counts each macro's Liberty power (about 3.2 mW at the workload)
   and adds the specification's 3 mW or 2 mW to it, so its drop is pessimistic.
 - The clock gates' clock pins sit 50 to 150 ps ahead of the register mean at
@@ -255,8 +293,10 @@ Runs 7 to 10 route the netlist of commit 80e366a.
   outputs only).
 - Sign-off in a fresh clone compares the locked limits only where they lie
   beside the clone as beside the working checkout. Runs 15, 17 and 18 had
-  them, and the lock check passed; in runs 14 and 14n it was not
-  applicable.
+  them, and the lock check passed; in runs 14, 14n, 19 and 19n it was not
+  applicable (the locked limits copied into the clone left its limits file
+  unchanged), and `signoff lock` passed on its own in the working checkout
+  at commit 3e7ecf3.
 
 ## Using it
 
