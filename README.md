@@ -98,9 +98,9 @@ clock arrival.
   runs in two clones that built equal databases. Release 1.2 rests on one
   (run 19): the design change was built once, and no second clone
   repeated it. The flow's stage inputs other than the RTL are those of
-  release 1.1, whose repeat runs built equal databases, but that the new
-  netlist builds the same layouts again was not run.
-- **Run 19's base own checks were run twice.** The session that ran `make
+  release 1.1, whose repeat runs built equal databases, but no run has
+  shown that the new netlist builds the same layouts again.
+- **Run 19's base own checks ran after a stop.** The session that ran `make
   signoff` ended after the base's SIGNOFF PASS, during its own clock
   reports; the narrowed revision had ended with status 0. The base's own
   checks and failing cases and the pin comparison were then run in the
