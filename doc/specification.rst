@@ -174,7 +174,8 @@ in ``core_clk`` edges from the edge W that transfers a word on the west port:
   word ahead adds one edge, and so does each cycle in which a write of the
   report waits for a query read.
 * A discarded word is counted at W + 2, or up to two edges later behind the
-  word ahead.
+  word ahead. Behind a header that waits for a completion, it is counted one
+  edge after that header changes its user's state.
 
 Report framing and errors
 -------------------------

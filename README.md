@@ -132,7 +132,8 @@ and its failing case (the base's own checks run again after a session
 stop, see "What is open"). At commit 3e7ecf3, on the same final databases,
 `signoff run ... --record` wrote both revisions' figures to
 `runs/signoff.csv` and `signoff run ... --release` gave SIGNOFF PASS on
-both. Its figures are those of "Targets and results" above.
+both. Its figures are those of "Targets and results" above. Commits after
+3e7ecf3 change documents only.
 
 **Release 1.1: commit ecf236c.** Two `make signoff` runs of that commit in
 two fresh clones at different paths (runs 17 and 18; run 17's base resumed
